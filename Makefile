@@ -121,16 +121,16 @@ test-checks: $(PORT_DIR)/4_place.odb
 	@$(PORT_ENV) scripts/expect_lines.sh tests/cases/flow_checks.expected $(PNR) $(PNR_FLAGS) tests/cases/flow_checks.tcl
 
 # TOP SYNTHESIS
-# The partition is a hardened block: the top reads its placed timing view in place of its RTL.
+# The partition is a hardened block: the top reads its routed timing view in place of its RTL.
 TOP_NETLIST := $(TOP_DIR)/synth/rap_top.v
-STAGE_INPUTS_synth_top := $(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SDC) $(SYNTH_SCRIPT) flow/settings.mk $(PORT_DIR)/rap_port_SS.lib
+STAGE_INPUTS_synth_top := $(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SDC) $(SYNTH_SCRIPT) flow/settings.mk $(PORT_DIR)/final/rap_port_SS.lib
 STAGE_SETTINGS_synth_top := $(DONT_USE) $(LIBS_SS)
 
 $(TOP_NETLIST): $(HASH)/synth_top.sha
 	@mkdir -p $(@D)
 	@echo "synthesis rap_top"
 	@$(SYNTH) $(SYNTH_SCRIPT) top=rap_top out=$(@D) sdc=$(TOP_SYNTH_SDC) "files=$(TOP_RTL)" "libs=$(LIBS_SS)" \
-	    "macro_libs=$(MACRO_LIBS) $(PORT_DIR)/rap_port_SS.lib" blackboxes=rap_port "dont_use=$(DONT_USE)" \
+	    "macro_libs=$(MACRO_LIBS) $(PORT_DIR)/final/rap_port_SS.lib" blackboxes=rap_port "dont_use=$(DONT_USE)" \
 	    "resets=rst_px_n rst_d2d_n rst_ring_n" threads=$(THREADS) > $(@D)/synth.log 2>&1 \
 	    || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(@D)/synth.log
@@ -139,23 +139,35 @@ synth-top: $(TOP_NETLIST)
 
 # TOP PLACEMENT
 # Each stage runs its script of flow/top from the repository root and keeps a stamp with the time of
-# the run, which the next stage's hash reads. A stage runs again when the netlist, the partition's
-# views, any script of flow/top or the stage before changes.
-TOP_ENV := TOP_BUILD=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) PORT_LEF=$(PORT_DIR)/rap_port.lef \
-    PORT_LIB_SLOW=$(PORT_DIR)/rap_port_SS.lib PORT_LIB_FAST=$(PORT_DIR)/rap_port_FF.lib DONT_USE="$(DONT_USE)"
-TOP_SCRIPTS := $(wildcard flow/top/*.tcl) flow/scan_chains.tcl
-STAGE_INPUTS_top_floorplan := $(TOP_NETLIST) $(TOP_SDC) $(PORT_VIEWS) $(TOP_SCRIPTS)
+# the run, which the next stage's hash reads. A placement stage runs again when the netlist, the
+# partition's views, any placement script of flow/top or the stage before changes. The clock tree,
+# routing and finish stages read the settings, their own script and the stage before.
+TOP_ENV := TOP_BUILD=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) PORT_LEF=$(PORT_DIR)/final/rap_port.lef \
+    PORT_LIB_SLOW=$(PORT_DIR)/final/rap_port_SS.lib PORT_LIB_FAST=$(PORT_DIR)/final/rap_port_FF.lib DONT_USE="$(DONT_USE)"
+TOP_BACKEND_SCRIPTS := flow/top/cts.tcl flow/top/groute.tcl flow/top/route.tcl flow/top/finish.tcl
+TOP_SCRIPTS := $(filter-out $(TOP_BACKEND_SCRIPTS),$(wildcard flow/top/*.tcl)) flow/scan_chains.tcl
+STAGE_INPUTS_top_floorplan := $(TOP_NETLIST) $(TOP_SDC) $(PORT_FINAL_VIEWS) $(TOP_SCRIPTS)
 STAGE_INPUTS_top_trunk_report := $(TOP_DIR)/floorplan.done $(TOP_SCRIPTS)
 STAGE_INPUTS_top_scan_swap := $(TOP_DIR)/floorplan.done $(TOP_SCRIPTS)
 STAGE_INPUTS_top_pdn := $(TOP_DIR)/scan_swap.done $(TOP_SCRIPTS)
 STAGE_INPUTS_top_place := $(TOP_DIR)/pdn.done $(TOP_SCRIPTS)
 STAGE_INPUTS_top_image := $(TOP_DIR)/place.done $(TOP_SCRIPTS)
+STAGE_INPUTS_top_cts := $(TOP_DIR)/place.done flow/top/settings.tcl flow/top/cts.tcl $(PNR_OPTIONS)
+STAGE_INPUTS_top_groute := $(TOP_DIR)/cts.done flow/top/settings.tcl flow/top/groute.tcl $(PNR_OPTIONS)
+STAGE_INPUTS_top_route := $(TOP_DIR)/groute.done flow/top/settings.tcl flow/top/route.tcl
+STAGE_INPUTS_top_finish := $(TOP_DIR)/route.done flow/top/settings.tcl flow/top/finish.tcl
+
+# The clock tree, routing and finish run on more threads than the stages before; each stage keeps
+# its own count, so that a run repeats exactly.
+TOP_BACKEND_THREADS := 8
+top_threads = $(if $(filter cts groute route finish,$(1)),$(TOP_BACKEND_THREADS),$(THREADS))
 
 $(TOP_DIR)/%.done: $(HASH)/top_%.sha
 	@test -f flow/top/$*.tcl || { echo "flow/top/$*.tcl does not exist yet"; exit 1; }
 	@mkdir -p $(TOP_DIR)/logs
 	@echo "stage top $*"
-	@$(TOP_ENV) $(if $(filter image,$*),$(VIEWER_ENV) $(VIEWER) $(VIEWER_FLAGS),$(PNR) $(PNR_FLAGS)) \
+	@$(TOP_ENV) TOP_THREADS=$(call top_threads,$*) \
+	    $(if $(filter image,$*),$(VIEWER_ENV) $(VIEWER) $(VIEWER_FLAGS),$(PNR) $(PNR_FLAGS)) \
 	    -log $(TOP_DIR)/logs/$*.log flow/top/$*.tcl > /dev/null || { tail -20 $(TOP_DIR)/logs/$*.log; exit 1; }
 	@date -u +%FT%T.%N > $@
 
@@ -175,6 +187,27 @@ top-pdn: $(TOP_DIR)/pdn.done
 top-place: $(TOP_DIR)/place.done
 top-image: $(TOP_DIR)/image.done $(TOP_DIR)/image_pdn.done
 place-top: top-trunk top-place top-image
+top-cts: $(TOP_DIR)/cts.done
+top-groute: $(TOP_DIR)/groute.done
+top-route: $(TOP_DIR)/route.done
+top-finish: $(TOP_DIR)/finish.done
+
+# TOP LAYOUT
+# The partition's GDS is merged in as a block, and the kit's SRAMs, which ship no layout, keep their
+# LEF abstracts.
+TOP_GDS := $(TOP_DIR)/rap_top.gds
+
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/finish.done
+
+$(TOP_GDS): $(TOP_DIR)/6_final.def $(PORT_GDS) scripts/merge_gds.py
+	@echo "layout $@"
+	@$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< --tech-lef $(TECH_LEF) \
+	    --lef $(CELL_LEFS) $(MACRO_LEFS) $(PORT_DIR)/final/rap_port.lef --gds $(CELL_GDS) \
+	    --block rap_port=$(PORT_GDS) --abstract $(MACRO_NAMES) --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --top rap_top --out $@ > $(TOP_DIR)/logs/merge_gds.log 2>&1 || { tail -5 $(TOP_DIR)/logs/merge_gds.log; exit 1; }
+	@tail -1 $(TOP_DIR)/logs/merge_gds.log
+
+final-top: $(TOP_DIR)/finish.done $(TOP_GDS)
 
 # README PICTURE
 # The placed top's stage picture, scaled down for the README; metadata is stripped so that the file
@@ -241,6 +274,6 @@ signoff: place-port port-views place-top
 	@signoff run signoff/rap_port.toml -j $(THREADS)
 	@signoff run signoff/rap_top.toml -j $(THREADS)
 
-.PHONY: FORCE synth-port place-port port-views equiv-port check-floorplan test-checks synth-top top-floorplan top-trunk top-pdn top-place top-image place-top readme-image \
+.PHONY: FORCE synth-port place-port port-views equiv-port check-floorplan test-checks synth-top top-floorplan top-trunk top-pdn top-place top-image place-top top-cts top-groute top-route top-finish final-top readme-image \
     model bench early check signoff top-scan \
     scan-sim-port scan-sim-top test-scan-sim

@@ -31,3 +31,5 @@ top-6,rap_top,global placement,97c30ae,-2.2,-2.2,,0.0946,,9437,60.8,region for t
 top-7,rap_top,global placement,97c30ae,-24.5,-224.7,,0.0955,,9523,60.8,pair columns at 45% (58.81 um); clk_d2d -24.3 ps; 8666 tracks over 115% and no gcell edge short; placement grid and macros pass; taken
 top-8,rap_top,global placement,8e1f80b,-70.2,-3538.5,,0.0932,,9551,60.9,stages of top-7 on the claim in the pair; columns 60.26 um; clk_d2d -70.8 ps; worst pair 1 L2 to the fan-out in the bay and the remote unit pushed out of it; 3702 tracks over 115% and no gcell edge short
 top-9,rap_top,global placement,8e1f80b,-51.1,-2319.6,,0.0960,,9675,61.0,region for the remote unit over the bay; clk_d2d +65.9 ps; worst pairs L2 to the fan-out descriptors; ring reset to u_port7 -61.4 ps in the path delay group; 3972 tracks over 115% and no gcell edge short; taken
+top-10,rap_top,clock tree,f84b5b0,-146.3,-3426.1,10.0,,,,61,routed partition views from synthesis on; placed clk_px +3.0 ps; RVT trees below the gates 248 to 356 ps; gate enables from the ungated tree; scan input into a d2d flop and an entry latch far from u_port7
+top-11,rap_top,clock tree,f84b5b0,-175.6,-605.4,10.0,,,,61,SLVT trees (lookup 220 to 255 ps); enable registers on the trunk at their gates; chains start on px flops; 12 failing ends: fan-out and issue gate enables from the waiter lists' refill and L2 results; 4644 hold buffers

@@ -11,6 +11,10 @@ def main():
     parser.add_argument("--lef", nargs="+", default=[], help="cell and macro LEF files")
     parser.add_argument("--gds", nargs="+", required=True, help="cell and macro layouts to merge")
     parser.add_argument("--layers", required=True, help="KLayout technology file with the layer map")
+    parser.add_argument("--block", nargs="*", default=[], metavar="NAME=GDS",
+                        help="hardened blocks, each with a GDS whose top cell has the block's name")
+    parser.add_argument("--abstract", nargs="*", default=[],
+                        help="kit macros that ship no layout; they keep their LEF abstract")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -52,6 +56,36 @@ def main():
             target.clear()
             target.copy_tree(source)
             merged.add(source.name)
+
+    # HARDENED BLOCKS
+    # A block's GDS holds the same kit cells, which map onto the cells merged above by name. Its other
+    # cells (vias, fill) are renamed first, since the top's DEF can give another via the same name.
+    for entry in args.block:
+        name, path = entry.split("=", 1)
+        target = shells.get(name)
+        if target is None:
+            sys.exit(f"merge: the DEF places no block {name}")
+        library = db.Layout()
+        library.read(path)
+        source = library.cell(name)
+        if source is None:
+            sys.exit(f"merge: {path} has no cell {name}")
+        for cell in library.each_cell():
+            if cell.cell_index() != source.cell_index() and cell.name not in macros:
+                cell.name = f"{name}_{cell.name}"
+        target.clear()
+        mapping = db.CellMapping()
+        mapping.from_names(layout, target.cell_index(), library, source.cell_index())
+        mapping.create_missing_mapping(layout, target.cell_index(), library, source.cell_index())
+        target.copy_tree_shapes(source, mapping)
+        merged.add(name)
+
+    # KIT MACROS WITHOUT LAYOUT
+    # The kit's SRAM models ship no layout, so their LEF abstract (pins and obstructions) stands in
+    # the GDS as a black box.
+    for name in args.abstract:
+        if name in shells:
+            merged.add(name)
 
     # MISSING LAYOUTS
     # A placed cell without layout would leave opens that only LVS finds, so the merge stops on it.

@@ -28,10 +28,57 @@ if {[dict size $ports] * 2 != $chains} {
   error "scan: [dict size $ports] partitions for $chains chains"
 }
 
+# PX FLOPS AT THE CHAIN HEADS
+# While scan_en is 0 a scan input is timed as a clk_px input, so a chain must start on a clk_px flop.
+# A piece without one takes the westmost or eastmost clk_px flop of its neighbour in the larger px
+# pieces, and every piece puts one px unit ahead of its other trees.
+proc px_tree {tree} {
+  return [expr {[string match u_clock_control.* $tree] || $tree eq "u_px_root_mux.u_mux"}]
+}
+proc px_units {piece} {
+  set found {}
+  foreach unit $piece {
+    if {[llength $unit] == 1 && [px_tree [scan_tree [lindex $unit 0]]]} {
+      lappend found $unit
+    }
+  }
+  return $found
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  if {[llength [px_units [lindex $pieces $chain]]]} {
+    continue
+  }
+  set donor ""
+  for {set distance 1} {$donor eq "" && $distance < $chains} {incr distance} {
+    foreach other [list [expr {$chain - $distance}] [expr {$chain + $distance}]] {
+      if {$other >= 0 && $other < $chains && [llength [px_units [lindex $pieces $other]]] > 1} {
+        set donor $other
+        break
+      }
+    }
+  }
+  if {$donor eq ""} {
+    error "scan: no clk_px flop for chain $chain"
+  }
+  set candidates [lsort -command {apply {{a b} {expr {[scan_unit_x $a] - [scan_unit_x $b]}}}} \
+    [px_units [lindex $pieces $donor]]]
+  set unit [expr {$donor < $chain ? [lindex $candidates end] : [lindex $candidates 0]}]
+  set donor_piece [lindex $pieces $donor]
+  lset pieces $donor [lreplace $donor_piece [lsearch -exact $donor_piece $unit] [lsearch -exact $donor_piece $unit]]
+  lset pieces $chain [linsert [lindex $pieces $chain] 0 $unit]
+}
+
+proc top_scan_order {piece band} {
+  set units [scan_order $piece $band]
+  set head [lindex [px_units $units] 0]
+  set index [lsearch -exact $units $head]
+  return [linsert [lreplace $units $index $index] 0 $head]
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port [dict get $ports [expr {$chain / 2}]]
   set entry [$port findITerm "scan_in\[[expr {$chain % 2}]\]"]
-  set units [scan_order [lindex $pieces $chain] $band]
+  set units [top_scan_order [lindex $pieces $chain] $band]
 
   # The pin's net, behind its port buffer, now feeds the segment in place of the partition
   set head [$entry getNet]
@@ -41,6 +88,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $entry disconnect
   lassign [scan_link $chain $head $units] tail last
   $entry connect [scan_lockup $chain $tail $last]
+
+  # The entry latch stands beside the partition's pin, since its half cycle into the partition cannot
+  # cross the die; the run from the segment's last flop has the whole cycle.
+  set latch [lindex [dict get $::scan_lockups $chain] end]
+  set pin_box [$entry getBBox]
+  $latch setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [[$port getBBox] yMax]
   puts [format "SCAN chain %2d: %d top flops, %d lockup latches, into %s scan_in\[%d\], trees %s" $chain \
     [scan_flop_count $units] [llength [dict get $::scan_lockups $chain]] [$port getName] [expr {$chain % 2}] \
     [join [scan_tree_sequence $units] {, }]]

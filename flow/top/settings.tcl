@@ -1,5 +1,3 @@
-set_thread_count 4
-
 proc setting {name default} {
   if {[info exists ::env($name)]} {
     return $::env($name)
@@ -7,14 +5,16 @@ proc setting {name default} {
   return $default
 }
 
+set_thread_count [setting TOP_THREADS 4]
+
 # INPUTS
 set ::platform_dir [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set ::build_dir [setting TOP_BUILD build/top]
 set ::top_netlist [setting TOP_NETLIST $::build_dir/synth/rap_top.v]
 set ::top_sdc [setting TOP_SDC constraints/rap_top_func.sdc]
-set ::port_lef [setting PORT_LEF build/port/rap_port.lef]
-set ::port_lib_slow [setting PORT_LIB_SLOW build/port/rap_port_SS.lib]
-set ::port_lib_fast [setting PORT_LIB_FAST build/port/rap_port_FF.lib]
+set ::port_lef [setting PORT_LEF build/port/final/rap_port.lef]
+set ::port_lib_slow [setting PORT_LIB_SLOW build/port/final/rap_port_SS.lib]
+set ::port_lib_fast [setting PORT_LIB_FAST build/port/final/rap_port_FF.lib]
 file mkdir $::build_dir
 
 set ::macro_masters {fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64}
@@ -64,10 +64,16 @@ proc set_rc {} {
 }
 
 # STAGES
-proc read_stage {name} {
+# Behind the tree the constraints are read with the tree built, so that the port budgets count from
+# the registers' mean clock arrival.
+proc read_stage {name {tree_built 0}} {
   read_views
   read_db $::build_dir/$name.odb
+  set ::clock_tree_built $tree_built
   read_sdc $::top_sdc
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_rc
 }
 
@@ -133,4 +139,49 @@ proc regional_gates {} {
     dict set gates $region [lindex $found 0]
   }
   return [lsort -stride 2 -dictionary $gates]
+}
+
+# STAGE TIMING
+# Setup of every path group at the slow corner and hold at the fast one, with the worst paths of each
+# clock written to the stage's report.
+proc stage_group_slack {group corner delay} {
+  set paths [find_timing_paths -path_group $group -corner $corner -path_delay $delay -sort_by_slack \
+    -group_path_count 100000 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return [list "" 0.0 0]
+  }
+  set total 0.0
+  set failing 0
+  foreach path $paths {
+    set slack [expr {[$path slack] * 1e12}]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  return [list [expr {[[lindex $paths 0] slack] * 1e12}] $total $failing]
+}
+
+proc report_stage_timing {stage} {
+  set summary [open $::build_dir/${stage}_timing.txt w]
+  foreach {corner delay check} {slow max setup fast min hold} {
+    foreach group [sta::path_group_names] {
+      lassign [stage_group_slack $group $corner $delay] worst total failing
+      if {$worst eq ""} {
+        continue
+      }
+      puts $summary [format "%s %-20s %-4s %-5s WNS %8.1f ps TNS %10.1f ps, %d failing endpoints" \
+        [string toupper $stage] $group $corner $check $worst $total $failing]
+    }
+  }
+  close $summary
+  puts [exec cat $::build_dir/${stage}_timing.txt]
+  set report $::build_dir/${stage}_timing.rpt
+  report_checks -corner slow -path_delay max -group_path_count 5 -fields {cap slew fanout} -digits 1 > $report
+  report_checks -corner fast -path_delay min -group_path_count 5 -fields {cap slew fanout} -digits 1 >> $report
+  foreach corner {slow fast} {
+    report_clock_latency -scenes $corner -digits 1 >> $report
+    report_clock_skew -scenes $corner -digits 1 >> $report
+  }
+  report_design_area
 }

@@ -272,12 +272,21 @@ proc enable_registers {net depth passes} {
   return [lsort -unique $found]
 }
 
+# Their clock pins also move from the ungated tree to the trunk net at the gate's own clock pin.
+# Behind the ungated tree they were clocked about 100 ps after the gate, and the path to the gate's
+# enable lost that time.
 dict for {region gate} $::gates {
   set registers [enable_registers [[$gate findITerm ENA] getNet] 6 1]
   set box [$gate getBBox]
+  set gate_clock [[$gate findITerm CLK] getNet]
   foreach register $registers {
     if {![$register isPlaced]} {
       place_legal $register [microns [$box xMin]] [microns [$box yMin]]
+    }
+    set clock_pin [$register findITerm CLK]
+    if {[$clock_pin getNet] eq $ungated_out} {
+      $clock_pin disconnect
+      $clock_pin connect $gate_clock
     }
   }
   puts [format "GATE %-7s %-50s at %8.3f %7.3f, %d enable registers beside it" $region [$gate getName] \
