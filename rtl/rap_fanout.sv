@@ -410,9 +410,10 @@ module rap_fanout (
   end
 
   // ACTIVITY
+  // A retry push comes with the lookup's L2 stage valid, which the pipeline adds to the activity.
   always_comb begin
     fanout_busy = claim_valid || |desc_valid || walk_remaining != 9'd0 || read_pending || hold_valid;
-    fanout_busy = fanout_busy || |bc_valid || retry_nonempty || retry_push || |line_full;
+    fanout_busy = fanout_busy || |bc_valid || retry_nonempty || |line_full;
   end
 
 endmodule

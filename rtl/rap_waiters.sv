@@ -273,9 +273,12 @@ module rap_waiters (
   end
 
   // ACTIVITY
+  // Appends, supply takes and frees come from the lookup with its L2 or claim stage valid, which the
+  // pipeline adds to the fan-out's activity, so they are left out here. A refill needs a supply queue
+  // below two or a take. Both keep the path to the clock gate's enable short.
   always_comb begin
-    waiters_busy = |buffer_valid || append_valid || read_valid || read_pending;
-    waiters_busy = waiters_busy || free_claim_valid || free_step_valid || |supply_take || |refill;
+    waiters_busy = |buffer_valid || read_valid || read_pending;
+    waiters_busy = waiters_busy || supply_count[0] != 2'd2 || supply_count[1] != 2'd2;
   end
 
   // CHECKS
