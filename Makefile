@@ -139,19 +139,18 @@ synth-top: $(TOP_NETLIST)
 
 # TOP PLACEMENT
 # Each stage runs its script of flow/top from the repository root and keeps a stamp with the time of
-# the run, which the next stage's hash reads. A placement stage runs again when the netlist, the
-# partition's views, any placement script of flow/top or the stage before changes. The clock tree,
-# routing and finish stages read the settings, their own script and the stage before.
+# the run, which the next stage's hash reads. A stage runs again when the scripts that it sources or
+# the stage before change, and the floorplan also when the netlist or the partition's views do.
 TOP_ENV := TOP_BUILD=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) PORT_LEF=$(PORT_DIR)/final/rap_port.lef \
     PORT_LIB_SLOW=$(PORT_DIR)/final/rap_port_SS.lib PORT_LIB_FAST=$(PORT_DIR)/final/rap_port_FF.lib DONT_USE="$(DONT_USE)"
-TOP_BACKEND_SCRIPTS := flow/top/cts.tcl flow/top/groute.tcl flow/top/route.tcl flow/top/finish.tcl
-TOP_SCRIPTS := $(filter-out $(TOP_BACKEND_SCRIPTS),$(wildcard flow/top/*.tcl)) flow/scan_chains.tcl
-STAGE_INPUTS_top_floorplan := $(TOP_NETLIST) $(TOP_SDC) $(PORT_FINAL_VIEWS) $(TOP_SCRIPTS)
-STAGE_INPUTS_top_trunk_report := $(TOP_DIR)/floorplan.done $(TOP_SCRIPTS)
-STAGE_INPUTS_top_scan_swap := $(TOP_DIR)/floorplan.done $(TOP_SCRIPTS)
-STAGE_INPUTS_top_pdn := $(TOP_DIR)/scan_swap.done $(TOP_SCRIPTS)
-STAGE_INPUTS_top_place := $(TOP_DIR)/pdn.done $(TOP_SCRIPTS)
-STAGE_INPUTS_top_image := $(TOP_DIR)/place.done $(TOP_SCRIPTS)
+TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/top/,settings.tcl floorplan.tcl groups.tcl macros.tcl pins.tcl trunk.tcl)
+STAGE_INPUTS_top_floorplan := $(TOP_NETLIST) $(TOP_SDC) $(PORT_FINAL_VIEWS) $(TOP_FLOORPLAN_SCRIPTS)
+STAGE_INPUTS_top_trunk_report := $(TOP_DIR)/floorplan.done flow/top/settings.tcl flow/top/trunk_report.tcl
+STAGE_INPUTS_top_scan_swap := $(TOP_DIR)/floorplan.done flow/top/settings.tcl flow/top/scan_swap.tcl
+STAGE_INPUTS_top_pdn := $(TOP_DIR)/scan_swap.done flow/top/settings.tcl flow/top/pdn.tcl
+STAGE_INPUTS_top_place := $(TOP_DIR)/pdn.done $(addprefix flow/top/,settings.tcl place.tcl groups.tcl regions.tcl \
+    scan_stitch.tcl band_report.tcl) flow/scan_chains.tcl
+STAGE_INPUTS_top_image := $(TOP_DIR)/place.done flow/top/settings.tcl flow/top/image.tcl
 STAGE_INPUTS_top_cts := $(TOP_DIR)/place.done flow/top/settings.tcl flow/top/cts.tcl $(PNR_OPTIONS)
 STAGE_INPUTS_top_groute := $(TOP_DIR)/cts.done flow/top/settings.tcl flow/top/groute.tcl $(PNR_OPTIONS)
 STAGE_INPUTS_top_route := $(TOP_DIR)/groute.done flow/top/settings.tcl flow/top/route.tcl
@@ -172,7 +171,7 @@ $(TOP_DIR)/%.done: $(HASH)/top_%.sha
 	@date -u +%FT%T.%N > $@
 
 # The floorplan's picture is the image stage on the grid's database.
-STAGE_INPUTS_top_image_pdn := $(TOP_DIR)/pdn.done $(TOP_SCRIPTS)
+STAGE_INPUTS_top_image_pdn := $(TOP_DIR)/pdn.done flow/top/settings.tcl flow/top/image.tcl
 
 $(TOP_DIR)/image_pdn.done: $(HASH)/top_image_pdn.sha
 	@echo "stage top image of 2_pdn"
@@ -207,7 +206,14 @@ $(TOP_GDS): $(TOP_DIR)/6_final.def $(PORT_GDS) scripts/merge_gds.py
 	    --top rap_top --out $@ > $(TOP_DIR)/logs/merge_gds.log 2>&1 || { tail -5 $(TOP_DIR)/logs/merge_gds.log; exit 1; }
 	@tail -1 $(TOP_DIR)/logs/merge_gds.log
 
-final-top: $(TOP_DIR)/finish.done $(TOP_GDS)
+# The trunk report again, on the routed database and its extracted wires
+$(TOP_DIR)/trunk_report_6_final.txt: $(TOP_DIR)/finish.done flow/top/trunk_report.tcl
+	@echo "trunk report of 6_final"
+	@TOP_TRUNK_STAGE=6_final $(TOP_ENV) $(PNR) $(PNR_FLAGS) -log $(TOP_DIR)/logs/trunk_report_final.log \
+	    flow/top/trunk_report.tcl > /dev/null || { tail -20 $(TOP_DIR)/logs/trunk_report_final.log; exit 1; }
+	@grep '^TRUNK' $@
+
+final-top: $(TOP_DIR)/finish.done $(TOP_GDS) $(TOP_DIR)/trunk_report_6_final.txt
 
 # README PICTURE
 # The placed top's stage picture, scaled down for the README; metadata is stripped so that the file
@@ -261,6 +267,9 @@ else
 bench:
 	@echo "tb/bench.mk is missing"; exit 1
 endif
+
+# TARGETS THAT SIGN-OFF DOES NOT MEASURE
+include flow/targets.mk
 
 # SIGN-OFF
 early: $(PORT_DIR)/4_place.def $(TOP_NETLIST)

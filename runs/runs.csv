@@ -33,3 +33,4 @@ top-8,rap_top,global placement,8e1f80b,-70.2,-3538.5,,0.0932,,9551,60.9,stages o
 top-9,rap_top,global placement,8e1f80b,-51.1,-2319.6,,0.0960,,9675,61.0,region for the remote unit over the bay; clk_d2d +65.9 ps; worst pairs L2 to the fan-out descriptors; ring reset to u_port7 -61.4 ps in the path delay group; 3972 tracks over 115% and no gcell edge short; taken
 top-10,rap_top,clock tree,f84b5b0,-146.3,-3426.1,10.0,,,,61,routed partition views from synthesis on; placed clk_px +3.0 ps; RVT trees below the gates 248 to 356 ps; gate enables from the ungated tree; scan input into a d2d flop and an entry latch far from u_port7
 top-11,rap_top,clock tree,f84b5b0,-175.6,-605.4,10.0,,,,61,SLVT trees (lookup 220 to 255 ps); enable registers on the trunk at their gates; chains start on px flops; 12 failing ends: fan-out and issue gate enables from the waiter lists' refill and L2 results; 4644 hold buffers
+top-12,rap_top,clock tree,fff2076,0.3,0.0,9.3,,,,61,gate enables from the units' own state; 2784 hold buffers; flat shift hold -133.1 ps inside u_port1 (ring tree 163 to 367 ps deep; west pair's gates 76 ps late behind an entry latch at u_port4)

@@ -25,10 +25,10 @@ step() {
 # The mutants are drawn over every module of the top, the partition's included, so the partition's own
 # configuration runs the bench alone.
 bench_lane() {
-    step "sign-off lock, design, bench, mutants: rap_top" \
-        signoff run signoff/rap_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/check_rap_top
-    step "sign-off lock, design, bench: rap_port" \
-        signoff run signoff/rap_port.toml --only lock,design,bench -j 4 --out build/signoff/check_rap_port
+    step "sign-off lock, design, bench, coverage, mutants: rap_top" \
+        signoff run signoff/rap_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/check_rap_top
+    step "sign-off lock, design, bench, coverage: rap_port" \
+        signoff run signoff/rap_port.toml --only lock,design,bench,coverage -j 4 --out build/signoff/check_rap_port
 }
 
 # FLOW AND EARLY SIGN-OFF
@@ -42,7 +42,9 @@ flow_lane() {
     step "partition scan shift" make scan-sim-port
     step "scan shift check fails on its bad cases" make test-scan-sim
     step "partition views" make port-views
-    step "top synthesis" make synth-top
+    step "partition clock tree, routing and routed views" make final-port port-final-views
+    step "top synthesis on the routed partition views" make synth-top
+    step "target checks fail on their bad cases" make test-targets
     step "early sign-off: rap_port on its placed DEF" \
         signoff run signoff/rap_port.toml --early build/port/4_place.def -j 4
     step "early sign-off: rap_top on its synthesized netlist" \

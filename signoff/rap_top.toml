@@ -60,9 +60,9 @@ output_ns = [0.0, 2.0]
 # MACROS
 [[macro]]
 name = "rap_port"
-lef = "build/port/rap_port.lef"
+lef = "build/port/final/rap_port.lef"
 gds = "build/port/rap_port.gds"
-lib = { SS = "build/port/rap_port_SS.lib", TT = "build/port/rap_port_TT.lib", FF = "build/port/rap_port_FF.lib" }
+lib = { SS = "build/port/final/rap_port_SS.lib", TT = "build/port/final/rap_port_TT.lib", FF = "build/port/final/rap_port_FF.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -29,9 +29,8 @@ foreach region {lookup fanout issue} {
   lappend tree_roots [output_net [dict get $::gates $region]]
 }
 lappend tree_roots [$block findNet trunk_ungated_clk]
-foreach mux {u_d2d_root_mux.u_mux u_ring_root_mux.u_mux} {
-  lappend tree_roots [output_net [$block findInst $mux]]
-}
+lappend tree_roots [output_net [$block findInst u_d2d_root_mux.u_mux]]
+lappend tree_roots [$block findNet ring_top_clk]
 set tree_nets [lmap net $tree_roots {$net getName}]
 
 # CLOCK TREES

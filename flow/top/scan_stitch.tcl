@@ -68,11 +68,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lset pieces $chain [linsert [lindex $pieces $chain] 0 $unit]
 }
 
+# The enable registers are clocked from the trunk at their gates, so the entry latch behind the
+# segment's last flop, which stands at the partition's pin, must not hang on a trunk net.
+proc on_trunk {inst} {
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  return [expr {$driver ne "NULL" && [string match trunk_* [$driver getName]] && [$driver getName] ne "trunk_ungated"}]
+}
 proc top_scan_order {piece band} {
   set units [scan_order $piece $band]
   set head [lindex [px_units $units] 0]
   set index [lsearch -exact $units $head]
-  return [linsert [lreplace $units $index $index] 0 $head]
+  set units [linsert [lreplace $units $index $index] 0 $head]
+  if {[on_trunk [lindex $units end end]]} {
+    for {set index [expr {[llength $units] - 2}]} {$index > 0} {incr index -1} {
+      set unit [lindex $units $index]
+      if {![on_trunk [lindex $unit end]] && [scan_tree [lindex $unit end]] eq [scan_tree [lindex $units end end]]} {
+        set units [concat [lreplace $units $index $index] [list $unit]]
+        break
+      }
+    }
+  }
+  if {[on_trunk [lindex $units end end]]} {
+    error "scan: a segment ends on a register clocked from the trunk"
+  }
+  return $units
 }
 
 for {set chain 0} {$chain < $chains} {incr chain} {

@@ -243,6 +243,81 @@ foreach iterm $gate_pins {
   }
 }
 
+# RING TRUNK
+# In shift mode the scan clock reaches each partition on both clock pins, and the partition's ring to
+# px paths (the px reset echo) hold only while clk_ring arrives with clk_px. clk_ring therefore runs
+# beside the px trunk through the same stages, and two buffers beside each partition's clk_ring pin
+# stand for its gate. The top's own ring registers hang on a buffer of their own, whose tree is built
+# with the others.
+set ring_mux [[ord::get_db_block] findInst u_ring_root_mux.u_mux]
+set ring_root_net NULL
+foreach iterm [$ring_mux getITerms] {
+  if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+    set ring_root_net [$iterm getNet]
+  }
+}
+if {$ring_root_net eq "NULL"} {
+  error "the ring root mux drives no net"
+}
+set ring_port_pins {}
+set ring_top_pins {}
+foreach iterm [$ring_root_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  if {[[[$iterm getInst] getMaster] getName] eq "rap_port"} {
+    lappend ring_port_pins $iterm
+  } else {
+    lappend ring_top_pins $iterm
+  }
+  $iterm disconnect
+}
+if {[llength $ring_port_pins] != 8} {
+  error "expected eight partition clk_ring pins on the ring root net, found [llength $ring_port_pins]"
+}
+place_legal $ring_mux [expr {$::center_x + 3.0}] 0.6
+set ring_y [expr {$trunk_y + 2.16}]
+set ring_out [trunk_buffer ring_root [expr {$::center_x + 3.0}] 1.2 $ring_root_net]
+set ring_top_out [trunk_buffer ring_top [expr {$::center_x + 5.0}] 1.2 $ring_root_net]
+foreach iterm $ring_top_pins {
+  $iterm connect $ring_top_out
+}
+set ring_pair_nets {}
+dict for {side half} $halves {
+  lassign $half first half_x pair_low pair_high
+  set step [expr {($half_x - $::center_x) / $segments}]
+  set net [trunk_buffer ring_${side}_0 $::center_x $ring_y $ring_out]
+  for {set stage 1} {$stage < $segments} {incr stage} {
+    set net [trunk_buffer ring_${side}_$stage [expr {$::center_x + $stage * $step}] $ring_y $net]
+  }
+  set half_net [trunk_buffer ring_$side $half_x $ring_y $net]
+  set low_net [trunk_buffer ring_${side}_low $pair_low $ring_y $half_net]
+  set high_net [trunk_buffer ring_${side}_high $pair_high $ring_y $half_net]
+  foreach index [list $first [expr {$first + 1}]] {
+    dict set ring_pair_nets $index $low_net
+  }
+  foreach index [list [expr {$first + 2}] [expr {$first + 3}]] {
+    dict set ring_pair_nets $index $high_net
+  }
+}
+set ring_pin_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+foreach iterm $ring_port_pins {
+  regexp {u_port(\d+)} [[$iterm getInst] getName] -> index
+  lassign [partition_pin [$iterm getInst] clk_ring] pin_x
+  set net [dict get $ring_pair_nets $index]
+  foreach stage {0 1} {
+    set name ring_port${index}_$stage
+    set inst [odb::dbInst_create [ord::get_db_block] $ring_pin_master $name]
+    set output [odb::dbNet_create [ord::get_db_block] ${name}_clk]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    place_legal $inst $pin_x $gate_y
+    set net $output
+  }
+  $iterm connect $net
+}
+
 # ENABLE REGISTERS
 # The clock control's registers behind each gate's enable are placed beside the gate, since their path
 # to the gate loses the gate-to-leaf latency. The search runs through gates and through one register of
@@ -297,7 +372,7 @@ dict for {region gate} $::gates {
 # Double width on M6 and M7; a wire wider than 33 nm needs 72 nm to its neighbours on these layers.
 create_ndr -name trunk -width {M6:M7 0.064} -spacing {M6:M7 0.072}
 foreach net [concat $root_net $::trunk_nets] {
-  if {$net ne $ungated_out} {
+  if {$net ne $ungated_out && $net ne $ring_top_out} {
     assign_ndr -ndr trunk -net [$net getName]
   }
 }

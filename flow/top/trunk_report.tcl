@@ -1,17 +1,25 @@
 source flow/top/settings.tcl
-read_stage [setting TOP_TRUNK_STAGE 1_floorplan]
+set stage [setting TOP_TRUNK_STAGE 1_floorplan]
+read_stage $stage
 set ::gates [regional_gates]
 
 # TRUNK REPORT
 # Root pin to the CLK pin of each regional gate, late arrival with the SDC's driver and derates at
-# both corners, from the placed trunk with the double-width M6 and M7 resistance. The late arrival is
-# the capture clock of the enable's hold check, which every gate has.
+# both corners. On the routed database the extracted wires are read; before routing the placed trunk
+# is estimated with the double-width M6 and M7 resistance. The late arrival is the capture clock of
+# the enable's hold check, which every gate has.
 set_propagated_clock [get_clocks clk_px]
-set_wire_rc -clock -h_resistance [expr {1.18619E-02 / 2}] -h_capacitance 1.76146E-01 \
-  -v_resistance [expr {1.25311E-02 / 2}] -v_capacitance 1.47030E-01
-estimate_parasitics -placement
+if {[file exists $::build_dir/$stage.spef]} {
+  read_spef $::build_dir/$stage.spef
+  set report_file $::build_dir/trunk_report_$stage.txt
+} else {
+  set_wire_rc -clock -h_resistance [expr {1.18619E-02 / 2}] -h_capacitance 1.76146E-01 \
+    -v_resistance [expr {1.25311E-02 / 2}] -v_capacitance 1.47030E-01
+  estimate_parasitics -placement
+  set report_file $::build_dir/trunk_report.txt
+}
 
-set report [open $::build_dir/trunk_report.txt w]
+set report [open $report_file w]
 set failures 0
 set latencies {}
 foreach corner {slow fast} {
@@ -41,7 +49,7 @@ foreach corner {slow fast} {
     $corner $longest $spread $verdict]
 }
 close $report
-puts [exec cat $::build_dir/trunk_report.txt]
+puts [exec cat $report_file]
 if {$failures} {
   error "trunk report: $failures corner(s) over the limits"
 }
