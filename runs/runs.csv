@@ -34,3 +34,5 @@ top-9,rap_top,global placement,8e1f80b,-51.1,-2319.6,,0.0960,,9675,61.0,region f
 top-10,rap_top,clock tree,f84b5b0,-146.3,-3426.1,10.0,,,,61,routed partition views from synthesis on; placed clk_px +3.0 ps; RVT trees below the gates 248 to 356 ps; gate enables from the ungated tree; scan input into a d2d flop and an entry latch far from u_port7
 top-11,rap_top,clock tree,f84b5b0,-175.6,-605.4,10.0,,,,61,SLVT trees (lookup 220 to 255 ps); enable registers on the trunk at their gates; chains start on px flops; 12 failing ends: fan-out and issue gate enables from the waiter lists' refill and L2 results; 4644 hold buffers
 top-12,rap_top,clock tree,fff2076,0.3,0.0,9.3,,,,61,gate enables from the units' own state; 2784 hold buffers; flat shift hold -133.1 ps inside u_port1 (ring tree 163 to 367 ps deep; west pair's gates 76 ps late behind an entry latch at u_port4)
+top-13,rap_top,global route,fff2076,-175.3,-20910.8,10.0,,,,61,ring trunk; first global route after the tree: 4005 nets against 3698 tracks across the outer banks; GRT-0232 after repair; detailed routing not started
+port-final-04,rap_port,sign-off,f84b5b0,48.1,0.0,2.1,0,0,3848,59.0,full sign-off recorded on the layout of port-final-03: FAIL on mutants alone (23 of 30) and the stale record row
