@@ -213,16 +213,43 @@ $(TOP_DIR)/trunk_report_6_final.txt: $(TOP_DIR)/finish.done flow/top/trunk_repor
 	    flow/top/trunk_report.tcl > /dev/null || { tail -20 $(TOP_DIR)/logs/trunk_report_final.log; exit 1; }
 	@grep '^TRUNK' $@
 
-final-top: $(TOP_DIR)/finish.done $(TOP_GDS) $(TOP_DIR)/trunk_report_6_final.txt
+# The top's abstract and timing views, one corner per session
+TOP_VIEWS := $(TOP_DIR)/views/rap_top.lef $(foreach corner,SS TT FF,$(TOP_DIR)/views/rap_top_$(corner).lib)
+top_view = echo "top views $(1)" && $(TOP_ENV) CORNER=$(1) $(PNR) $(PNR_FLAGS) -log $(TOP_DIR)/logs/views_$(1).log \
+    flow/top/views.tcl > /dev/null || { tail -20 $(TOP_DIR)/logs/views_$(1).log; exit 1; }
+
+$(TOP_VIEWS) &: $(TOP_DIR)/finish.done flow/top/views.tcl
+	@$(call top_view,SS)
+	@$(call top_view,TT)
+	@$(call top_view,FF)
+
+final-top: $(TOP_DIR)/finish.done $(TOP_GDS) $(TOP_DIR)/trunk_report_6_final.txt $(TOP_VIEWS)
+
+# HAND-OFF
+# The views that chip integration takes, gathered in one folder for each level.
+HANDOFF := $(BUILD)/handoff
+
+handoff: final-port port-final-views final-top
+	@mkdir -p $(HANDOFF)/rap_port $(HANDOFF)/rap_top
+	@cp $(PORT_GDS) $(PORT_FINAL_VIEWS) $(PORT_DIR)/7_final.v $(PORT_DIR)/7_final.spef \
+	    constraints/rap_port_func.sdc constraints/rap_port_shift.sdc $(HANDOFF)/rap_port/
+	@cp $(TOP_GDS) $(TOP_VIEWS) $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(TOP_DIR)/trunk_report_6_final.txt \
+	    constraints/rap_top_func.sdc constraints/rap_top_shift.sdc $(HANDOFF)/rap_top/
+	@ls $(HANDOFF)/rap_port $(HANDOFF)/rap_top
 
 # README PICTURE
-# The placed top's stage picture, scaled down for the README; metadata is stripped so that the file
-# changes only with the layout.
-README_IMAGE := doc/images/rap_top_place.png
+# The routed top's picture, scaled down for the README; metadata is stripped so that the file changes
+# only with the layout.
+README_IMAGE := doc/images/rap_top.png
 
-$(README_IMAGE): $(TOP_DIR)/image.done
+$(TOP_DIR)/6_final.png: $(TOP_DIR)/finish.done flow/top/image.tcl
+	@echo "picture of 6_final"
+	@TOP_IMAGE_STAGE=6_final $(TOP_ENV) $(VIEWER_ENV) $(VIEWER) $(VIEWER_FLAGS) -log $(TOP_DIR)/logs/image_final.log \
+	    flow/top/image.tcl > /dev/null || { tail -20 $(TOP_DIR)/logs/image_final.log; exit 1; }
+
+$(README_IMAGE): $(TOP_DIR)/6_final.png
 	@mkdir -p $(@D)
-	@convert $(TOP_DIR)/3_place.png -resize 1400x -strip $@
+	@convert $< -resize 1400x -strip $@
 	@test $$(stat -c %s $@) -le 307200 || { echo "$@ is over 300 KB"; exit 1; }
 
 readme-image: $(README_IMAGE)
@@ -239,8 +266,8 @@ scan-sim-port: $(PORT_DIR)/4_place.v
 	@$(SCAN_SHIFT) --top rap_port --netlist $< --clock clk_px --clock clk_ring --tie scan_en=1 \
 	    --threads $(THREADS) --work $(PORT_DIR)/scan_shift
 
-scan-sim-top: $(TOP_DIR)/3_place.v $(PORT_DIR)/4_place.v
-	@$(SCAN_SHIFT) --top rap_top --netlist $(TOP_DIR)/3_place.v --netlist $(PORT_DIR)/4_place.v \
+scan-sim-top: $(TOP_DIR)/6_final.v $(PORT_DIR)/7_final.v
+	@$(SCAN_SHIFT) --top rap_top --netlist $(TOP_DIR)/6_final.v --netlist $(PORT_DIR)/7_final.v \
 	    $(addprefix --model ,$(MACRO_MODELS)) --clock scan_clk --tie scan_mode=1 --tie scan_en=1 \
 	    --tie rst_px_n=1 --tie rst_d2d_n=1 --tie rst_ring_n=1 --threads $(THREADS) --work $(TOP_DIR)/scan_shift
 
@@ -279,10 +306,16 @@ early: $(PORT_DIR)/4_place.def $(TOP_NETLIST)
 check:
 	@scripts/check.sh
 
-signoff: place-port port-views place-top
-	@signoff run signoff/rap_port.toml -j $(THREADS)
-	@signoff run signoff/rap_top.toml -j $(THREADS)
+# Both levels from a clean checkout to GDS, the sign-off of each, then the project's own checks. Every
+# step runs, and the target fails at the end if any failed.
+signoff: final-port port-final-views place-top final-top
+	@status=0; \
+	signoff run signoff/rap_port.toml -j $(THREADS) || status=1; \
+	signoff run signoff/rap_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory check-targets || status=1; \
+	$(MAKE) --no-print-directory scan-sim-top || status=1; \
+	exit $$status
 
-.PHONY: FORCE synth-port place-port port-views equiv-port check-floorplan test-checks synth-top top-floorplan top-trunk top-pdn top-place top-image place-top top-cts top-groute top-route top-finish final-top readme-image \
+.PHONY: FORCE synth-port place-port port-views equiv-port check-floorplan test-checks synth-top top-floorplan top-trunk top-pdn top-place top-image place-top top-cts top-groute top-route top-finish final-top handoff readme-image \
     model bench early check signoff top-scan \
     scan-sim-port scan-sim-top test-scan-sim

@@ -37,17 +37,17 @@ The die stacks from south to north:
      - 46.80
      - ``fakeram7_64x256`` height
    * - north strip
-     - 11.61
-     - one row less than the band, so that the gap stays under 12 um after place_macro's track snap
-       raises the banks by 0.03 um
+     - 23.49
+     - a logic area, 24 um less one row for place_macro's track snap; it gives the routes round the
+       outer banks of each pair the horizontal tracks that 11.61 um could not (run top-13)
    * - die
-     - 153.36
+     - 165.24
      - sum, rounded to whole rows
 
 From west to east the row is a 6.05 um edge channel for the ring pins and their buffers, partitions
 0 to 3 at a pitch of the partition width plus a 4 um channel, the 64.04 um bay, partitions 4 to 7,
 and the east edge channel. With the 87.26 um abstract that is 798.55 um, so the die is 798.55 x
-153.36 um, 5.2:1. All eight partitions are R0 and stand 4.08 um above the south edge.
+165.24 um, 4.8:1. All eight partitions are R0 and stand 4.08 um above the south edge.
 
 Channels
 ========
@@ -83,12 +83,11 @@ that holds no planned logic region. Each is at most 12 um:
    * - bank to waiter SRAM
      - 2.05
      - inner bank's back and the waiter SRAM's back
-   * - north strip
-     - 11.76
-     - banks and die edge
-
-The bank pairs' columns, the center between the waiter SRAMs and the bay's south part are logic
-regions, not channels.
+The bank pairs' columns with the north strip above them, the center between the waiter SRAMs and the
+bay's south part are logic regions, not channels. Up to run top-13 the north strip was an 11.76 um
+channel between the banks and the die edge. Global routing after the clock tree then stopped with
+4,005 nets against 3,698 tracks across the outer bank of each pair, so the strip became a logic
+area of 23.49 um, and each pair's region takes it in.
 
 Macros
 ======

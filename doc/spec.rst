@@ -572,10 +572,11 @@ are ICG cells behind ``rap_clock_gate``, with the test enable on ``scan_en``.
    * - ``clk_issue``
      - ``issue_active``, ``lookup_active``, ``fanout_active`` or the registered px reset
 
-The partition enables come from registers on the ungated trunk, registered in the cycle before the
-gate edge that they open. Those registers capture port and partition paths, so they are clocked at
-the mean leaf latency, not at the gate's, and their path to the gate loses the gate-to-leaf latency
-(about 250 ps). They are placed beside their gate. The top's busy register of each partition resets
+The partition enables come from registers on the ungated clock, registered in the cycle before the
+gate edge that they open. They are placed beside their gate and take their clock from the trunk net
+that clocks the gate, so their path to the gate has the whole cycle. Their inputs from the top pins
+and the partitions lose the gate-to-leaf latency instead (about 250 ps), which those short paths can
+spare. Clocked from the ungated tree, the enable path lost it and missed by up to 146 ps (run top-10). The top's busy register of each partition resets
 to 1, so the gate stays open after reset until the initial credits are out. The partition's own busy
 is itself a register, so the top sees it two cycles after its cause.
 
@@ -584,6 +585,20 @@ lead the edge they open by one cycle, ORed with ``crossing_pending`` and a regis
 that holds the top gates open while the reset lasts. A unit's ``*_active`` output is 1 in every cycle
 in which one of its registers must capture something at the next edge, including a pulse that another
 unit sends it (second steps into the arbiter, L3 and the claim into the fan-out and the waiter lists).
+These paths are captured at the gate, about 250 ps before the units' registers, so each enable must be
+a shallow function of registers. The waiter lists and the fan-out count only their own state. Every
+append, supply take, free and retry push that the lookup sends them comes with its L2 or claim stage
+valid (``lookup_handoff``), which ``fanout_active`` adds, and a refill of the free-entry supply needs a
+supply queue below two entries or a take. Built from the late L2 results and the 256-entry free
+search, the fan-out enable missed by 175.6 ps (run top-11).
+
+Below the top gates, on the ungated tap and from the d2d root mux, the clock trees are built of SLVT
+buffers with a skew bound of 40 ps. ``clk_ring`` runs as a second trunk beside the px trunk, through
+the same stages, with two buffers at each partition's ``clk_ring`` pin in place of the gate. In mode
+``shift`` the scan clock reaches both clock pins of each partition through these trunks, and the
+partition's ring-to-px paths without a lockup latch (its px reset echo) hold only while the two arrive
+together. A tree built from the ring mux spread over 200 ps and failed them by 133 ps in flat timing
+(run top-12). The top's own ring registers have a tree of their own.
 
 On the ungated trunk stay only the registers that must see events while a gate is closed: the wake,
 busy and enable registers, the egress credit counters and the acknowledge release, the reset
@@ -740,8 +755,11 @@ Routing
     trunk, about 890 nets. The horizontal tracks there are M4 and M6 in the band (250 + 187), M6 over
     the bank (731 at 64 nm over 46.8 um) and M4 and M6 north of it (275 + 206), about 1,650 in all,
     so the demand is a little over half. The band alone carries the request buses and gate nets, about 200
-    nets against 437 tracks. These are track counts, not a route. Global route of the top gives the
-    real figure.
+    nets against 437 tracks. These are track counts, not a route. The first global route after the
+    clock tree counted 4,005 nets across the outer bank of each pair against 3,698 tracks, with the
+    buffered broadcast, the hold buffers and the pair traffic, and stopped short (run top-13). The
+    space north of the banks therefore became a logic area of 23.49 um, part of each pair's region,
+    which makes the die 798.55 x 165.24 um (4.8:1).
 
 Layers and pins
     Partitions route on M1 to M6 and leave M7 to the top. The top routes to M7 and crosses the

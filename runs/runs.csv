@@ -36,3 +36,4 @@ top-11,rap_top,clock tree,f84b5b0,-175.6,-605.4,10.0,,,,61,SLVT trees (lookup 22
 top-12,rap_top,clock tree,fff2076,0.3,0.0,9.3,,,,61,gate enables from the units' own state; 2784 hold buffers; flat shift hold -133.1 ps inside u_port1 (ring tree 163 to 367 ps deep; west pair's gates 76 ps late behind an entry latch at u_port4)
 top-13,rap_top,global route,fff2076,-175.3,-20910.8,10.0,,,,61,ring trunk; first global route after the tree: 4005 nets against 3698 tracks across the outer banks; GRT-0232 after repair; detailed routing not started
 port-final-04,rap_port,sign-off,f84b5b0,48.1,0.0,2.1,0,0,3848,59.0,full sign-off recorded on the layout of port-final-03: FAIL on mutants alone (23 of 30) and the stale record row
+top-14,rap_top,global route,fff2076,-265.2,-117825.5,10.0,,,,57,north strip a 23.49 um logic area (die 798.55 x 165.24 um); global route without gcell edges short; repair on global routes taken back for hold; broadcast retry mask and pair 1 to center paths fail

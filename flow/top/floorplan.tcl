@@ -8,7 +8,9 @@ set_rc
 
 # DIE
 # Partition row along the south edge, band, bank strip and north strip, all in whole rows; every
-# figure is derived in the floorplan document.
+# figure is derived in the floorplan document. The north strip is a logic area of about 24 um: at
+# 12 um, 4,005 nets had 3,698 tracks across the outer banks of each pair after the clock tree, and
+# global routing stopped short (run top-13).
 set block [ord::get_db_block]
 set port_master [[ord::get_db] findMaster rap_port]
 set bank_master [[ord::get_db] findMaster fakeram7_64x256]
@@ -30,7 +32,7 @@ set ::channel 4.0                                          ;# between partitions
 set ::bay [whole_sites 64.0]                                ;# between partitions 3 and 4
 set ::south_channel [whole_rows $::channel]
 set ::band [expr {floor(12.0 / $::row_height) * $::row_height}]
-set ::north_strip [expr {(floor(12.0 / $::row_height) - 1) * $::row_height}]   ;# one row spare for the macro snap
+set ::north_strip [expr {(floor(24.0 / $::row_height) - 1) * $::row_height}]   ;# one row spare for the macro snap
 set ::edge_channel [whole_sites 6.0]                       ;# ring pins and their buffers
 set ::port_pitch [whole_sites [expr {$::port_width + $::channel}]]
 

@@ -1,7 +1,7 @@
 source flow/top/settings.tcl
 read_stage 5_groute 1
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M7 0.10
 
 # DETAILED ROUTE
 # The global routes are read back from the guides of the stage before.

@@ -141,6 +141,11 @@ proc regional_gates {} {
   return [lsort -stride 2 -dictionary $gates]
 }
 
+# OPTIONS OF THE PLACE-AND-ROUTE TOOL
+# A tool with more options than OpenROAD for a step gives them through the hook that the back-end
+# stages source after these; plain OpenROAD takes none.
+proc clock_skew_option {limit} { return {} }
+
 # STAGE TIMING
 # Setup of every path group at the slow corner and hold at the fast one, with the worst paths of each
 # clock written to the stage's report.

@@ -246,8 +246,9 @@ foreach iterm $gate_pins {
 # RING TRUNK
 # In shift mode the scan clock reaches each partition on both clock pins, and the partition's ring to
 # px paths (the px reset echo) hold only while clk_ring arrives with clk_px. clk_ring therefore runs
-# beside the px trunk through the same stages, and two buffers beside each partition's clk_ring pin
-# stand for its gate. The top's own ring registers hang on a buffer of their own, whose tree is built
+# beside the px trunk through the same stages, and a buffer beside each partition's clk_ring pin
+# stands for its gate. With two, clk_ring came 16 ps after clk_px in shift mode (run top-13), on top of
+# the partition's own ring tree, which is 15 ps longer than its px tree. The top's own ring registers hang on a buffer of their own, whose tree is built
 # with the others.
 set ring_mux [[ord::get_db_block] findInst u_ring_root_mux.u_mux]
 set ring_root_net NULL
@@ -300,22 +301,17 @@ dict for {side half} $halves {
     dict set ring_pair_nets $index $high_net
   }
 }
-set ring_pin_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set ring_pin_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach iterm $ring_port_pins {
   regexp {u_port(\d+)} [[$iterm getInst] getName] -> index
   lassign [partition_pin [$iterm getInst] clk_ring] pin_x
-  set net [dict get $ring_pair_nets $index]
-  foreach stage {0 1} {
-    set name ring_port${index}_$stage
-    set inst [odb::dbInst_create [ord::get_db_block] $ring_pin_master $name]
-    set output [odb::dbNet_create [ord::get_db_block] ${name}_clk]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $output
-    place_legal $inst $pin_x $gate_y
-    set net $output
-  }
-  $iterm connect $net
+  set inst [odb::dbInst_create [ord::get_db_block] $ring_pin_master ring_port$index]
+  set output [odb::dbNet_create [ord::get_db_block] ring_port${index}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect [dict get $ring_pair_nets $index]
+  [$inst findITerm Y] connect $output
+  place_legal $inst $pin_x $gate_y
+  $iterm connect $output
 }
 
 # ENABLE REGISTERS
