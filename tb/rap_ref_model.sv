@@ -247,6 +247,20 @@ module rap_ref_model
     px_recovering = 1;
   endfunction
 
+  // The partitions leave a px reset only at px_ready, which waits until every line requested on the
+  // link before the reset has come back, so the first request credit follows the last such return.
+  function automatic void check_drained(int port);
+    int shown;
+    shown = 0;
+    foreach (live[entry]) begin
+      if (live[entry].px_epoch != px_epoch && shown < 4) begin
+        report_error($sformatf("port %0d: request credit after the px reset while the remote request of line 0x%010h (entry 0x%03h, sent at %0.3f ns) is still outstanding on the link",
+                               port, live[entry].line, entry, live[entry].sent));
+        shown++;
+      end
+    end
+  endfunction
+
   // D2D RESET
   function automatic void on_d2d_reset();
     d2d_resets++;
@@ -404,6 +418,9 @@ module rap_ref_model
           req_credit_out[p]++;
           if (req_credit_out[p] > (queue_depth > 0 ? queue_depth : QUEUE_DEPTH_MAX)) begin
             report_error($sformatf("port %0d: %0d request credits outstanding", p, req_credit_out[p]));
+          end
+          if (px_recovering) begin
+            check_drained(p);
           end
           px_recovering = 0;
         end
@@ -626,8 +643,11 @@ module rap_ref_model
       end
       d2d_in_reset = 1;
       d2d_reset_cycles++;
-      if (d2d_reset_cycles > 3 && (rmt_req_valid || rmt_rsp_credit || rmt_inv_credit || rmt_ack_valid)) begin
-        report_error("remote port active during the d2d reset");
+      // The reset synchronizer asserts at once, so the first rising edge in the reset clears every
+      // d2d output register, and from the second falling edge on no output may be active.
+      if (d2d_reset_cycles >= 2 && (rmt_req_valid || rmt_rsp_credit || rmt_inv_credit || rmt_ack_valid)) begin
+        report_error($sformatf("remote port active in cycle %0d of the d2d reset: rmt_req_valid %b, rmt_rsp_credit %b, rmt_inv_credit %b, rmt_ack_valid %b",
+                               d2d_reset_cycles, rmt_req_valid, rmt_rsp_credit, rmt_inv_credit, rmt_ack_valid));
       end
     end else begin
       d2d_in_reset = 0;

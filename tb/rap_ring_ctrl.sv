@@ -21,6 +21,13 @@ module rap_ring_ctrl
   packet_t    received [$];
   int         accesses = 0;
   realtime    longest_access = 0;
+  bit         scan_owned = 0;      // the sequencer drives the ring on scan_clk, the monitor rests
+
+  task automatic drive_byte(logic valid, logic frame, logic [7:0] data);
+    ring_in_valid = valid;
+    ring_in_frame = frame;
+    ring_in_data = data;
+  endtask
 
   initial begin
     ring_in_data = '0;
@@ -39,7 +46,10 @@ module rap_ring_ctrl
   // RING OUTPUT MONITOR
   always @(negedge clk_ring) begin
     packet_t packet;
-    if (!rst_ring_n) begin
+    if (scan_owned) begin
+      collecting = 0;
+      collected.delete();
+    end else if (!rst_ring_n) begin
       collecting = 0;
       collected.delete();
       reset_cycles++;

@@ -1322,13 +1322,23 @@ module rap_tb;
       lines_before = stop_lines[port];
       push_request(port, random_line(), 0);
       wait_lines(port, lines_before + 1, 2000.0, "a single read");
-      px_cycles(random_range(150, 300));
+
+      // every gate closed once the read and its credits are done
+      px_cycles(100);
+      gates_closed_expected = 1;
+      px_cycles(40);
+      gates_closed_expected = 0;
+      gate_idle_windows++;
+      px_cycles(random_range(10, 160));
     end
     check_return_latency = 0;
     $display("FIGURE return_latency_ns %0.3f", u_model.max_return_latency);
     $display("FIGURE request_pin_latency_ns %0.3f", u_model.max_request_latency);
     if (u_model.return_latency_samples < 16) begin
       report_error($sformatf("idle_wake: %0d return latencies measured, expected 16", u_model.return_latency_samples));
+    end
+    if (!gate_probe_bound) begin
+      note("clock gates not checked: the design has no clock control module to probe");
     end
 
     // invalidations into an idle block
@@ -1467,6 +1477,32 @@ module rap_tb;
       stop_configure(p, 250, p < 4 ? WAKE_HIGH : WAKE_RULE);
     end
     px_cycles(1500);
+
+    // Every return held on the link through a px reset, for longer than the table clear and the
+    // d2d side's count could take, so the ports may not get a credit before the returns come.
+    home_return_hold = 1;
+    px_cycles(200);
+    stop_traffic();
+    px_cycles(60);
+    if (home_outstanding == 0) begin
+      report_error("reset_px: no remote request outstanding when the returns are held");
+    end
+    pulse_px_reset(6);
+    px_cycles(1200);
+    for (int p = 0; p < PORTS; p++) begin
+      if (stop_ready[p]) begin
+        report_error($sformatf("port %0d: request credit after a px reset while %0d remote requests wait on the link",
+                               p, home_outstanding));
+      end
+    end
+    home_return_hold = 0;
+    start = $realtime;
+    wait_ready(20000.0, "after a px reset with the returns held");
+    note($sformatf("ports ready %0.1f ns after the held returns were released", $realtime - start));
+    for (int p = 0; p < PORTS; p++) begin
+      stop_configure(p, 250, p < 4 ? WAKE_HIGH : WAKE_RULE);
+    end
+    px_cycles(1000);
     drain(30000.0);
     check_port_counters();
     ring_expect(TOP_NODE, 8'h20, 32'h0, "top DROPS, which counts no drop of a px reset");
@@ -1603,6 +1639,62 @@ module rap_tb;
     end
     drain(20000.0);
     set_retry_delay(16);
+    scan_mode_ring_case();
+  endtask
+
+  // SCAN MODE
+  // With scan_mode at 1 every root takes scan_clk and each reset follows its pin directly. A byte
+  // with hops 15 passes all nine nodes while rst_ring_n is high and none while it is low. The block is
+  // idle, so the px and d2d domains only idle on scan_clk meanwhile.
+  task automatic scan_mode_ring_case();
+    int          seen;
+    int          edge_count;
+    logic [7:0]  last_byte;
+    logic        last_frame;
+
+    gate_checks_off = 1;
+    u_ring.scan_owned = 1;
+    px_cycles(4);
+    scan_mode = 1'b1;
+    note("scan mode on");
+    for (int held = 0; held < 2; held++) begin
+      @(negedge scan_clk);
+      rst_ring_n = held ? 1'b0 : 1'b1;
+      repeat (3) @(negedge scan_clk);
+      u_ring.drive_byte(1'b1, 1'b1, 8'hF0);
+      @(negedge scan_clk);
+      u_ring.drive_byte(1'b0, 1'b0, 8'h00);
+      seen = 0;
+      edge_count = 0;
+      last_byte = '0;
+      last_frame = 1'b0;
+      for (int cycle = 2; cycle <= 14; cycle++) begin
+        @(negedge scan_clk);
+        if (ring_out_valid === 1'b1) begin
+          seen++;
+          edge_count = cycle;
+          last_byte = ring_out_data;
+          last_frame = ring_out_frame;
+        end
+      end
+      if (!held && (seen != 1 || edge_count != 9 || last_byte !== 8'h60 || last_frame !== 1'b1)) begin
+        report_error($sformatf("scan mode, rst_ring_n high: %0d bytes at ring_out, the last 0x%02h (frame %b) after %0d scan_clk edges, expected one framed byte 0x60 after 9",
+                               seen, last_byte, last_frame, edge_count));
+      end
+      if (held && seen != 0) begin
+        report_error($sformatf("scan mode, rst_ring_n low: %0d bytes passed the ring held in reset", seen));
+      end
+    end
+    rst_ring_n = 1'b1;
+    @(negedge scan_clk);
+    scan_mode = 1'b0;
+    note("scan mode off");
+    repeat (4) @(negedge clk_ring);
+    #(STEP);
+    u_ring.scan_owned = 0;
+    px_cycles(8);
+    gate_checks_off = 0;
+    ring_expect(TOP_NODE, 8'h00, 32'h5250_0200, "top ID after scan mode");
   endtask
 
   // REGISTERS
@@ -1756,6 +1848,13 @@ module rap_tb;
       report_error($sformatf("ring: an access took %0.0f ns", u_ring.longest_access));
     end
 
+    // The last access of the other nodes before the px reset is a write, which the reset must not repeat
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != 6) begin
+        ring_write(port_hops(p), 8'h04, 32'h20 + 32'(p));
+      end
+    end
+
     // access during a px reset is made after the reset, so it reads the reset value
     ring_write(port_hops(6), 8'h04, 32'h44);
     ring_expect(port_hops(6), 8'h04, 32'h44, "port 6 CONTROL");
@@ -1765,6 +1864,9 @@ module rap_tb;
     px_cycles(4);
     ring_expect(port_hops(6), 8'h04, 32'h10, "port 6 CONTROL read during a px reset");
     wait_ready(20000.0, "after the px reset");
+    for (int p = 0; p < PORTS; p++) begin
+      ring_expect(port_hops(p), 8'h04, 32'h10, $sformatf("port %0d CONTROL after a px reset that followed a write", p));
+    end
     ring_expect(port_hops(6), 8'h08, 32'h0, "port 6 REQUESTS after the px reset");
     ring_expect(TOP_NODE, 8'h08, 32'h0, "top REQUESTS after the px reset");
     all_stops(200, WAKE_HIGH);
@@ -1998,3 +2100,125 @@ module rap_tb;
   end
 
 endmodule
+
+// PROBES
+// Bound into an RTL module of the top. A netlist has no such module, so the bind then places nothing
+// and the probe's flag stays 0.
+module rap_gate_probe
+  import rap_tb_pkg::*;
+(
+  input  logic       clk_px,
+  input  logic       rst_px,
+  input  logic [7:0] port_wake,
+  input  logic [7:0] port_req_valid,
+  input  logic [7:0] port_rsp_credit,
+  input  logic [7:0] port_busy,
+  input  logic [7:0] clk_port,
+  input  logic       clk_lookup,
+  input  logic       clk_fanout,
+  input  logic       clk_issue
+);
+  timeunit 1ns;
+  timeprecision 100fs;
+
+  localparam int GATES = PORTS + 3;
+
+  initial begin
+    gate_probe_bound = 1;
+  end
+
+  // GATED EDGES
+  int edges [GATES];
+  int seen [GATES];
+
+  initial begin
+    foreach (edges[g]) begin
+      edges[g] = 0;
+      seen[g] = 0;
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    always @(posedge clk_port[p]) begin
+      edges[p]++;
+    end
+  end
+
+  always @(posedge clk_lookup) begin
+    edges[PORTS]++;
+  end
+
+  always @(posedge clk_fanout) begin
+    edges[PORTS + 1]++;
+  end
+
+  always @(posedge clk_issue) begin
+    edges[PORTS + 2]++;
+  end
+
+  function automatic string gate_name(int g);
+    if (g < PORTS) begin
+      return $sformatf("clk_port[%0d]", g);
+    end
+    return g == PORTS ? "clk_lookup" : (g == PORTS + 1 ? "clk_fanout" : "clk_issue");
+  endfunction
+
+  // PARTITION GATES OPEN
+  // A partition's gate passes the edge after the top samples its wake, request valid, response
+  // credit or busy at 1, and the three edges after that. Sources are read a fraction of a picosecond
+  // after the falling edge, when the values that the next rising edge samples have settled, and each
+  // check looks at the rising edge just passed. history[k] holds the sources sampled k edges before
+  // the next one.
+  logic [PORTS-1:0] history [5];
+
+  initial begin
+    foreach (history[k]) begin
+      history[k] = '0;
+    end
+  end
+
+  always @(negedge clk_px) begin
+    logic [PORTS-1:0] must_open;
+    bit               passed;
+    #(0.0002);
+    must_open = history[1] | history[2] | history[3] | history[4];
+    for (int g = 0; g < GATES; g++) begin
+      passed = edges[g] != seen[g];
+      seen[g] = edges[g];
+      if (gate_checks_off || rst_px !== 1'b0) begin
+        continue;
+      end
+      if (g < PORTS && must_open[g] && !passed) begin
+        report_error($sformatf("%s did not pass the edge at %0.3f ns, within three cycles after the top sampled wake, request valid, response credit or busy",
+                               gate_name(g), $realtime - period_px / 2.0));
+      end
+      if (gates_closed_expected && passed) begin
+        report_error($sformatf("%s passed an edge at %0.3f ns while the block is idle", gate_name(g),
+                               $realtime - period_px / 2.0));
+      end
+    end
+    for (int k = 4; k > 1; k--) begin
+      history[k] = history[k - 1];
+    end
+    history[1] = history[0];
+    if (rst_px !== 1'b0 || gate_checks_off) begin
+      history[0] = '0;
+    end else begin
+      history[0] = port_wake | port_req_valid | port_rsp_credit | port_busy;
+    end
+  end
+
+endmodule
+
+bind rap_clock_control rap_gate_probe u_gate_probe (
+  .clk_px          (clk_px),
+  .rst_px          (rst_px),
+  .port_wake       (port_wake),
+  .port_req_valid  (port_req_valid),
+  .port_rsp_credit (port_rsp_credit),
+  .port_busy       (port_busy),
+  .clk_port        (clk_port),
+  .clk_lookup      (clk_lookup),
+  .clk_fanout      (clk_fanout),
+  .clk_issue       (clk_issue)
+);

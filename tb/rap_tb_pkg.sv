@@ -207,4 +207,11 @@ package rap_tb_pkg;
   // REFERENCE MODEL CONTROL
   bit            check_return_latency = 0;
 
+  // PROBES BOUND INTO THE RTL
+  // A netlist has none of the bound modules, so its runs report that these were not measured.
+  bit            gate_probe_bound = 0;
+  bit            gate_checks_off = 0;                  // scan mode, where the trunk is scan_clk
+  bit            gates_closed_expected = 0;            // idle window, no gate may pass an edge
+  int            gate_idle_windows = 0;
+
 endpackage
