@@ -116,6 +116,12 @@ module rap_ref_model
   realtime max_request_latency = 0;
   realtime max_return_latency = 0;
   int      return_latency_samples = 0;
+  int      max_request_cycles = 0;
+  int      min_request_cycles = 1000;
+  int      request_cycle_samples = 0;
+  int      max_return_cycles = 0;
+  int      min_return_cycles = 1000;
+  int      return_cycle_samples = 0;
   bit      order_violation [PORTS];
   string   order_messages [PORTS][$];
   bit      request_log_enable = 0;
@@ -296,6 +302,7 @@ module rap_ref_model
     return_t       ret;
     realtime       latency;
     int            marked_serial;
+    int            cycles;
 
     responses++;
     if (!pending[port].exists(int'(txn))) begin
@@ -383,6 +390,18 @@ module rap_ref_model
       if (latency > 11.0 + 0.001) begin
         report_error($sformatf("port %0d: first beat %0.3f ns after the edge that sampled the second beat on rmt_rsp, limit 11.0 ns",
                                port, latency));
+      end
+
+      // clk_px edges after the return buffer's write of the second beat, up to the first beat's edge
+      if (return_write_time.exists(int'(serial))) begin
+        cycles = int'($ceil((beat0_time - return_write_time[int'(serial)]) / period_px - 0.001));
+        return_cycle_samples++;
+        max_return_cycles = cycles > max_return_cycles ? cycles : max_return_cycles;
+        min_return_cycles = cycles < min_return_cycles ? cycles : min_return_cycles;
+        if (cycles > RETURN_FIRST_BEAT_LIMIT) begin
+          report_error($sformatf("port %0d: first beat of line 0x%010h registered %0d clk_px cycles after the return buffer's write of its second beat, limit %0d",
+                                 port, line, cycles, RETURN_FIRST_BEAT_LIMIT));
+        end
       end
     end
   endfunction
@@ -486,6 +505,7 @@ module rap_ref_model
   function automatic void take_remote_request(realtime now);
     remote_request_t request;
     realtime         oldest;
+    int              cycles;
 
     remote_requests++;
     if (rmt_req_credits <= 0) begin
@@ -550,6 +570,18 @@ module rap_ref_model
       if (oldest >= 0 && now - oldest > 30.0) begin
         report_error($sformatf("remote request for line 0x%010h %0.3f ns after its mesh request, without contention",
                                request.line, now - oldest));
+      end
+
+      // Cycle 1 is the edge that sampled the mesh request, and the crossing write counts as its own cycle
+      if (oldest >= 0 && crossing_write_time.exists(request.line)) begin
+        cycles = int'((crossing_write_time[request.line] - oldest) / period_px) + 1;
+        request_cycle_samples++;
+        max_request_cycles = cycles > max_request_cycles ? cycles : max_request_cycles;
+        min_request_cycles = cycles < min_request_cycles ? cycles : min_request_cycles;
+        if (cycles > REQUEST_CROSSING_LIMIT) begin
+          report_error($sformatf("request crossing written for line 0x%010h in cycle %0d after the port sampled it, limit %0d",
+                                 request.line, cycles, REQUEST_CROSSING_LIMIT));
+        end
       end
     end
   endfunction

@@ -1337,6 +1337,19 @@ module rap_tb;
     if (u_model.return_latency_samples < 16) begin
       report_error($sformatf("idle_wake: %0d return latencies measured, expected 16", u_model.return_latency_samples));
     end
+    if (issue_probe_bound && return_probe_bound) begin
+      note($sformatf("request crossing written in cycle %0d to %0d, first beat out %0d to %0d cycles after the return buffer write",
+                     u_model.min_request_cycles, u_model.max_request_cycles, u_model.min_return_cycles,
+                     u_model.max_return_cycles));
+      $display("FIGURE request_crossing_cycles %0d", u_model.max_request_cycles);
+      $display("FIGURE return_first_beat_cycles %0d", u_model.max_return_cycles);
+      if (u_model.request_cycle_samples < 16 || u_model.return_cycle_samples < 16) begin
+        report_error($sformatf("idle_wake: %0d request and %0d return latencies counted in cycles, expected 16 each",
+                               u_model.request_cycle_samples, u_model.return_cycle_samples));
+      end
+    end else begin
+      note("latency budgets not counted in cycles: the design has no request crossing or return buffer module to probe");
+    end
     if (!gate_probe_bound) begin
       note("clock gates not checked: the design has no clock control module to probe");
     end
@@ -2102,8 +2115,51 @@ module rap_tb;
 endmodule
 
 // PROBES
-// Bound into an RTL module of the top. A netlist has no such module, so the bind then places nothing
-// and the probe's flag stays 0.
+// These modules are bound into RTL modules of the top. A netlist has no such modules, so the binds
+// then place nothing and the probes' flags stay 0.
+module rap_issue_probe
+  import rap_tb_pkg::*;
+(
+  input  logic        write_clk,
+  input  logic        write_enable,
+  input  logic [63:0] write_data
+);
+
+  initial begin
+    issue_probe_bound = 1;
+  end
+
+  // write port of the request crossing's line macro
+  always @(posedge write_clk) begin
+    if (write_enable === 1'b1) begin
+      crossing_write_time[write_data[39:0]] = $realtime;
+    end
+  end
+
+endmodule
+
+module rap_return_probe
+  import rap_tb_pkg::*;
+(
+  input  logic        write_clk,
+  input  logic        write_enable,
+  input  logic [63:0] write_data
+);
+
+  initial begin
+    return_probe_bound = 1;
+  end
+
+  // Write port of the return buffer macro that holds word 4, the first word of the second beat. The
+  // word carries the return's serial number in bits 60:45.
+  always @(posedge write_clk) begin
+    if (write_enable === 1'b1) begin
+      return_write_time[int'(write_data[60:45])] = $realtime;
+    end
+  end
+
+endmodule
+
 module rap_gate_probe
   import rap_tb_pkg::*;
 (
@@ -2209,6 +2265,18 @@ module rap_gate_probe
   end
 
 endmodule
+
+bind rap_remote_issue rap_issue_probe u_latency_probe (
+  .write_clk    (u_request_line.write_clk),
+  .write_enable (u_request_line.write_enable),
+  .write_data   (u_request_line.write_data)
+);
+
+bind rap_return_buffer rap_return_probe u_latency_probe (
+  .write_clk    (g_part[4].u_line.write_clk),
+  .write_enable (g_part[4].u_line.write_enable),
+  .write_data   (g_part[4].u_line.write_data)
+);
 
 bind rap_clock_control rap_gate_probe u_gate_probe (
   .clk_px          (clk_px),

@@ -207,9 +207,20 @@ package rap_tb_pkg;
   // REFERENCE MODEL CONTROL
   bit            check_return_latency = 0;
 
+  // LATENCY BUDGETS
+  // In clk_px cycles as the specification counts them: the request from the edge that samples it at
+  // the port (cycle 1) to the edge that writes the request crossing, the return from the clk_d2d edge
+  // that writes the second beat into the return buffer to the edge that registers the first beat.
+  localparam int REQUEST_CROSSING_LIMIT = 10;
+  localparam int RETURN_FIRST_BEAT_LIMIT = 9;
+
   // PROBES BOUND INTO THE RTL
   // A netlist has none of the bound modules, so its runs report that these were not measured.
+  bit            issue_probe_bound = 0;
+  bit            return_probe_bound = 0;
   bit            gate_probe_bound = 0;
+  realtime       crossing_write_time [logic [39:0]];
+  realtime       return_write_time [int];              // by the serial number in the line data
   bit            gate_checks_off = 0;                  // scan mode, where the trunk is scan_clk
   bit            gates_closed_expected = 0;            // idle window, no gate may pass an edge
   int            gate_idle_windows = 0;
