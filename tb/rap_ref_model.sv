@@ -141,8 +141,12 @@ module rap_ref_model
     last_posedge_px = $realtime;
   end
 
+  // Whether the latest rising edge of clk_d2d came while the reset pin was low
+  bit      d2d_reset_edge = 0;
+
   always @(posedge clk_d2d) begin
     last_posedge_d2d = $realtime;
+    d2d_reset_edge = rst_d2d_n === 1'b0;
   end
 
   // QUERIES FOR THE SEQUENCER
@@ -676,8 +680,8 @@ module rap_ref_model
       d2d_in_reset = 1;
       d2d_reset_cycles++;
       // The reset synchronizer asserts at once, so the first rising edge in the reset clears every
-      // d2d output register, and from the second falling edge on no output may be active.
-      if (d2d_reset_cycles >= 2 && (rmt_req_valid || rmt_rsp_credit || rmt_inv_credit || rmt_ack_valid)) begin
+      // d2d output register.
+      if (d2d_reset_edge && (rmt_req_valid || rmt_rsp_credit || rmt_inv_credit || rmt_ack_valid)) begin
         report_error($sformatf("remote port active in cycle %0d of the d2d reset: rmt_req_valid %b, rmt_rsp_credit %b, rmt_inv_credit %b, rmt_ack_valid %b",
                                d2d_reset_cycles, rmt_req_valid, rmt_rsp_credit, rmt_inv_credit, rmt_ack_valid));
       end

@@ -1580,6 +1580,19 @@ module rap_tb;
     pulse_d2d_reset(5);
     px_cycles(1200);
 
+    // a second reset while the first one's return credits are still being given, so also during its sweep
+    pulse_d2d_reset(6);
+    mark = $realtime;
+    while (home_rsp_credits == 0 && $realtime - mark < 2000.0) begin
+      d2d_cycles(1);
+    end
+    if (home_rsp_credits == 0) begin
+      report_error("reset_d2d: no return credit within 2000 ns of the d2d reset");
+    end
+    d2d_cycles(random_range(4, 20));
+    pulse_d2d_reset(6);
+    px_cycles(1500);
+
     // while px only waits for returns
     stop_traffic();
     home_return_hold = 1;
