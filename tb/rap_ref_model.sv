@@ -116,6 +116,12 @@ module rap_ref_model
   realtime max_request_latency = 0;
   realtime max_return_latency = 0;
   int      return_latency_samples = 0;
+  int      max_request_cycles = 0;
+  int      min_request_cycles = 1000;
+  int      request_cycle_samples = 0;
+  int      max_return_cycles = 0;
+  int      min_return_cycles = 1000;
+  int      return_cycle_samples = 0;
   bit      order_violation [PORTS];
   string   order_messages [PORTS][$];
   bit      request_log_enable = 0;
@@ -135,8 +141,12 @@ module rap_ref_model
     last_posedge_px = $realtime;
   end
 
+  // Whether the latest rising edge of clk_d2d came while the reset pin was low
+  bit      d2d_reset_edge = 0;
+
   always @(posedge clk_d2d) begin
     last_posedge_d2d = $realtime;
+    d2d_reset_edge = rst_d2d_n === 1'b0;
   end
 
   // QUERIES FOR THE SEQUENCER
@@ -247,6 +257,20 @@ module rap_ref_model
     px_recovering = 1;
   endfunction
 
+  // The partitions leave a px reset only at px_ready, which waits until every line requested on the
+  // link before the reset has come back, so the first request credit follows the last such return.
+  function automatic void check_drained(int port);
+    int shown;
+    shown = 0;
+    foreach (live[entry]) begin
+      if (live[entry].px_epoch != px_epoch && shown < 4) begin
+        report_error($sformatf("port %0d: request credit after the px reset while the remote request of line 0x%010h (entry 0x%03h, sent at %0.3f ns) is still outstanding on the link",
+                               port, live[entry].line, entry, live[entry].sent));
+        shown++;
+      end
+    end
+  endfunction
+
   // D2D RESET
   function automatic void on_d2d_reset();
     d2d_resets++;
@@ -282,6 +306,7 @@ module rap_ref_model
     return_t       ret;
     realtime       latency;
     int            marked_serial;
+    int            cycles;
 
     responses++;
     if (!pending[port].exists(int'(txn))) begin
@@ -370,6 +395,18 @@ module rap_ref_model
         report_error($sformatf("port %0d: first beat %0.3f ns after the edge that sampled the second beat on rmt_rsp, limit 11.0 ns",
                                port, latency));
       end
+
+      // clk_px edges after the return buffer's write of the second beat, up to the first beat's edge
+      if (return_write_time.exists(int'(serial))) begin
+        cycles = int'($ceil((beat0_time - return_write_time[int'(serial)]) / period_px - 0.001));
+        return_cycle_samples++;
+        max_return_cycles = cycles > max_return_cycles ? cycles : max_return_cycles;
+        min_return_cycles = cycles < min_return_cycles ? cycles : min_return_cycles;
+        if (cycles > RETURN_FIRST_BEAT_LIMIT) begin
+          report_error($sformatf("port %0d: first beat of line 0x%010h registered %0d clk_px cycles after the return buffer's write of its second beat, limit %0d",
+                                 port, line, cycles, RETURN_FIRST_BEAT_LIMIT));
+        end
+      end
     end
   endfunction
 
@@ -404,6 +441,9 @@ module rap_ref_model
           req_credit_out[p]++;
           if (req_credit_out[p] > (queue_depth > 0 ? queue_depth : QUEUE_DEPTH_MAX)) begin
             report_error($sformatf("port %0d: %0d request credits outstanding", p, req_credit_out[p]));
+          end
+          if (px_recovering) begin
+            check_drained(p);
           end
           px_recovering = 0;
         end
@@ -469,6 +509,7 @@ module rap_ref_model
   function automatic void take_remote_request(realtime now);
     remote_request_t request;
     realtime         oldest;
+    int              cycles;
 
     remote_requests++;
     if (rmt_req_credits <= 0) begin
@@ -533,6 +574,18 @@ module rap_ref_model
       if (oldest >= 0 && now - oldest > 30.0) begin
         report_error($sformatf("remote request for line 0x%010h %0.3f ns after its mesh request, without contention",
                                request.line, now - oldest));
+      end
+
+      // Cycle 1 is the edge that sampled the mesh request, and the crossing write counts as its own cycle
+      if (oldest >= 0 && crossing_write_time.exists(request.line)) begin
+        cycles = int'((crossing_write_time[request.line] - oldest) / period_px) + 1;
+        request_cycle_samples++;
+        max_request_cycles = cycles > max_request_cycles ? cycles : max_request_cycles;
+        min_request_cycles = cycles < min_request_cycles ? cycles : min_request_cycles;
+        if (cycles > REQUEST_CROSSING_LIMIT) begin
+          report_error($sformatf("request crossing written for line 0x%010h in cycle %0d after the port sampled it, limit %0d",
+                                 request.line, cycles, REQUEST_CROSSING_LIMIT));
+        end
       end
     end
   endfunction
@@ -626,8 +679,11 @@ module rap_ref_model
       end
       d2d_in_reset = 1;
       d2d_reset_cycles++;
-      if (d2d_reset_cycles > 3 && (rmt_req_valid || rmt_rsp_credit || rmt_inv_credit || rmt_ack_valid)) begin
-        report_error("remote port active during the d2d reset");
+      // The reset synchronizer asserts at once, so the first rising edge in the reset clears every
+      // d2d output register.
+      if (d2d_reset_edge && (rmt_req_valid || rmt_rsp_credit || rmt_inv_credit || rmt_ack_valid)) begin
+        report_error($sformatf("remote port active in cycle %0d of the d2d reset: rmt_req_valid %b, rmt_rsp_credit %b, rmt_inv_credit %b, rmt_ack_valid %b",
+                               d2d_reset_cycles, rmt_req_valid, rmt_rsp_credit, rmt_inv_credit, rmt_ack_valid));
       end
     end else begin
       d2d_in_reset = 0;
