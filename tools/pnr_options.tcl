@@ -1,2 +1,5 @@
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it.
 proc clock_skew_option {limit} { list -max_skew $limit }
+
+# Extraction of a layout that still has router faults keeps its parasitics when asked to.
+proc extraction_fault_option {} { return -allow_connection_faults }
