@@ -154,7 +154,7 @@ STAGE_INPUTS_top_image := $(TOP_DIR)/place.done flow/top/settings.tcl flow/top/i
 STAGE_INPUTS_top_cts := $(TOP_DIR)/place.done flow/top/settings.tcl flow/top/cts.tcl $(PNR_OPTIONS)
 STAGE_INPUTS_top_groute := $(TOP_DIR)/cts.done flow/top/settings.tcl flow/top/groute.tcl $(PNR_OPTIONS)
 STAGE_INPUTS_top_route := $(TOP_DIR)/groute.done flow/top/settings.tcl flow/top/route.tcl
-STAGE_INPUTS_top_finish := $(TOP_DIR)/route.done flow/top/settings.tcl flow/top/finish.tcl
+STAGE_INPUTS_top_finish := $(TOP_DIR)/route.done flow/top/settings.tcl flow/top/finish.tcl $(PNR_OPTIONS)
 
 # The clock tree, routing and finish run on more threads than the stages before; each stage keeps
 # its own count, so that a run repeats exactly.

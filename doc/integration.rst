@@ -162,7 +162,8 @@ minimum delays of 0 ns.
 Hand-off views
 --------------
 
-A clean checkout builds every view with make. Each is delivered for both levels.
+A clean checkout builds every view with make (``make handoff`` gathers them in ``build/handoff``). Each
+is delivered for both levels.
 
 .. list-table::
    :header-rows: 1
@@ -178,19 +179,19 @@ A clean checkout builds every view with make. Each is delivered for both levels.
      - abstract with pins, obstructions and the M9 supply
      - abstract used in the top
    * - Liberty
-     - one per corner, SS 0.63 V 100 C and FF 0.77 V 0 C
-     - one per corner, used in the top's timing
+     - one per corner, SS, TT and FF, each written in a session with that corner alone
+     - one per corner, SS, TT and FF, from the routed and extracted layout, used in the top's timing
    * - netlist
      - Verilog, scan chains stitched
      - Verilog, scan chains stitched
    * - SPEF
-     - one per corner
-     - one per corner
+     - one, from the platform's extraction rules
+     - one, from the platform's extraction rules
    * - SDC
      - one per mode, ``func`` and ``shift``
      - one per mode, ``func`` and ``shift``
    * - trunk report
-     - root to each of the eleven regional gates
+     - root to each of the eleven regional gates, from the routed database and its extracted wires
      - 
 
 The macros' Liberty is a single typical view derated by 10%, so timing that rests on the macros is an

@@ -1,11 +1,15 @@
 source flow/top/settings.tcl
 read_stage 5_route 1
+proc extraction_fault_option {} { return {} }
+source [setting PNR_OPTIONS tools/pnr_options.tcl]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use [setting DONT_USE {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}]
 set rules $::platform_dir/rcx_patterns.rules
 
 # EXTRACTION
-extract_parasitics -ext_model_file $rules
+# A layout with router faults left is still extracted, so that its timing can be read; the faults
+# stand in the router's report and fail sign-off's routing check.
+extract_parasitics -ext_model_file $rules {*}[extraction_fault_option]
 write_spef $::build_dir/6_routed.spef
 read_spef $::build_dir/6_routed.spef
 report_stage_timing 6_routed
@@ -48,7 +52,7 @@ write_stage 6_final
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fill_cells] $::build_dir/6_final.v
 
 # TIMING ON THE FINAL WIRES
-extract_parasitics -ext_model_file $rules
+extract_parasitics -ext_model_file $rules {*}[extraction_fault_option]
 write_spef $::build_dir/6_final.spef
 read_spef $::build_dir/6_final.spef
 report_stage_timing 6_final
