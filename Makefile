@@ -206,7 +206,9 @@ $(TOP_GDS): $(TOP_DIR)/6_final.def $(PORT_GDS) scripts/merge_gds.py
 	    --top rap_top --out $@ > $(TOP_DIR)/logs/merge_gds.log 2>&1 || { tail -5 $(TOP_DIR)/logs/merge_gds.log; exit 1; }
 	@tail -1 $(TOP_DIR)/logs/merge_gds.log
 
-# The trunk report again, on the routed database and its extracted wires
+# The trunk report again, on the routed database and its extracted wires. The report is kept when
+# a limit is missed, and the target then fails.
+.PRECIOUS: $(TOP_DIR)/trunk_report_6_final.txt
 $(TOP_DIR)/trunk_report_6_final.txt: $(TOP_DIR)/finish.done flow/top/trunk_report.tcl
 	@echo "trunk report of 6_final"
 	@TOP_TRUNK_STAGE=6_final $(TOP_ENV) $(PNR) $(PNR_FLAGS) -log $(TOP_DIR)/logs/trunk_report_final.log \
@@ -223,7 +225,8 @@ $(TOP_VIEWS) &: $(TOP_DIR)/finish.done flow/top/views.tcl
 	@$(call top_view,TT)
 	@$(call top_view,FF)
 
-final-top: $(TOP_DIR)/finish.done $(TOP_GDS) $(TOP_DIR)/trunk_report_6_final.txt $(TOP_VIEWS)
+final-top: $(TOP_DIR)/finish.done $(TOP_GDS) $(TOP_VIEWS)
+trunk-report-top: $(TOP_DIR)/trunk_report_6_final.txt
 
 # HAND-OFF
 # The views that chip integration takes, gathered in one folder for each level.
@@ -313,9 +316,10 @@ signoff: final-port port-final-views place-top final-top
 	signoff run signoff/rap_port.toml -j $(THREADS) || status=1; \
 	signoff run signoff/rap_top.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
+	$(MAKE) --no-print-directory trunk-report-top || status=1; \
 	$(MAKE) --no-print-directory scan-sim-top || status=1; \
 	exit $$status
 
-.PHONY: FORCE synth-port place-port port-views equiv-port check-floorplan test-checks synth-top top-floorplan top-trunk top-pdn top-place top-image place-top top-cts top-groute top-route top-finish final-top handoff readme-image \
+.PHONY: FORCE synth-port place-port port-views equiv-port check-floorplan test-checks synth-top top-floorplan top-trunk top-pdn top-place top-image place-top top-cts top-groute top-route top-finish final-top trunk-report-top handoff readme-image \
     model bench early check signoff top-scan \
     scan-sim-port scan-sim-top test-scan-sim

@@ -45,8 +45,13 @@ set ::die_width $die_width
 set ::die_height $die_height
 set ::center_x [expr {$die_width / 2.0}]
 
+# The core stands three rows and fifteen sites inside the die, so that the rails and the grid's straps,
+# which end at the core, stay clear of the pins on every edge. With the core at the die edge the M5
+# straps crossed the south pins, and 333 of the router's 384 faults lay there (run top-14).
+set core_inset [expr {3 * $::row_height}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] -site $::site
+  -core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]] \
+  -site $::site
 source $::platform_dir/openRoad/make_tracks.tcl
 puts [format "FLOORPLAN die %.3f x %.3f um, partition %.3f x %.3f um, row %.3f to %.3f um, band %.3f um" \
   $die_width $die_height $::port_width $::port_height $::row_bottom $::row_top $::band]

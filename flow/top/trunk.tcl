@@ -365,8 +365,10 @@ dict for {region gate} $::gates {
 }
 
 # TRUNK ROUTING RULE
-# Double width on M6 and M7; a wire wider than 33 nm needs 72 nm to its neighbours on these layers.
-create_ndr -name trunk -width {M6:M7 0.064} -spacing {M6:M7 0.072}
+# M6 and M7 take only the widths of their width table, so the trunk is 0.16 um wide, five times the
+# least width; a wire wider than 33 nm needs 72 nm to its neighbours. The router kept a double-width
+# rule at the least width, and the routed trunk reached the port gates in up to 295 ps (run top-14).
+create_ndr -name trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 foreach net [concat $root_net $::trunk_nets] {
   if {$net ne $ungated_out && $net ne $ring_top_out} {
     assign_ndr -ndr trunk -net [$net getName]

@@ -6,15 +6,15 @@ set ::gates [regional_gates]
 # TRUNK REPORT
 # Root pin to the CLK pin of each regional gate, late arrival with the SDC's driver and derates at
 # both corners. On the routed database the extracted wires are read; before routing the placed trunk
-# is estimated with the double-width M6 and M7 resistance. The late arrival is the capture clock of
-# the enable's hold check, which every gate has.
+# is estimated with the M6 and M7 resistance of its 0.16 um width. The late arrival is the capture
+# clock of the enable's hold check, which every gate has.
 set_propagated_clock [get_clocks clk_px]
 if {[file exists $::build_dir/$stage.spef]} {
   read_spef $::build_dir/$stage.spef
   set report_file $::build_dir/trunk_report_$stage.txt
 } else {
-  set_wire_rc -clock -h_resistance [expr {1.18619E-02 / 2}] -h_capacitance 1.76146E-01 \
-    -v_resistance [expr {1.25311E-02 / 2}] -v_capacitance 1.47030E-01
+  set_wire_rc -clock -h_resistance [expr {1.18619E-02 / 5}] -h_capacitance 1.76146E-01 \
+    -v_resistance [expr {1.25311E-02 / 5}] -v_capacitance 1.47030E-01
   estimate_parasitics -placement
   set report_file $::build_dir/trunk_report.txt
 }
