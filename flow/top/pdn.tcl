@@ -27,16 +27,18 @@ set mesh_y_offset [expr {fmod($bump_y - $pair_middle, $mesh_pitch)}]
 
 # TOP GRID
 # The top's own rows get the partition's low grid (M1 and M2 rails, M5 and M6 straps), cut where a
-# partition's obstructions begin. M7 strap pairs run over the whole die and take the partitions' M6
-# supply pins; M8 and M9 form the mesh under the bumps.
+# partition's obstructions begin. M7 strap pairs run over the whole core and take the partitions' M6
+# supply pins; M8 and M9 form the mesh under the bumps and reach the die edge, above every pin.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 10.24 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_y_offset
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_x_offset
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_y_offset \
+  -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_x_offset \
+  -extend_to_boundary
 
 # Via arrays above M6 need a wider cut pitch than pdngen's default: V6 cuts 45 nm apart and V8 cuts
 # as the layout check of the GDS wants.
