@@ -1098,6 +1098,344 @@ module rap_tb;
   endtask
 
   // FULL SET AND RETRY
+  // Each port partition logs the retries it captures and the requests it presents to the arbiter
+  // (rap_port_probe). The cases below give chosen tracker slots of port 0 lines of a full set and
+  // fill the slots below them with lines that the remote side holds, since a port takes its lowest
+  // free slot.
+  logic [39:0] full_set_lines [4];
+  logic [39:0] held_lines [$];
+
+  function automatic int cycles_between(realtime from, realtime to);
+    return int'((to - from) / period_px);
+  endfunction
+
+  task automatic start_slot_log();
+    for (int p = 0; p < PORTS; p++) begin
+      retry_log[p].delete();
+      present_log[p].delete();
+    end
+    slot_log_enable = 1;
+  endtask
+
+  // Four lines of one set from ports 1 to 4, held by the remote side
+  task automatic fill_set(logic [5:0] set, logic [1:0] bank);
+    int requests_before;
+    requests_before = u_model.remote_requests;
+    for (int i = 0; i < 4; i++) begin
+      full_set_lines[i] = make_line(random32(), set, bank);
+      home_line_hold[full_set_lines[i]] = 1;
+      push_request(i + 1, full_set_lines[i], 0);
+    end
+    for (int wait_cycles = 0; wait_cycles < 400 && u_model.remote_requests < requests_before + 4; wait_cycles++) begin
+      px_cycles(1);
+    end
+    if (u_model.remote_requests != requests_before + 4) begin
+      report_error($sformatf("retry schedule: %0d remote requests for the four lines of the full set",
+                             u_model.remote_requests - requests_before));
+    end
+  endtask
+
+  // Port 0's requests for slots first to last: a line of the full set for each slot in retried, a
+  // held line of another set of the bank for every other slot
+  task automatic program_slots(int first, int last, int retried [$], logic [5:0] set, logic [1:0] bank);
+    logic [39:0] line;
+    for (int slot = first; slot <= last; slot++) begin
+      if (slot inside {retried}) begin
+        line = make_line(random32(), set, bank);
+      end else begin
+        line = make_line(random32(), set + 6'(slot + 1), bank);
+        home_line_hold[line] = 1;
+        held_lines.push_back(line);
+      end
+      push_request(0, line, 0);
+    end
+  endtask
+
+  task automatic release_held_lines();
+    foreach (full_set_lines[i]) begin
+      home_line_hold[full_set_lines[i]] = 0;
+    end
+    foreach (held_lines[i]) begin
+      home_line_hold[held_lines[i]] = 0;
+    end
+    held_lines.delete();
+  endtask
+
+  function automatic int captures_of(int port, int slot);
+    int count;
+    count = 0;
+    foreach (retry_log[port][i]) begin
+      if (retry_log[port][i].slot == 5'(slot)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic realtime capture_time(int port, int slot, int index);
+    int count;
+    count = 0;
+    foreach (retry_log[port][i]) begin
+      if (retry_log[port][i].slot == 5'(slot)) begin
+        if (count == index) begin
+          return retry_log[port][i].edge_time;
+        end
+        count++;
+      end
+    end
+    return -1.0;
+  endfunction
+
+  function automatic int presented_after(int port, int slot, realtime from);
+    foreach (present_log[port][i]) begin
+      if (present_log[port][i].slot == 5'(slot) && present_log[port][i].edge_time > from) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_captures(int port, int slot, int count, int limit, string what);
+    for (int wait_cycles = 0; wait_cycles < limit && captures_of(port, slot) < count; wait_cycles++) begin
+      px_cycles(1);
+    end
+    if (captures_of(port, slot) < count) begin
+      report_error($sformatf("%s: slot %0d of port %0d was retried %0d times within %0d cycles, expected %0d",
+                             what, slot, port, captures_of(port, slot), limit, count));
+    end
+  endtask
+
+  // A retried request is presented again with its line exactly retry_delay cycles (0 acts as 1)
+  // after the retry was captured. Retries whose presentation another request of the port could
+  // share within two cycles are left out, since the port then alternates.
+  task automatic check_retry_delays(int port, realtime from, int delay, int slots [$], int min_checked,
+                                    string what);
+    slot_event_t capture;
+    realtime     expected;
+    int          effective;
+    int          prior;
+    int          next;
+    int          checked;
+    bit          shared;
+
+    effective = delay == 0 ? 1 : delay;
+    checked = 0;
+    foreach (retry_log[port][i]) begin
+      capture = retry_log[port][i];
+      if (capture.edge_time < from || (slots.size() > 0 && !(int'(capture.slot) inside {slots}))) begin
+        continue;
+      end
+      prior = -1;
+      next = -1;
+      foreach (present_log[port][j]) begin
+        if (present_log[port][j].slot == capture.slot) begin
+          if (present_log[port][j].edge_time < capture.edge_time) begin
+            prior = j;
+          end else if (next < 0) begin
+            next = j;
+          end
+        end
+      end
+      if (next < 0) begin
+        report_error($sformatf("%s: port %0d slot %0d, retried at %0.3f ns, was never presented again", what, port,
+                               capture.slot, capture.edge_time));
+        continue;
+      end
+      if (prior >= 0 && present_log[port][prior].line != present_log[port][next].line) begin
+        report_error($sformatf("%s: port %0d slot %0d presented line 0x%010h again after a retry of line 0x%010h", what,
+                               port, capture.slot, present_log[port][next].line, present_log[port][prior].line));
+      end
+      expected = capture.edge_time + real'(effective) * period_px;
+      shared = 0;
+      foreach (present_log[port][j]) begin
+        if (j != next && present_log[port][j].edge_time > expected - 2.5 * period_px
+            && present_log[port][j].edge_time < expected + 2.5 * period_px) begin
+          shared = 1;
+        end
+      end
+      if (shared) begin
+        continue;
+      end
+      checked++;
+      if (cycles_between(capture.edge_time, present_log[port][next].edge_time) != effective) begin
+        report_error($sformatf("%s: port %0d slot %0d presented again %0d cycles after its retry was captured at %0.3f ns, retry_delay %0d",
+                               what, port, capture.slot, cycles_between(capture.edge_time, present_log[port][next].edge_time),
+                               capture.edge_time, delay));
+      end
+    end
+    if (checked < min_checked) begin
+      report_error($sformatf("%s: %0d retries of port %0d timed alone, expected at least %0d", what, checked, port,
+                             min_checked));
+    end
+    note($sformatf("%s: %0d retries of port %0d timed alone, each presented again after %0d cycles", what, checked,
+                   port, effective));
+  endtask
+
+  // Slots 10 and 22 of port 0 hold lines of a full set, so they are retried again and again, each
+  // time presented again exactly retry_delay cycles after the capture.
+  task automatic retry_slots_case(int delay);
+    logic [5:0]  set;
+    logic [1:0]  bank;
+    realtime     from;
+
+    ring_write(port_hops(0), 8'h04, 32'(delay));
+    set = 6'(random32());
+    bank = 2'(random32());
+    fill_set(set, bank);
+    start_slot_log();
+    program_slots(0, 22, '{10, 22}, set, bank);
+    while (stop_program[0].size() > 0) begin
+      px_cycles(1);
+    end
+    px_cycles(4);
+    from = $realtime;
+    wait_captures(0, 22, 6, 600, "retry schedule");
+    release_held_lines();
+    drain(20000.0);
+    slot_log_enable = 0;
+    check_retry_delays(0, from, delay, '{10}, 3, $sformatf("retry schedule of slot 10, delay %0d", delay));
+    check_retry_delays(0, from, delay, '{22}, 3, $sformatf("retry schedule of slot 22, delay %0d", delay));
+  endtask
+
+  // Slots 16, 24 and 25 of port 0 are retried while the top's hold bit keeps the port's two arbiter
+  // credits in the input buffer. Slot 16 becomes due first and waits in the port. Slots 24 and 25
+  // become due behind it, and when the credits come back they follow in round-robin order: 16, 24, 25.
+  task automatic retry_order_case();
+    logic [5:0]  set;
+    logic [1:0]  bank;
+    realtime     due [3];
+    int          order [3];
+    int          slots [3];
+    int          index;
+
+    slots = '{16, 24, 25};
+    ring_write(port_hops(0), 8'h04, 32'd255);
+    set = 6'(random32());
+    bank = 2'(random32());
+    fill_set(set, bank);
+    start_slot_log();
+    program_slots(0, 25, '{16, 24, 25}, set, bank);
+    foreach (slots[i]) begin
+      wait_captures(0, slots[i], 1, 300, "retry order");
+      if (captures_of(0, slots[i]) < 1) begin
+        release_held_lines();
+        drain(20000.0);
+        return;
+      end
+      due[i] = capture_time(0, slots[i], 0) + 255.0 * period_px;
+    end
+
+    // the hold bit, and two new requests that take both credits
+    ring_write(TOP_NODE, 8'h04, 32'h1);
+    program_slots(26, 27, '{}, set, bank);
+    px_cycles(20);
+    if ($realtime > due[0] - 2.0 * period_px || presented_after(0, 27, 0.0) < 0) begin
+      report_error($sformatf("retry order: the port's arbiter credits were not taken before slot 16 was due at %0.3f ns",
+                             due[0]));
+    end
+    while ($realtime < due[2] + 10.0 * period_px) begin
+      px_cycles(1);
+    end
+    ring_write(TOP_NODE, 8'h04, 32'h0);
+    px_cycles(40);
+    index = 0;
+    foreach (present_log[0][i]) begin
+      if (present_log[0][i].edge_time > due[0] - period_px && index < 3) begin
+        order[index] = present_log[0][i].slot;
+        index++;
+      end
+    end
+    if (index < 3 || order[0] != 16 || order[1] != 24 || order[2] != 25) begin
+      report_error($sformatf("retry order: slots presented as %0d, %0d, %0d after the credits came back, expected 16, 24, 25",
+                             index > 0 ? order[0] : -1, index > 1 ? order[1] : -1, index > 2 ? order[2] : -1));
+    end else begin
+      note("retry order: slots 16, 24 and 25 of port 0 presented in that order after the credits came back");
+    end
+    release_held_lines();
+    drain(20000.0);
+    slot_log_enable = 0;
+  endtask
+
+  // Slot 30 of port 0 is retried and presented again, which moves the round robin past it, and is
+  // retried again. Its delay then ends in the same cycle as the first delay of slot 31, whose request
+  // is sent so that its retry is captured 200 cycles later under a retry_delay of 55. Slot 31 must
+  // go first.
+  localparam int TURN_GAP = 200;
+
+  task automatic retry_turn_case();
+    logic [5:0]  set;
+    logic [1:0]  bank;
+    realtime     first_capture;
+    realtime     second_capture;
+    realtime     new_present;
+    realtime     sample_target;
+    realtime     due;
+    int          round_trip;
+    int          first;
+    int          second;
+
+    ring_write(port_hops(0), 8'h04, 32'd255);
+    set = 6'(random32());
+    bank = 2'(random32());
+    fill_set(set, bank);
+    start_slot_log();
+    program_slots(0, 30, '{30}, set, bank);
+    wait_captures(0, 30, 1, 400, "retry turn");
+    if (captures_of(0, 30) < 1 || presented_after(0, 30, 0.0) < 0) begin
+      release_held_lines();
+      drain(20000.0);
+      return;
+    end
+    first_capture = capture_time(0, 30, 0);
+    new_present = present_log[0][presented_after(0, 30, 0.0)].edge_time;
+    round_trip = cycles_between(new_present, first_capture);
+    wait_captures(0, 30, 2, 255 + round_trip + 40, "retry turn");
+    if (captures_of(0, 30) < 2) begin
+      release_held_lines();
+      drain(20000.0);
+      return;
+    end
+    second_capture = capture_time(0, 30, 1);
+    if (cycles_between(first_capture, second_capture) != 255 + round_trip) begin
+      report_error($sformatf("retry turn: slot 30 retried again %0d cycles after its first retry, expected %0d",
+                             cycles_between(first_capture, second_capture), 255 + round_trip));
+    end
+
+    // The new request of slot 31 is sampled at the port a cycle before its presentation, and the
+    // mesh stop drives it on the falling edge after the sequencer's call.
+    ring_write(port_hops(0), 8'h04, 32'(255 - TURN_GAP));
+    sample_target = second_capture + real'(TURN_GAP - round_trip - 1) * period_px;
+    while ($realtime - STEP + 1.5 * period_px < sample_target - 0.5 * period_px) begin
+      px_cycles(1);
+    end
+    if ($realtime - STEP + 1.5 * period_px > sample_target + 0.5 * period_px) begin
+      report_error("retry turn: the retry_delay write took too long to send the request of slot 31 in time");
+    end
+    push_request(0, make_line(random32(), set, bank), 0);
+    wait_captures(0, 31, 1, TURN_GAP + 40, "retry turn");
+    if (cycles_between(second_capture, capture_time(0, 31, 0)) != TURN_GAP) begin
+      report_error($sformatf("retry turn: slot 31 retried %0d cycles after slot 30, expected %0d", cycles_between(
+                             second_capture, capture_time(0, 31, 0)), TURN_GAP));
+    end
+    due = second_capture + 255.0 * period_px;
+    while ($realtime < due + 10.0 * period_px) begin
+      px_cycles(1);
+    end
+    first = presented_after(0, 31, due - period_px);
+    second = presented_after(0, 30, due - period_px);
+    if (first < 0 || second < 0 || second < first) begin
+      report_error($sformatf("retry turn: slots 30 and 31 due in the same cycle after slot 30 was presented were presented at %0.3f and %0.3f ns, expected slot 31 first",
+                             second < 0 ? -1.0 : present_log[0][second].edge_time,
+                             first < 0 ? -1.0 : present_log[0][first].edge_time));
+    end else begin
+      note($sformatf("retry turn: slots 31 and 30 of port 0, due at %0.3f ns, presented %0d cycles apart, slot 31 first",
+                     due, cycles_between(present_log[0][first].edge_time, present_log[0][second].edge_time)));
+    end
+    release_held_lines();
+    drain(20000.0);
+    slot_log_enable = 0;
+  endtask
+
   task automatic retry_case(int delay);
     logic [39:0] lines [5];
     logic [31:0] tag;
@@ -1128,6 +1466,7 @@ module rap_tb;
     end
 
     // the fifth line is retried, then the four pending lines return and free before it comes back
+    start_slot_log();
     u_model.request_log_enable = 1;
     u_model.request_log_time.delete();
     u_model.request_log_line.delete();
@@ -1167,6 +1506,10 @@ module rap_tb;
       end
     end
     drain(20000.0);
+    slot_log_enable = 0;
+    if (port_probe_bound[0]) begin
+      check_retry_delays(0, 0.0, delay, '{}, 1, $sformatf("full_set_retry, delay %0d", delay));
+    end
   endtask
 
   task automatic run_full_set_retry();
@@ -1183,6 +1526,16 @@ module rap_tb;
     foreach (delays[i]) begin
       set_retry_delay(delays[i]);
       retry_case(delays[i]);
+    end
+
+    // chosen tracker slots of port 0: order behind withheld credits, two delays ending together, and
+    // the exact delay of slots retried again and again
+    if (port_probe_bound[0]) begin
+      retry_order_case();
+      retry_turn_case();
+      retry_slots_case(16);
+    end else begin
+      note("retry schedule of chosen slots not checked: the design has no port partition module to probe");
     end
 
     // five lines of one set from every port, with returns coming and going
@@ -2302,4 +2655,61 @@ bind rap_clock_control rap_gate_probe u_gate_probe (
   .clk_lookup      (clk_lookup),
   .clk_fanout      (clk_fanout),
   .clk_issue       (clk_issue)
+);
+
+// Bound into every port partition by its pin names, so it also finds a partition built flat. The
+// port number comes from the instance name, u_port<k>.
+module rap_port_probe
+  import rap_tb_pkg::*;
+(
+  input  logic         clk_px,
+  input  logic         rst_px_n,
+  input  logic         bc_valid,
+  input  logic [527:0] bc_data,
+  input  logic         arb_req_valid,
+  input  logic [44:0]  arb_req_data
+);
+  timeunit 1ns;
+  timeprecision 100fs;
+
+  int      port = -1;
+  realtime last_edge = -1.0;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 6 < path.len(); i++) begin
+      if (path.substr(i, i + 5) == "u_port" && path.getc(i + 6) >= "0" && path.getc(i + 6) <= "7") begin
+        port = path.getc(i + 6) - "0";
+      end
+    end
+    if (port >= 0) begin
+      port_probe_bound[port] = 1;
+    end
+  end
+
+  // Inputs are read as the edge samples them. The output register was loaded at the previous edge.
+  always @(posedge clk_px) begin
+    realtime now;
+    now = $realtime;
+    if (port >= 0 && slot_log_enable && rst_px_n === 1'b1) begin
+      if (bc_valid === 1'b1 && bc_data[520] === 1'b1) begin
+        retry_log[port].push_back('{now, bc_data[516:512], 40'h0});
+      end
+      if (arb_req_valid === 1'b1 && last_edge >= 0.0) begin
+        present_log[port].push_back('{last_edge, arb_req_data[44:40], arb_req_data[39:0]});
+      end
+    end
+    last_edge = now;
+  end
+
+endmodule
+
+bind rap_port rap_port_probe u_slot_probe (
+  .clk_px        (clk_px),
+  .rst_px_n      (rst_px_n),
+  .bc_valid      (bc_valid),
+  .bc_data       (bc_data),
+  .arb_req_valid (arb_req_valid),
+  .arb_req_data  (arb_req_data)
 );

@@ -225,4 +225,17 @@ package rap_tb_pkg;
   bit            gates_closed_expected = 0;            // idle window, no gate may pass an edge
   int            gate_idle_windows = 0;
 
+  // Retry broadcasts that a partition's input register captured, and requests that its arbiter
+  // output register loaded, each at the rising edge of the partition's clock that took it
+  typedef struct {
+    realtime     edge_time;
+    logic [4:0]  slot;
+    logic [39:0] line;
+  } slot_event_t;
+
+  bit            port_probe_bound [PORTS] = '{default: 0};
+  bit            slot_log_enable = 0;
+  slot_event_t   retry_log [PORTS][$];
+  slot_event_t   present_log [PORTS][$];
+
 endpackage
