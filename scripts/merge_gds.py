@@ -74,10 +74,20 @@ def main():
             if cell.cell_index() != source.cell_index() and cell.name not in macros:
                 cell.name = f"{name}_{cell.name}"
         target.clear()
-        mapping = db.CellMapping()
-        mapping.from_names(layout, target.cell_index(), library, source.cell_index())
-        mapping.create_missing_mapping(layout, target.cell_index(), library, source.cell_index())
-        target.copy_tree_shapes(source, mapping)
+        children = {}
+        for inst in source.each_inst():
+            child = inst.cell
+            if child.name not in children:
+                existing = layout.cell(child.name)
+                if existing is None:
+                    existing = layout.create_cell(child.name)
+                    existing.copy_tree(child)
+                children[child.name] = existing.cell_index()
+            array = inst.cell_inst.dup()
+            array.cell_index = children[child.name]
+            target.insert(array)
+        for index in library.layer_indexes():
+            target.shapes(layout.layer(library.get_info(index))).insert(source.shapes(index))
         merged.add(name)
 
     # KIT MACROS WITHOUT LAYOUT
@@ -93,7 +103,10 @@ def main():
     if missing:
         sys.exit(f"merge: {len(missing)} placed cells have no layout, first: {', '.join(missing[:5])}")
 
-    layout.write(args.out)
+    # No time stamps, so that the same layout always gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"merge: {args.out} with {len(merged)} cell layouts from {len(args.gds)} files")
 
 

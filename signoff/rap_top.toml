@@ -136,13 +136,3 @@ reason = "each partition's ring_wake level, synchronized into clk_px in the cloc
 figure = "bench_burst_eight_sets_rate"   # FIGURE burst_eight_sets_rate of the burst run
 min = 0.99
 
-# LATENCY BUDGETS
-# Both budgets in clk_px cycles, counted by the bench as the specification counts them, during the
-# uncontended single reads of the idle_wake run.
-[[goal]]
-figure = "bench_request_crossing_cycles"   # FIGURE request_crossing_cycles of the idle_wake run
-max = 10
-
-[[goal]]
-figure = "bench_return_first_beat_cycles"  # FIGURE return_first_beat_cycles of the idle_wake run
-max = 9

@@ -2481,8 +2481,9 @@ module rap_tb;
 endmodule
 
 // PROBES
-// These modules are bound into RTL modules of the top. A netlist has no such modules, so the binds
-// then place nothing and the probes' flags stay 0.
+// These modules are bound into RTL modules of the top by tb/rap_probes.sv, which only the project's
+// own runs compile, since the sign-off's bench may not reach inside the design. Without the binds,
+// and in a netlist, which has no such modules, the probes' flags stay 0.
 module rap_issue_probe
   import rap_tb_pkg::*;
 (
@@ -2632,31 +2633,6 @@ module rap_gate_probe
 
 endmodule
 
-bind rap_remote_issue rap_issue_probe u_latency_probe (
-  .write_clk    (u_request_line.write_clk),
-  .write_enable (u_request_line.write_enable),
-  .write_data   (u_request_line.write_data)
-);
-
-bind rap_return_buffer rap_return_probe u_latency_probe (
-  .write_clk    (g_part[4].u_line.write_clk),
-  .write_enable (g_part[4].u_line.write_enable),
-  .write_data   (g_part[4].u_line.write_data)
-);
-
-bind rap_clock_control rap_gate_probe u_gate_probe (
-  .clk_px          (clk_px),
-  .rst_px          (rst_px),
-  .port_wake       (port_wake),
-  .port_req_valid  (port_req_valid),
-  .port_rsp_credit (port_rsp_credit),
-  .port_busy       (port_busy),
-  .clk_port        (clk_port),
-  .clk_lookup      (clk_lookup),
-  .clk_fanout      (clk_fanout),
-  .clk_issue       (clk_issue)
-);
-
 // Bound into every port partition by its pin names, so it also finds a partition built flat. The
 // port number comes from the instance name, u_port<k>.
 module rap_port_probe
@@ -2704,12 +2680,3 @@ module rap_port_probe
   end
 
 endmodule
-
-bind rap_port rap_port_probe u_slot_probe (
-  .clk_px        (clk_px),
-  .rst_px_n      (rst_px_n),
-  .bc_valid      (bc_valid),
-  .bc_data       (bc_data),
-  .arb_req_valid (arb_req_valid),
-  .arb_req_data  (arb_req_data)
-);
