@@ -77,6 +77,11 @@ module rap_retry (
       if (pick_onehot_q[i]) begin
         pick_index = pick_index | 5'(i);
       end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
       above_pick[i] = (5'(i) > pick_index);
     end
   end
