@@ -277,3 +277,18 @@ says whether a record in ``runs/`` exists.
      - ``rst_px_n`` is registered at the partition edge, so the partition's reset ends one cycle
        after the top's. The arbiter credit's input register has no reset, so no credit is lost.
      - run port-place-05 (+39.0 ps at placement)
+   * - 35
+     - The retry pick's round-robin mask was built inside the loop that finds the last pick's index,
+       so every slot below the last pick counted as above it and the lowest waiting slot always came
+       next. With three slots kept due, the highest is never served.
+     - high
+     - The mask reads the finished index (RTL of commit 7f8c125).
+     - a round-robin check in ``+test=full_set_retry``, seen to fail on the RTL before the fix
+   * - 36
+     - Two retries captured in consecutive cycles with the same delay: the second was presented one
+       cycle after its delay, since the pick register presents at most every other cycle.
+     - low
+     - None in the RTL. The two arbiter credits allow no more, so the interface states the extra
+       cycle.
+     - the retry schedule check of ``+test=full_set_retry`` allows it within two cycles of another
+       presentation

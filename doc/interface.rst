@@ -722,9 +722,11 @@ and reserved slots, which only pending second steps of marked claims can add to 
 The partition keeps the slot of a retried request and presents the same ``{slot, line}`` to the
 arbiter again ``CONTROL.retry_delay`` cycles after it captured the retry (a value of 0 acts as 1). It
 waits for no other event, so a retried request reaches the lookup again even when nothing else is
-pending. After the delay it needs an arbiter credit like any request. When a retried request and a
-new request are both ready in the same cycle, the partition alternates between them, and several
-retried requests are taken round-robin. A request can be retried again when the set is still full,
+pending. After the delay it needs an arbiter credit like any request. Retried requests are presented
+at most every other cycle, so one whose delay ends in the cycle after another's presentation comes
+one cycle later. When a retried request and a new request are both ready in the same cycle, the
+partition alternates between them, and several due retried requests are taken round-robin by slot:
+the next is the lowest waiting slot above the last one presented, wrapping round to slot 0. A request can be retried again when the set is still full,
 and no bound is given on the number of retries.
 
 Outcomes where requests meet

@@ -79,14 +79,34 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, at both levels"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, at both levels; each partition's scan inputs are rewired to the end of a top chain, and read only while scan_en is 1"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches of the scan chains, one wherever a chain passes from one clock tree to another and one before each partition's scan input; each is transparent while its launching clock is low and feeds only a scan input"
+
+# RESERVED BITS OF THE REMOTE LINK
+[[allow]]
+what = "constant_output"
+names = ["rmt_req_data[51]", "rmt_req_data[52]", "rmt_req_data[53]", "rmt_req_data[54]", "rmt_req_data[55]",
+    "rmt_req_data[56]", "rmt_req_data[57]", "rmt_req_data[58]", "rmt_req_data[59]", "rmt_req_data[60]",
+    "rmt_req_data[61]", "rmt_req_data[62]", "rmt_req_data[63]", "rmt_req_data[64]", "rmt_req_data[65]",
+    "rmt_req_data[66]", "rmt_req_data[67]", "rmt_req_data[68]", "rmt_req_data[69]", "rmt_req_data[70]",
+    "rmt_req_data[71]", "rmt_req_data[72]", "rmt_req_data[73]", "rmt_req_data[74]", "rmt_req_data[75]",
+    "rmt_req_data[76]", "rmt_req_data[77]", "rmt_req_data[78]", "rmt_req_data[79]", "rmt_req_data[80]",
+    "rmt_req_data[81]", "rmt_req_data[82]", "rmt_req_data[83]", "rmt_req_data[84]", "rmt_req_data[85]",
+    "rmt_req_data[86]", "rmt_req_data[87]", "rmt_req_data[88]", "rmt_req_data[89]", "rmt_req_data[90]",
+    "rmt_req_data[91]", "rmt_req_data[92]", "rmt_req_data[93]", "rmt_req_data[94]", "rmt_req_data[95]"]
+reason = "reserved bits 95:51 of the remote request message, driven 0 as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["rmt_inv_data[56]", "rmt_inv_data[57]", "rmt_inv_data[58]", "rmt_inv_data[59]", "rmt_inv_data[60]",
+    "rmt_inv_data[61]", "rmt_inv_data[62]", "rmt_inv_data[63]", "rmt_rsp_data[271]"]
+reason = "reserved bits of the invalidation (63:56) and response (271) messages, which the interface says are ignored"
 
 # CROSSINGS
 # The remote unit's list, the top ring node and the partitions' ring_wake. Every synchronizer of the
