@@ -78,10 +78,10 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
+hold = { scan_en = 0, "u_port*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, at both levels; each partition's scan inputs are rewired to the end of a top chain, and read only while scan_en is 1"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, at both levels; each partition's scan inputs are rewired to the end of a top chain, read only while scan_en is 1, and held at 0 for the comparison"
 
 [[allow]]
 what = "latch"
