@@ -888,6 +888,42 @@ partition's ID register reports the value built. A change of depth changes only 
 and its initial request credits. Trial synthesis at depths 14 to 18 (run port-depth-02) found 16
 nearest to the plan's 22,000 cells, at 21,865, so 16 stands.
 
+Die outline
+-----------
+
+The floorplan and the partition's utilization give these outlines, which the limits can take up once
+the RTL is frozen. The partition's is final for this RTL. The top's follows from the row of partitions
+and the bank columns, and its north strip may still change with the routed timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - level
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - ``rap_port``
+     - 87.264
+     - 78.840
+     - 6,879.9 (59.0% of its core filled, run port-final-04)
+   * - ``rap_top``
+     - 798.552
+     - 165.240
+     - 131,953 (runs top-14 and top-15)
+
+RTL freeze
+----------
+
+The RTL is not frozen. The routed top of run top-15 misses setup by 20.2 ps at SS on 52 ends, nearly
+all on one structure: pair 1's set-filled flags and L0 bank reach the arbiter's credit and buffer
+state and pair 0's L0 in the same cycle, across 300 um. A register stage there, or the flags moved
+beside the arbiter, needs the pipeline's budget changed first. L2 to the fan-out's descriptors (-7.5
+ps), the east partitions' request valid inputs (-9.1 ps) and the issue gate's enable (-13.2 ps) miss
+by less. In run top-14, with its slower trunk and crowded edges, the broadcast's retry mask after the
+fan-out's registers and the px reset's single cycle to all partitions failed too. The retry pick's
+round-robin fix (commit 7f8c125) is the last RTL change made.
+
 Verification plan
 -----------------
 

@@ -113,9 +113,10 @@ reason = "reserved bits of the invalidation (63:56) and response (271) messages,
 # remote unit is cleared by the reset levels that the other side's reset leaves in its own domain.
 [[crossing]]
 scheme = "reset"
-from = ["rst_px_n", "rst_d2d_n", "rst_ring_n"]
+from = ["rst_px_n", "rst_d2d_n", "rst_ring_n", "u_px_reset_sync.stage2", "u_ring_reset_sync.stage2",
+    "u_top_regs.u_node.u_px_reset_to_ring.stage2"]
 modes = ["func"]
-reason = "reset pins assert asynchronously into the reset synchronizers of their own and the other domains"
+reason = "reset pins and the synchronized resets assert asynchronously into the reset synchronizers of their own and the other domains"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -146,8 +147,23 @@ reason = "request fields and read data held still until the toggle that follows 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["port_ring_wake"]
+from = ["u_port*.ring_wake"]
 reason = "each partition's ring_wake level, synchronized into clk_px in the clock control"
+
+# SCAN LINKS
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_port*.scan_in*"]
+modes = ["func"]
+reason = "lockup latches at the end of a top chain feed a partition's scan input, which is read only while scan_en is 1"
+
+[[crossing]]
+scheme = "other"
+from = ["u_port*.scan_out*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "chain ends of the partitions, used only in mode shift"
 
 # LOOKUP RATE
 # The lookup's one request per cycle, held for a one-bank stream over eight sets as the plan's eight
