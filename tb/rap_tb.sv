@@ -1104,6 +1104,7 @@ module rap_tb;
   // free slot.
   logic [39:0] full_set_lines [4];
   logic [39:0] held_lines [$];
+  logic [39:0] slot_line [int];                 // port 0's line of each programmed slot
 
   function automatic int cycles_between(realtime from, realtime to);
     return int'((to - from) / period_px);
@@ -1147,6 +1148,7 @@ module rap_tb;
         home_line_hold[line] = 1;
         held_lines.push_back(line);
       end
+      slot_line[slot] = line;
       push_request(0, line, 0);
     end
   endtask
@@ -1436,6 +1438,293 @@ module rap_tb;
     slot_log_enable = 0;
   endtask
 
+  task automatic wait_queue_empty(int port, string what);
+    for (int wait_cycles = 0; wait_cycles < 2000; wait_cycles++) begin
+      if (stop_program[port].size() == 0 && stop_credits[port] == queue_depth) begin
+        return;
+      end
+      px_cycles(1);
+    end
+    report_error($sformatf("%s: port %0d did not take its requests within 2000 cycles", what, port));
+  endtask
+
+  // Slots 16 and 24 of port 0 are retried under a retry_delay of 255. Slot 8 is then freed, taken
+  // again by a line of the full set and retried too. Slot 16 becomes due first and waits behind the
+  // top's hold bit while 24 and 8 become due, so round robin must take 24 after 16 and then wrap to
+  // 8. The set is freed before the hold is released, so each of the three misses when it is
+  // presented, and the order of their remote requests shows the order at the block's pins.
+  task automatic retry_wrap_case();
+    logic [5:0]  set;
+    logic [1:0]  bank;
+    logic [31:0] retries_before;
+    logic [31:0] retries_after;
+    realtime     sent;
+    realtime     refill_sent;
+    realtime     due [3];
+    realtime     issued [3];
+    int          slots [3];
+    int          lines_before [PORTS];
+    int          order [3];
+    int          index;
+
+    slots = '{16, 24, 8};
+    ring_write(port_hops(0), 8'h04, 32'd255);
+    ring_read(port_hops(0), 8'h10, retries_before);
+    set = 6'(random32());
+    bank = 2'(random32());
+    fill_set(set, bank);
+    start_slot_log();
+    program_slots(0, 24, '{16, 24}, set, bank);
+    while (stop_program[0].size() > 8) begin
+      px_cycles(1);
+    end
+    sent = $realtime;
+    wait_queue_empty(0, "retry wrap");
+
+    // Slot 8 is freed once every request has its slot and is taken again by a line of the full set.
+    // The hold bit reaches the top at least 40 cycles after its write starts, long after that
+    // request has passed L0.
+    lines_before[0] = stop_lines[0];
+    home_line_hold[slot_line[8]] = 0;
+    wait_lines(0, lines_before[0] + 1, 1000.0, "the line of slot 8");
+    slot_line[8] = make_line(random32(), set, bank);
+    push_request(0, slot_line[8], 0);
+    refill_sent = $realtime;
+    ring_write(TOP_NODE, 8'h04, 32'h1);
+
+    // Two new requests take both credits. The request of slot 16 left the mesh stop at sent, so
+    // slot 16 cannot be due before sent + 255 cycles.
+    program_slots(25, 26, '{}, set, bank);
+    while (stop_program[0].size() > 0) begin
+      px_cycles(1);
+    end
+    px_cycles(6);
+    note($sformatf("retry wrap: credits taken %0d cycles after the request of slot 16 was sent",
+                   cycles_between(sent, $realtime)));
+    if (cycles_between(sent, $realtime) > 250) begin
+      report_error($sformatf("retry wrap: the port's arbiter credits were taken %0d cycles after the request of slot 16 was sent, too late for a retry_delay of 255",
+                             cycles_between(sent, $realtime)));
+    end
+
+    // the set freed behind the hold bit
+    for (int i = 0; i < 4; i++) begin
+      lines_before[i + 1] = stop_lines[i + 1];
+      home_line_hold[full_set_lines[i]] = 0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      wait_lines(i + 1, lines_before[i + 1] + 1, 2000.0, "a line of the full set");
+    end
+    while ($realtime < refill_sent + 300.0 * period_px) begin
+      px_cycles(1);
+    end
+    ring_read(port_hops(0), 8'h10, retries_after);
+    if (retries_after - retries_before != 3) begin
+      report_error($sformatf("retry wrap: port 0 counts %0d retries before the hold bit is cleared, expected 3 (slots 16, 24 and 8 once each)",
+                             retries_after - retries_before));
+    end
+    if (port_probe_bound[0]) begin
+      foreach (slots[i]) begin
+        if (captures_of(0, slots[i]) != 1) begin
+          report_error($sformatf("retry wrap: slot %0d of port 0 retried %0d times before the hold bit is cleared, expected once",
+                                 slots[i], captures_of(0, slots[i])));
+        end
+        due[i] = capture_time(0, slots[i], 0) + 255.0 * period_px;
+      end
+      if (!(due[0] < due[1] && due[0] < due[2] && presented_after(0, 26, 0.0) >= 0
+            && present_log[0][presented_after(0, 26, 0.0)].edge_time < due[0] - 2.0 * period_px)) begin
+        report_error("retry wrap: slot 16 was not due alone behind the withheld credits");
+      end
+      if (due[1] > $realtime || due[2] > $realtime) begin
+        report_error("retry wrap: slots 24 and 8 were not both due before the hold bit is cleared");
+      end
+    end
+
+    // order at the pins, from the remote requests of the three lines
+    start_log();
+    ring_write(TOP_NODE, 8'h04, 32'h0);
+    foreach (issued[i]) begin
+      issued[i] = -1.0;
+    end
+    for (int wait_cycles = 0; wait_cycles < 400 && (issued[0] < 0 || issued[1] < 0 || issued[2] < 0); wait_cycles++) begin
+      px_cycles(1);
+      foreach (slots[i]) begin
+        foreach (u_model.request_log_line[j]) begin
+          if (issued[i] < 0 && u_model.request_log_line[j] == slot_line[slots[i]]) begin
+            issued[i] = u_model.request_log_time[j];
+          end
+        end
+      end
+    end
+    u_model.request_log_enable = 0;
+    foreach (slots[i]) begin
+      if (issued[i] < 0) begin
+        report_error($sformatf("retry wrap: no remote request for the line of slot %0d after the hold bit was cleared",
+                               slots[i]));
+      end
+    end
+    if (issued[0] >= 0 && issued[1] >= 0 && issued[2] >= 0) begin
+      if (!(issued[0] < issued[1] && issued[1] < issued[2])) begin
+        report_error($sformatf("retry wrap: remote requests of the lines of slots 16, 24 and 8 at %0.3f, %0.3f and %0.3f ns, expected in that order",
+                               issued[0], issued[1], issued[2]));
+      end else begin
+        note("retry wrap: remote requests of the lines of slots 16, 24 and 8 of port 0 leave in that order");
+      end
+    end
+
+    // order at the partition's pins
+    if (port_probe_bound[0]) begin
+      index = 0;
+      foreach (present_log[0][i]) begin
+        if (present_log[0][i].edge_time > due[0] - period_px && int'(present_log[0][i].slot) inside {slots}
+            && index < 3) begin
+          order[index] = present_log[0][i].slot;
+          index++;
+        end
+      end
+      if (index < 3 || order[0] != 16 || order[1] != 24 || order[2] != 8) begin
+        report_error($sformatf("retry wrap: slots presented as %0d, %0d, %0d after the credits came back, expected 16, 24, 8",
+                               index > 0 ? order[0] : -1, index > 1 ? order[1] : -1, index > 2 ? order[2] : -1));
+      end else begin
+        note("retry wrap: slots 16, 24 and 8 of port 0 presented in that order after the credits came back");
+      end
+    end
+    release_held_lines();
+    drain(20000.0);
+    slot_log_enable = 0;
+  endtask
+
+  // The slots of the group hold lines of a full set under a retry_delay of 1, so each is retried at
+  // every presentation and due again at once. Between a slot's retry and its next presentation,
+  // round robin presents every other retried slot of the group at most once. A slot's first request
+  // is a new one, which alternates with retries by its own rule, so only presentations that follow a
+  // retry of their slot count.
+  task automatic retry_rotation_case(int slots [$], int rounds);
+    logic [5:0]  set;
+    logic [1:0]  bank;
+    int          group [$];
+    realtime     group_time [$];
+    bit          group_retried [$];
+    realtime     previous [32];
+    int          presented [32];
+    int          last;
+    int          served;
+    int          next;
+    int          others;
+    int          worst;
+    int          checked;
+    bit          seen [32];
+    bit          repeated;
+    string       name;
+    string       listing;
+
+    name = "retry rotation of slots";
+    last = 0;
+    foreach (slots[k]) begin
+      if (k == 0) begin
+        name = {name, $sformatf(" %0d", slots[k])};
+      end else begin
+        name = {name, $sformatf(", %0d", slots[k])};
+      end
+      last = slots[k] > last ? slots[k] : last;
+    end
+    ring_write(port_hops(0), 8'h04, 32'd1);
+    set = 6'(random32());
+    bank = 2'(random32());
+    fill_set(set, bank);
+    start_slot_log();
+    program_slots(0, last, slots, set, bank);
+    for (int wait_cycles = 0; wait_cycles < 4000; wait_cycles++) begin
+      px_cycles(1);
+      served = 0;
+      foreach (present_log[0][i]) begin
+        if (int'(present_log[0][i].slot) inside {slots}) begin
+          served++;
+        end
+      end
+      if (served >= rounds * slots.size()) begin
+        break;
+      end
+    end
+    release_held_lines();
+    drain(20000.0);
+    slot_log_enable = 0;
+
+    // presentations of the group, each marked when a retry of its slot came since the slot's last one
+    foreach (previous[s]) begin
+      previous[s] = -1.0;
+      presented[s] = 0;
+    end
+    foreach (present_log[0][i]) begin
+      if (int'(present_log[0][i].slot) inside {slots}) begin
+        group.push_back(present_log[0][i].slot);
+        group_time.push_back(present_log[0][i].edge_time);
+        group_retried.push_back(0);
+        foreach (retry_log[0][k]) begin
+          if (retry_log[0][k].slot == present_log[0][i].slot && retry_log[0][k].edge_time > previous[present_log[0][i].slot]
+              && retry_log[0][k].edge_time < present_log[0][i].edge_time) begin
+            group_retried[group.size() - 1] = 1;
+          end
+        end
+        previous[present_log[0][i].slot] = present_log[0][i].edge_time;
+        presented[present_log[0][i].slot]++;
+        if (group.size() <= 40) begin
+          listing = {listing, $sformatf(" %0d", present_log[0][i].slot)};
+        end
+      end
+    end
+    note($sformatf("%s: first presentations%s", name, listing));
+    foreach (slots[k]) begin
+      if (presented[slots[k]] < rounds / 2) begin
+        report_error($sformatf("%s: slot %0d presented %0d times in %0d presentations of the group", name, slots[k],
+                               presented[slots[k]], group.size()));
+      end
+    end
+
+    worst = 0;
+    checked = 0;
+    foreach (retry_log[0][i]) begin
+      if (!(int'(retry_log[0][i].slot) inside {slots})) begin
+        continue;
+      end
+      next = -1;
+      foreach (group[j]) begin
+        if (next < 0 && group[j] == int'(retry_log[0][i].slot) && group_time[j] > retry_log[0][i].edge_time) begin
+          next = j;
+        end
+      end
+      if (next < 0) begin
+        report_error($sformatf("%s: slot %0d of port 0, retried at %0.3f ns, was never presented again", name,
+                               retry_log[0][i].slot, retry_log[0][i].edge_time));
+        continue;
+      end
+      foreach (seen[s]) begin
+        seen[s] = 0;
+      end
+      others = 0;
+      repeated = 0;
+      foreach (group[j]) begin
+        if (j < next && group_retried[j] && group_time[j] > retry_log[0][i].edge_time) begin
+          repeated |= seen[group[j]];
+          seen[group[j]] = 1;
+          others++;
+        end
+      end
+      checked++;
+      worst = others > worst ? others : worst;
+      if (repeated || others > slots.size() - 1) begin
+        report_error($sformatf("%s: slot %0d of port 0, retried at %0.3f ns, waited while %0d retried presentations of the group went to other slots%s",
+                               name, retry_log[0][i].slot, retry_log[0][i].edge_time, others,
+                               repeated ? ", one slot twice" : ""));
+      end
+    end
+    if (checked < rounds * slots.size() / 2) begin
+      report_error($sformatf("%s: %0d retries checked, expected at least %0d", name, checked,
+                             rounds * slots.size() / 2));
+    end
+    note($sformatf("%s: %0d retries checked, at most %0d other slots presented before a retried slot", name, checked,
+                   worst));
+  endtask
+
   task automatic retry_case(int delay);
     logic [39:0] lines [5];
     logic [31:0] tag;
@@ -1528,15 +1817,22 @@ module rap_tb;
       retry_case(delays[i]);
     end
 
-    // chosen tracker slots of port 0: order behind withheld credits, two delays ending together, and
-    // the exact delay of slots retried again and again
+    // chosen tracker slots of port 0: order behind withheld credits, two delays ending together, the
+    // exact delay of slots retried again and again, the rotation of slots kept due, and the wrap of
+    // the round robin, which the remote requests also show at the block's pins
     if (port_probe_bound[0]) begin
       retry_order_case();
       retry_turn_case();
       retry_slots_case(16);
+
+      // Three slots never give the pick a choice, because each comes back only after the other two
+      // were presented. Eight slots keep several due at once.
+      retry_rotation_case('{1, 2, 3}, 30);
+      retry_rotation_case('{1, 2, 3, 4, 5, 6, 7, 8}, 30);
     end else begin
-      note("retry schedule of chosen slots not checked: the design has no port partition module to probe");
+      note("retry schedule of chosen slots and the rotation of slots kept due not checked: the design has no port partition module to probe");
     end
+    retry_wrap_case();
 
     // five lines of one set from every port, with returns coming and going
     set_retry_delay(3);
