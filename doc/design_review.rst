@@ -292,3 +292,10 @@ says whether a record in ``runs/`` exists.
        cycle.
      - the retry schedule check of ``+test=full_set_retry`` allows it within two cycles of another
        presentation
+   * - 37
+     - A retry picked straight from the partition's input register (delay 1 or 2, nothing else due)
+       does not move the round-robin position, so the next pick from the due set starts above the
+       last slot taken from that set. Found by reading the RTL, not simulated.
+     - low
+     - None yet. Listed as an open weakness.
+     - none

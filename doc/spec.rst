@@ -963,9 +963,12 @@ selected with ``+test=NAME``.
      - oldest waiter only, one merged re-issue in arrival order, one live request per entry
    * - full_set_retry
      - four pending lines fill a set, their returns held and then released together, a fifth line in
-       that set, ``retry_delay`` 0, 1, 16 and 255
+       that set, ``retry_delay`` 0, 1, 16 and 255; retried slots due together behind withheld arbiter
+       credits, and groups of three and eight slots kept retrying
      - the fifth line is retried and then allocated with nothing else pending, retry counters, the
-       largest retry count reported
+       largest retry count reported, each retry presented after exactly its delay, the round-robin
+       order of due retries (16, 24, 8 at the block's pins), and no retried slot passed over twice
+       (with the probes bound)
    * - credits_zero
      - each credit held at zero in turn for a long time, at both levels
      - nothing lost or reordered, ``issue_ready`` backpressure, walk and acknowledge stalls, every
