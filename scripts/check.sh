@@ -29,6 +29,7 @@ bench_lane() {
         signoff run signoff/rap_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/check_rap_top
     step "sign-off lock, design, bench, coverage: rap_port" \
         signoff run signoff/rap_port.toml --only lock,design,bench,coverage -j 4 --out build/signoff/check_rap_port
+    step "latency budgets in clk_px cycles, with the probes bound" make latency-budgets
 }
 
 # FLOW AND EARLY SIGN-OFF
