@@ -241,8 +241,8 @@ handoff: final-port port-final-views final-top
 	@ls $(HANDOFF)/rap_port $(HANDOFF)/rap_top
 
 # README PICTURE
-# The routed top's picture, scaled down for the README; metadata is stripped so that the file changes
-# only with the layout.
+# The routed top's picture, scaled down to 64 colours for the README; metadata is stripped so that
+# the file changes only with the layout.
 README_IMAGE := doc/images/rap_top.png
 
 $(TOP_DIR)/6_final.png: $(TOP_DIR)/finish.done flow/top/image.tcl
@@ -252,7 +252,7 @@ $(TOP_DIR)/6_final.png: $(TOP_DIR)/finish.done flow/top/image.tcl
 
 $(README_IMAGE): $(TOP_DIR)/6_final.png
 	@mkdir -p $(@D)
-	@convert $< -resize 1400x -strip $@
+	@convert $< -resize 1400x -colors 64 -strip $@
 	@test $$(stat -c %s $@) -le 307200 || { echo "$@ is over 300 KB"; exit 1; }
 
 readme-image: $(README_IMAGE)

@@ -37,3 +37,6 @@ top-12,rap_top,clock tree,fff2076,0.3,0.0,9.3,,,,61,gate enables from the units'
 top-13,rap_top,global route,fff2076,-175.3,-20910.8,10.0,,,,61,ring trunk; first global route after the tree: 4005 nets against 3698 tracks across the outer banks; GRT-0232 after repair; detailed routing not started
 port-final-04,rap_port,sign-off,f84b5b0,48.1,0.0,2.1,0,0,3848,59.0,full sign-off recorded on the layout of port-final-03: FAIL on mutants alone (23 of 30) and the stale record row
 top-14,rap_top,global route,fff2076,-265.2,-117825.5,10.0,,,,57,north strip a 23.49 um logic area (die 798.55 x 165.24 um); global route without gcell edges short; repair on global routes taken back for hold; broadcast retry mask and pair 1 to center paths fail
+top-15,rap_top,routed,fff2076,-20.2,-392.1,13.3,,0,,57,core inset three rows and a 0.16 um trunk: no router fault; routed trunk 256.5 ps and 56.0 ps spread; GDS not signed off
+port-final-05,rap_port,routed,7f8c125,81.4,0.0,13.2,0,0,3875,59,retry round-robin fix from synthesis to routed views; not signed off
+top-16,rap_top,routed,7f8c125,-56.4,-1801.7,10.8,,0,,57,top-15's scripts on port-final-05: no router fault; trunk 267.4 ps and 74.9 ps spread; flat func SS -62.4 ps, shift hold -128.5 ps; the README's picture
