@@ -74,6 +74,8 @@ Open, each with its figure in `signoff/pending`, the runs or the design review t
   items since mended (reserved link bits, the bench's probes, the partitions' rewired scan inputs).
   The partition with the retry fix (port-final-05) and top-16 have not had a sign-off run.
 - The partition's own mutant draw catches 23 of 30 without the bench's probes.
+- `make signoff` has not yet been run end to end from a clean checkout; its stages ran one by one in
+  runs port-final-04, top-14s and top-16.
 - A one-bank stream over eight sets runs at 0.758 requests per cycle against the goal of one.
 - The pipeline's protocol model was not rerun after the bank-pair restructure and the claim priority
   change. Retried requests have no bound on their wait, and a fast retry pick does not move the
