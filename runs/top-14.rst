@@ -68,3 +68,60 @@ Detailed routing, finish and sign-off run on this global route, so that every ch
 a layout to judge. The RTL changes above are the next step: the retry mask registered into the
 broadcast's own registers, a register stage for pair 1's results toward the center and for the
 set-filled flags, and a pipelined px reset to the partitions.
+
+Routing, finish and sign-off
+============================
+
+Detailed routing of this global route ended with 384 router faults (194 shorts and 114 spacing
+faults on M5, the rest on M4 and M7), 333 of them at the south edge, where the grid's M5 and M7
+straps crossed the partitions' mesh pins and the remote group's pins. Extraction needed
+``-allow_connection_faults``; on the extracted wires setup came to -185.5 ps, and repair with an
+incremental route brought it to -104.2 ps (255 ends), hold +13.8 ps at FF. The routed trunk reached
+the port gates in 269.9 to 295.3 ps and the top gates in 211.1 to 213.9 ps (84.2 ps spread), since
+the router kept the trunk's double-width rule at the least width, which the M6 and M7 width tables
+do not list.
+
+The whole sign-off of this layout (run top-14s, ``signoff run signoff/rap_top.toml -j 4 --record``,
+configuration of commit c835fd0):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   FAIL  size         1 of 2 items passed, 111 s
+   FAIL  structure    5 of 7 items passed, 120 s
+   FAIL  design       13 of 14 items passed, 129 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3 items passed, 600 s
+   PASS  bench        17 of 17 items passed, 606 s
+   FAIL  equiv        5 of 6 items passed, 717 s
+   FAIL  rtl          5 of 6 items passed, 980 s
+   PASS  gatesim      24 of 24 items passed, 1465 s
+   PASS  placement    4 of 4 items passed, 1714 s
+   PASS  grid         7 of 7 items passed, 1994 s
+   FAIL  crossings    5 of 8 items passed, 2111 s
+   PASS  mutants      2 of 2 items passed, 2152 s
+   FAIL  lvs          6 of 7 items passed, 4597 s
+   FAIL  electrical   6 of 13 items passed, 7387 s
+   FAIL  slack        34 of 45 items passed, 7397 s
+   PASS  parasitics   3 of 3 items passed, 7412 s
+   PASS  corners      11 of 11 items passed, 7414 s
+   FAIL  drc          3 of 5 items passed, 9389 s
+           fail cells: 51295 cells (at most 51000), buffers and ties aside; 34000 planned
+           fail setup/func/SS: -0.084374 ns (at least 0), u_pipeline.u_lookup.u_pair1.set_filled[35] to u_pipeline.u_arbiter.credit_owed[12]; 162 of 25875 endpoints miss
+           fail hold/shift/FF: -0.083263 ns (at least 0); 549 of 25870 endpoints miss
+           fail shorts: 2 shorts: VDD to port0_req_data[13] ..., VSS to port0_req_data[12] ...
+           fail rule/M5.AUX.3: 93 of 'M5 may not bend' at (372.84, 0.00) in rap_top ... and 90 more
+
+The routing, power, IR, clocks, SDC, constraint, exception, macro, level, goal and record checks
+had not reported after 2 h 45 min (the timing audit of func at SS was still running), when the
+session's time was up, so the run has no verdict line and no record row. The mutants check caught
+28 of 30 (survivors 7 and 14, which change no pin of the top).
+
+Decision
+--------
+
+The faults and the trunk width led to run top-15. The configuration items (reserved bits, the
+bench's probes, the partitions' rewired scan inputs, the crossings' names) were mended in the
+configuration and the bench afterwards.
