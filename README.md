@@ -14,8 +14,7 @@ passes every layout, timing and logic check and fails only on its own mutant dra
 The top has had one sign-off run (run top-14s), which fails; its routing, power, IR, clock, SDC,
 constraint, exception, macro, level, goal and record checks had not reported after 2 h 45 min, when the
 session ended. Two later layouts (runs top-15 and top-16) fix its router faults and part of its trunk but
-were not signed off. The latest top
-(top-16) routes without a fault and misses setup by 56.4 ps at SS on its own extracted timing, and its
+were not signed off. The latest top (top-16) routes without a fault and misses setup by 56.4 ps at SS on its own extracted timing, and its
 trunk misses the 250 ps and 25 ps limits on the routed wires. The RTL is **not frozen**: the top's
 routed timing asks for a register stage between pair 1 and the arbiter (see the specification's
 section RTL freeze). The table gives each target with the latest figure, the run that made it and the
