@@ -41,4 +41,4 @@ top-15,rap_top,routed,fff2076,-20.2,-392.1,13.3,,0,,57,core inset three rows and
 port-final-05,rap_port,routed,7f8c125,81.4,0.0,13.2,0,0,3875,59,retry round-robin fix from synthesis to routed views; not signed off
 top-16,rap_top,routed,7f8c125,-56.4,-1801.7,10.8,,0,,57,top-15's scripts on port-final-05: no router fault; trunk 267.4 ps and 74.9 ps spread; flat func SS -62.4 ps, shift hold -128.5 ps; the README's picture
 top-17,rap_top,routed,7f8c125,-60.2,-2203.0,,,0,,57,trial: trunk nets given a greatest length so that the router takes them first; routed trunk 323.9 ps and 132.4 ps spread, worse than top-16; not kept
-top-14s,rap_top,sign-off,fff2076,-84.4,,-83.3,,384,,57,sign-off of top-14's routed layout (configuration c835fd0): FAIL on size, structure, design, equiv, rtl, crossings, lvs, electrical, slack and drc; routing, power, IR and the timing audit had not reported when the session ended
+top-14s,rap_top,sign-off,fff2076,-84.4,,-83.3,,384,,57,sign-off of top-14's routed layout (configuration c835fd0): FAIL on size, structure, design, equiv, rtl, crossings, lvs, electrical, slack and drc; stopped after 3 h 7 min before routing, power, IR and the timing audit reported

@@ -115,8 +115,8 @@ configuration of commit c835fd0):
            fail rule/M5.AUX.3: 93 of 'M5 may not bend' at (372.84, 0.00) in rap_top ... and 90 more
 
 The routing, power, IR, clocks, SDC, constraint, exception, macro, level, goal and record checks
-had not reported after 2 h 45 min (the timing audit of func at SS was still running), when the
-session's time was up, so the run has no verdict line and no record row. The mutants check caught
+had not reported when the run was stopped after 3 h 7 min to land the session (the timing audit
+of func at SS was still running), so the run has no verdict line and no record row. The mutants check caught
 28 of 30 (survivors 7 and 14, which change no pin of the top).
 
 Decision

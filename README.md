@@ -12,8 +12,8 @@ arbiter, the lookup with its pending-line table, the waiter lists, the fan-out, 
 The design is **not signed off**. Both levels are carried to GDS. The partition's whole sign-off run
 passes every layout, timing and logic check and fails only on its own mutant draw (run port-final-04).
 The top has had one sign-off run (run top-14s), which fails; its routing, power, IR, clock, SDC,
-constraint, exception, macro, level, goal and record checks had not reported after 2 h 45 min, when the
-session ended. Two later layouts (runs top-15 and top-16) fix its router faults and part of its trunk but
+constraint, exception, macro, level, goal and record checks had not reported when the run was stopped,
+after 3 h 7 min, to land the session. Two later layouts (runs top-15 and top-16) fix its router faults and part of its trunk but
 were not signed off. The latest top (top-16) routes without a fault and misses setup by 56.4 ps at SS on its own extracted timing, and its
 trunk misses the 250 ps and 25 ps limits on the routed wires. The RTL is **not frozen**: the top's
 routed timing asks for a register stage between pair 1 and the arbiter (see the specification's
@@ -40,7 +40,7 @@ estimates.
 | partition utilization | 58% | 58.9% | port-final-05 (7f8c125) | met |
 | top channels | at most 12 um | 11.88 um | top-16 (7f8c125) | met |
 | flat timing across the hierarchy | no negative slack in either mode | func SS setup -62.4 ps; shift hold -128.5 ps at SS, -103.9 ps at FF | top-16 (7f8c125) | missed |
-| static IR drop | 1% partition, 2% top | 0.27% partition; the top's sign-off run had not reported its IR check when the session ended | port-final-04 (f84b5b0), top-14s | partition met, top open |
+| static IR drop | 1% partition, 2% top | 0.27% partition; the top's sign-off run was stopped before its IR check reported | port-final-04 (f84b5b0), top-14s | partition met, top open |
 | port edge to request crossing write | at most 10 cycles | 9 | `make latency-budgets` (7f8c125) | met |
 | return buffer to first beat out | at most 9 cycles | 9, no margin | `make latency-budgets` (7f8c125) | met |
 | remote throughput (`remote_gbps`) | at least 32 | 32.00, no margin | workload run of the check (7f8c125) | met |
