@@ -43,10 +43,10 @@ estimates.
 | static IR drop | 1% partition, 2% top | 0.27% partition; the top's sign-off run was stopped before its IR check reported | port-final-04 (f84b5b0), top-14s | partition met, top open |
 | port edge to request crossing write | at most 10 cycles | 9 | `make latency-budgets` (7f8c125) | met |
 | return buffer to first beat out | at most 9 cycles | 9, no margin | `make latency-budgets` (7f8c125) | met |
-| remote throughput (`remote_gbps`) | at least 32 | 32.00, no margin | workload run of the check (7f8c125) | met |
-| one request per cycle into the lookup | one line and a one-bank stream | 0.998 on one line, 1.001 over four sets of one bank, 0.758 over eight sets | burst run of the check (7f8c125) | eight-set goal missed |
-| coverage | 90% of lines and branches | 99.38% and 99.36% (top), 99.17% and 98.96% (partition) | coverage runs (fff2076) | met |
-| mutants | 85% of 30 | top 28 of 30; partition 23 of 30 at sign-off (29 of 30 with the bench's probes bound, which sign-off's bench may not use) | top-14s, port-final-04 | top met, partition missed |
+| remote throughput (`remote_gbps`) | at least 32 | 32.00, no margin | workload run of `make check` at 6f7f5d4 (7f8c125) | met |
+| one request per cycle into the lookup | one line and a one-bank stream | 0.998 on one line, 1.001 over four sets of one bank, 0.758 over eight sets | burst run of `make check` at 6f7f5d4 (7f8c125) | eight-set goal missed |
+| coverage | 90% of lines and branches | 99.38% and 99.36% (top), 99.17% and 98.96% (partition) | top-14s (fff2076); partition's coverage run on the bench of 9967b47 (f84b5b0) | met |
+| mutants | 85% of 30 | top 28 of 30; partition 24 of 30 (29 of 30 with the bench's probes bound, which sign-off's bench may not use) | top-14s (fff2076); partition `--only mutants` on 7f8c125 | top met, partition missed |
 | scan chains | every chain shifts | 16 chains through 55,051 scan flops and 32 lockup latches | `make scan-sim-top` on top-16 (7f8c125) | met |
 
 ## What is closed and what is open
