@@ -189,15 +189,27 @@ module rap_lookup_pair (
   logic [1:0][63:0] set_filled;            // the bank's copy of the set has a valid way
   logic        l0_empty;
   logic        l0_reads;
-  logic        l0_yield;
   logic        l0_lost;                    // the claim takes the image of L0's set
   logic [1:0]  l0_image;
 
   assign l0_new = l0_mine && !l0_has;
   assign l0_empty = !set_filled[l0_bank][l0_set];
-  assign l0_yield = claim_wants && (!free_two || claim_key == l0_key || (claim_bank == l0_bank && !l0_empty));
   assign l0_lost = claim_new && !free_other;
-  assign l0_move = l0_mine && (l0_new ? op_free_any && !l0_yield : !l0_lost);
+
+  // L0 MOVE, CHOSEN LAST BY THE SET-FILLED FLAG
+  // The flag's 128-way read is the latest input of l0_move, which crosses to the arbiter and the
+  // other pair. Both outcomes are kept as wires, so that synthesis cannot fold the flag back into
+  // the deep logic ahead of them.
+  (* keep *) logic l0_move_filled;
+  (* keep *) logic l0_move_empty;
+  logic        l0_yield_filled;
+  logic        l0_yield_empty;
+
+  assign l0_yield_empty = claim_wants && (!free_two || claim_key == l0_key);
+  assign l0_yield_filled = claim_wants && (!free_two || claim_key == l0_key || claim_bank == l0_bank);
+  assign l0_move_empty = l0_mine && (l0_new ? op_free_any && !l0_yield_empty : !l0_lost);
+  assign l0_move_filled = l0_mine && (l0_new ? op_free_any && !l0_yield_filled : !l0_lost);
+  assign l0_move = l0_empty ? l0_move_empty : l0_move_filled;
   assign l0_takes = l0_move && l0_new;
   assign l0_reads = l0_takes && !l0_empty;
   assign l0_image = l0_has ? l0_match_index : free_low;
