@@ -19,7 +19,14 @@ module rap_reset_sync (
     end
   end
 
-  // In scan mode the pin drives the reset directly, so the tester controls it
-  assign reset = scan_mode ? !reset_n : stage2;
+  // In scan mode the pin drives the reset directly, so the tester controls it. The two terms are kept
+  // apart, so that scan_mode at 0 blocks the pin in the gates too: merged into one gate, they gained a
+  // redundant path from the pin to the output, which the crossing search of the functional mode follows.
+  (* keep *) logic bypass_reset;
+  (* keep *) logic synced_reset;
+
+  assign bypass_reset = scan_mode && !reset_n;
+  assign synced_reset = !scan_mode && stage2;
+  assign reset = bypass_reset || synced_reset;
 
 endmodule
