@@ -248,8 +248,10 @@ foreach iterm $gate_pins {
 # px paths (the px reset echo) hold only while clk_ring arrives with clk_px. clk_ring therefore runs
 # beside the px trunk through the same stages, and a buffer beside each partition's clk_ring pin
 # stands for its gate. With two, clk_ring came 16 ps after clk_px in shift mode (run top-13), on top of
-# the partition's own ring tree, which is 15 ps longer than its px tree. The top's own ring registers hang on a buffer of their own, whose tree is built
-# with the others.
+# the partition's own ring tree, which is 15 ps longer than its px tree. The top's own ring registers
+# hang on a tap of their own behind the same two stages as the px ungated tap, since the ring node's
+# px reset echo held only while both arrive together: hung on the root net, the ring tap came 35 ps
+# early in shift mode at FF (run top-14s).
 set ring_mux [[ord::get_db_block] findInst u_ring_root_mux.u_mux]
 set ring_root_net NULL
 foreach iterm [$ring_mux getITerms] {
@@ -279,7 +281,8 @@ if {[llength $ring_port_pins] != 8} {
 place_legal $ring_mux [expr {$::center_x + 3.0}] 0.6
 set ring_y [expr {$trunk_y + 2.16}]
 set ring_out [trunk_buffer ring_root [expr {$::center_x + 3.0}] 1.2 $ring_root_net]
-set ring_top_out [trunk_buffer ring_top [expr {$::center_x + 5.0}] 1.2 $ring_root_net]
+set ring_middle_out [trunk_buffer ring_middle [expr {$::center_x + 4.0}] [expr {$trunk_y + 1.08}] $ring_out]
+set ring_top_out [trunk_buffer ring_top [expr {$::center_x + 6.0}] [expr {$trunk_y + 2.16}] $ring_middle_out]
 foreach iterm $ring_top_pins {
   $iterm connect $ring_top_out
 }
@@ -313,6 +316,73 @@ foreach iterm $ring_port_pins {
   place_legal $inst $pin_x $gate_y
   $iterm connect $output
 }
+
+# CLOCK INPUTS
+# clk_ring enters on the west edge, 400 um from its root mux at the south-edge center, and reached the
+# mux at 0.64 ns of slew unbuffered (run top-14s), so it is repeated every 100 um along the band.
+# scan_clk feeds the three root muxes and takes one buffer beside its pin.
+proc move_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+      $iterm disconnect
+    }
+  }
+  return $sinks
+}
+
+set ring_input [[$block findBTerm clk_ring] getNet]
+set ring_sinks [move_sinks $ring_input]
+set net $ring_input
+set chain_y [expr {$trunk_y - 1.08}]
+set stage 0
+foreach x {2.0 100.0 200.0 300.0} {
+  set net [trunk_buffer ring_in_$stage $x $chain_y $net]
+  incr stage
+}
+set net [trunk_buffer ring_in_$stage [expr {$::center_x + 1.0}] 1.8 $net]
+foreach iterm $ring_sinks {
+  $iterm connect $net
+}
+
+set scan_input [[$block findBTerm scan_clk] getNet]
+set scan_sinks [move_sinks $scan_input]
+set scan_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set scan_x [microns [expr {([$scan_box xMin] + [$scan_box xMax]) / 2}]]
+set net [trunk_buffer scan_in_buffer $scan_x 0.6 $scan_input]
+foreach iterm $scan_sinks {
+  $iterm connect $net
+}
+
+# In shift mode the d2d tree, 150 ps shorter than the px trunk and trees at FF, launched the crossings'
+# d2d registers early enough to miss hold into px by 83 ps (run top-14s). Eight buffers on the d2d root
+# mux's scan clock input delay that tree in shift mode alone.
+set d2d_mux [$block findInst u_d2d_root_mux.u_mux]
+set d2d_scan_pin NULL
+foreach iterm $scan_sinks {
+  if {[$iterm getInst] eq $d2d_mux} {
+    set d2d_scan_pin $iterm
+  }
+}
+if {$d2d_scan_pin eq "NULL"} {
+  error "scan_clk does not reach the d2d root mux"
+}
+$d2d_scan_pin disconnect
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+for {set index 0} {$index < 8} {incr index} {
+  set inst [odb::dbInst_create $block $delay_master d2d_scan_delay$index]
+  set output [odb::dbNet_create $block d2d_scan_delay${index}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  place_legal $inst [expr {$::center_x - 6.0 + $index}] 2.4
+  set net $output
+}
+$d2d_scan_pin connect $net
+puts [format "CLOCK INPUTS clk_ring through %d repeaters, scan_clk through a buffer at %.3f um" \
+  [expr {$stage + 1}] $scan_x]
+puts "CLOCK INPUTS 8 delay buffers on the d2d root mux's scan clock"
 
 # ENABLE REGISTERS
 # The clock control's registers behind each gate's enable are placed beside the gate, since their path
