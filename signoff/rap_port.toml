@@ -111,11 +111,11 @@ from = ["rst_ring_n"]
 modes = ["func"]
 reason = "released by the top's reset synchronizer on clk_ring and timed against clk_ring at this pin"
 
-# The last flop of scan chain 1 is a ring register. Its value reaches scan_out only while scan_en
-# shifts the chain, and in mode func the pin carries no data.
+# The last flop of scan chain 1 is a ring register, which the stitch by location picks. Its value
+# reaches scan_out only while scan_en shifts the chain, and in mode func the pin carries no data.
 [[crossing]]
 scheme = "other"
-from = ["u_ring_node.write_data_q"]
+from = ["u_ring_node.*"]
 to = ["scan_out*"]
 modes = ["func"]
 reason = "scan chain output, used only in mode shift"

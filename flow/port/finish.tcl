@@ -30,6 +30,16 @@ unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $setup_margin
+
+# PX RESET ECHO
+# In shift mode the ring register that launches the px reset echo is clocked ahead of the echo's px
+# registers, and their removal check missed by 0.4 ps at FF (sign-off of commit 4d890a2). The flow
+# times shift mode nowhere, so a buffer on the echo's set pins delays that path here. One more buffer
+# in the ring tree's balance would take the same time from the hold of the ring inputs and of the px
+# reset into the ring, which had 11 to 15 ps.
+set echo_pins [get_pins {u_ring_node.u_px_reset_echo.stage*/SETN}]
+if {[llength $echo_pins] != 2} { error "expected the px reset echo's two set pins, found [llength $echo_pins]" }
+insert_buffer -load_pins $echo_pins -buffer_cell BUFx2_ASAP7_75t_R -buffer_name echo_delay -net_name echo_delay
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)/reports/7_congestion_repair.rpt
 detailed_route -output_drc $::env(OUT)/reports/7_route_drc.rpt -droute_end_iter 64 -verbose 1
