@@ -152,13 +152,9 @@ if {$low_vt ne "NULL"} {
 }
 set root_out [trunk_buffer trunk_root $::center_x 1.2 $root_net]
 
-# Three buffers share the band's center: one for each half and one for the center branch with the
-# ungated tap. With one buffer for all, its four loads cost 45 ps and slowed the next stage as well.
+# Three buffers share the band's center: one for each half and one for the center branch. With one
+# buffer for all, its four loads cost 45 ps and slowed the next stage as well.
 set middle_out [trunk_buffer trunk_middle $::center_x [expr {$trunk_y + 1.08}] $root_out]
-set ungated_out [trunk_buffer trunk_ungated [expr {$::center_x + 2.0}] [expr {$trunk_y + 2.16}] $middle_out]
-foreach iterm $ungated_pins {
-  $iterm connect $ungated_out
-}
 
 # Repeaters split the run from the center to each half's mid-point into segments of at most 110 um.
 # A stage costs 32 to 41 ps at SS and its wire little, so the stage count sets the latency: three
@@ -230,6 +226,15 @@ foreach {region offset} [list issue [expr {-$leaf}] lookup [expr {$leaf / 2.0}] 
   place_legal [dict get $::gates $region] [expr {$last_x + $offset}] $gate_y
   dict set leaf_nets $region $net
 }
+
+# The ungated tap hangs on the branch's end behind two buffers, which stand for a gate's delay. Tapped
+# at the band's center it clocked its registers 180 ps before the lookup tree's at FF (run top-18), and
+# hold repair padded the shared ends of paths into the arbiter, on pair 1's worst setup path too.
+set ungated_in [trunk_buffer trunk_ungated_delay [expr {$last_x - $leaf / 2.0}] $gate_y $net]
+set ungated_out [trunk_buffer trunk_ungated [expr {$last_x - $leaf / 2.0}] [expr {$gate_y + 2.16}] $ungated_in]
+foreach iterm $ungated_pins {
+  $iterm connect $ungated_out
+}
 puts [format "TRUNK segments %s um, center branch %.1f um wide and %.1f um high, ending %.1f um from the center" \
   [join [lmap length $segment_lengths {format %.1f $length}] " "] [expr {2 * $reach}] $rise \
   [expr {[lindex $points end 0] - $::center_x}]]
@@ -249,9 +254,9 @@ foreach iterm $gate_pins {
 # beside the px trunk through the same stages, and a buffer beside each partition's clk_ring pin
 # stands for its gate. With two, clk_ring came 16 ps after clk_px in shift mode (run top-13), on top of
 # the partition's own ring tree, which is 15 ps longer than its px tree. The top's own ring registers
-# hang on a tap of their own behind the same two stages as the px ungated tap, since the ring node's
-# px reset echo held only while both arrive together: hung on the root net, the ring tap came 35 ps
-# early in shift mode at FF (run top-14s).
+# hang on a tap of their own behind the same stages as the px ungated tap, along the center branch,
+# since the ring node's px reset echo held only while both arrive together: hung on the root net, the
+# ring tap came 35 ps early in shift mode at FF (run top-14s).
 set ring_mux [[ord::get_db_block] findInst u_ring_root_mux.u_mux]
 set ring_root_net NULL
 foreach iterm [$ring_mux getITerms] {
@@ -281,8 +286,14 @@ if {[llength $ring_port_pins] != 8} {
 place_legal $ring_mux [expr {$::center_x + 3.0}] 0.6
 set ring_y [expr {$trunk_y + 2.16}]
 set ring_out [trunk_buffer ring_root [expr {$::center_x + 3.0}] 1.2 $ring_root_net]
-set ring_middle_out [trunk_buffer ring_middle [expr {$::center_x + 4.0}] [expr {$trunk_y + 1.08}] $ring_out]
-set ring_top_out [trunk_buffer ring_top [expr {$::center_x + 6.0}] [expr {$trunk_y + 2.16}] $ring_middle_out]
+set net [trunk_buffer ring_middle [expr {$::center_x + 4.0}] [expr {$trunk_y + 1.08}] $ring_out]
+set stage 0
+foreach point $points {
+  incr stage
+  set net [trunk_buffer ring_center_$stage [expr {[lindex $point 0] + 2.0}] [lindex $point 1] $net]
+}
+set net [trunk_buffer ring_top_delay [expr {$last_x - $leaf / 2.0 + 2.0}] $gate_y $net]
+set ring_top_out [trunk_buffer ring_top [expr {$last_x - $leaf / 2.0 + 2.0}] [expr {$gate_y + 2.16}] $net]
 foreach iterm $ring_top_pins {
   $iterm connect $ring_top_out
 }
