@@ -5,7 +5,8 @@ These are the faults found in the plan of Merula-RAP by working concrete cases t
 with its fix and the test or run that covers it. Rows 1 to 13 were found before any design work,
 rows 14 to 19 in a second pass over the plan, and rows 20 and 21 while the specification was
 written. Rows 22 to 27 were found by the protocol models, and rows 28 to 34 while the RTL was
-written and the documents were brought into line with it. ``make model`` runs the two protocol
+written and the documents were brought into line with it. Rows 35 to 37 came from the bench and
+from reading the retry pick, and row 38 from the top's sign-off. ``make model`` runs the two protocol
 models, whose results are given in *Merula-RAP protocol models*. Testbench runs are named by their
 ``+test=NAME`` plusarg, and none of them is recorded yet. For other runs and scripts the last column
 says whether a record in ``runs/`` exists.
@@ -299,3 +300,12 @@ says whether a record in ``runs/`` exists.
      - low
      - None yet. Listed as an open weakness.
      - none
+   * - 38
+     - Synthesis built the reset synchronizer's scan-mode bypass as one gate with a redundant term, a
+       path from the reset pin to the synchronized reset that ``scan_mode`` at 0 does not block in the
+       gates. The crossing search of the functional mode followed it from all three reset pins into
+       about 3,500 registers (run top-14s).
+     - medium
+     - The bypass and the synchronized reset are kept as two wires, so that ``scan_mode`` at 0 holds
+       the bypass term at 0 (RTL of commit 7a1535f).
+     - sign-off's crossing check of the top

@@ -915,14 +915,18 @@ and the bank columns, and its north strip may still change with the routed timin
 RTL freeze
 ----------
 
-The RTL is not frozen. The routed top of run top-15 misses setup by 20.2 ps at SS on 52 ends, nearly
-all on one structure: pair 1's set-filled flags and L0 bank reach the arbiter's credit and buffer
-state and pair 0's L0 in the same cycle, across 300 um. A register stage there, or the flags moved
-beside the arbiter, needs the pipeline's budget changed first. L2 to the fan-out's descriptors (-7.5
-ps), the east partitions' request valid inputs (-9.1 ps) and the issue gate's enable (-13.2 ps) miss
-by less. In run top-14, with its slower trunk and crowded edges, the broadcast's retry mask after the
-fan-out's registers and the px reset's single cycle to all partitions failed too. The retry pick's
-round-robin fix (commit 7f8c125) is the last RTL change made.
+The RTL is frozen at commit 7a1535f. From then on an RTL change needs a reason from a report, a
+review or a failing test. The last two changes came from the runs of the first full pass, and neither
+changes the function:
+
+- In each bank pair, ``l0_move`` is chosen last by the set-filled flag of L0's set. Both outcomes are
+  kept as wires, so that the flag's 128-way read runs beside the rest of the decision. In run top-16
+  the read was the first stage of the top's worst path, from pair 1's ``l0_bank`` to the arbiter's
+  credit state and pair 0's L0, which missed setup by 56.4 ps at SS. A register stage there would have
+  cost a cycle of the lookup.
+- In the reset synchronizer, the scan-mode bypass and the synchronized reset are kept as two terms.
+  Synthesis had merged them into one gate with a redundant path from the reset pin, which the
+  crossing search of the functional mode followed into about 3,500 registers.
 
 Verification plan
 -----------------
