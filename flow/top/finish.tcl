@@ -16,13 +16,15 @@ report_stage_timing 6_routed
 
 # REPAIR ON EXTRACTED WIRES
 # Hold is repaired with the scan enable free, as at the tree, and the touched nets are routed again.
+# Setup repair adds no buffers and copies no gates here: in run top-19 it inserted 6,635 buffers,
+# and the incremental route of the 4,952 nets it had opened grew to 81,000 faults.
 set setup_margin 5
 set hold_margin 10
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning
 detailed_placement
 global_route -end_incremental -congestion_report_file $::build_dir/6_repair_congestion.rpt
 detailed_route -output_drc $::build_dir/6_route_drc.rpt -droute_end_iter 64 -verbose 1
