@@ -141,12 +141,23 @@ module rap_ref_model
     last_posedge_px = $realtime;
   end
 
-  // Whether the latest rising edge of clk_d2d came while the reset pin was low
+  // Whether the latest rising edge of clk_d2d came while the reset pin was low, and how many did
   bit      d2d_reset_edge = 0;
+  int      d2d_reset_edges = 0;
 
   always @(posedge clk_d2d) begin
     last_posedge_d2d = $realtime;
     d2d_reset_edge = rst_d2d_n === 1'b0;
+    d2d_reset_edges = d2d_reset_edge ? d2d_reset_edges + 1 : 0;
+  end
+
+  // A falling edge of the reset pin asserts the synchronizer at once. A pin that is low from time 0
+  // asserts it only at the first rising edge, so the outputs may hold their power-up state until
+  // the second.
+  bit      d2d_reset_fell = 0;
+
+  always @(negedge rst_d2d_n) begin
+    d2d_reset_fell = 1;
   end
 
   // QUERIES FOR THE SEQUENCER
@@ -681,7 +692,8 @@ module rap_ref_model
       d2d_reset_cycles++;
       // The reset synchronizer asserts at once, so the first rising edge in the reset clears every
       // d2d output register.
-      if (d2d_reset_edge && (rmt_req_valid || rmt_rsp_credit || rmt_inv_credit || rmt_ack_valid)) begin
+      if (d2d_reset_edge && (d2d_reset_fell || d2d_reset_edges > 1) &&
+          (rmt_req_valid || rmt_rsp_credit || rmt_inv_credit || rmt_ack_valid)) begin
         report_error($sformatf("remote port active in cycle %0d of the d2d reset: rmt_req_valid %b, rmt_rsp_credit %b, rmt_inv_credit %b, rmt_ack_valid %b",
                                d2d_reset_cycles, rmt_req_valid, rmt_rsp_credit, rmt_inv_credit, rmt_ack_valid));
       end
