@@ -111,6 +111,16 @@ reason = "reserved bits of the invalidation (63:56) and response (271) messages,
 # CROSSINGS
 # The remote unit's list, the top ring node and the partitions' ring_wake. Every synchronizer of the
 # remote unit is cleared by the reset levels that the other side's reset leaves in its own domain.
+# The ring reset leaves the top's synchronizer on clk_ring. In each partition it clears the ring node
+# and reaches the px side only through the ring node's own reset synchronizer, which the partition's
+# configuration lists.
+[[crossing]]
+scheme = "other"
+from = ["u_ring_reset_sync.stage2"]
+to = ["u_port*.rst_ring_n"]
+modes = ["func"]
+reason = "synchronized ring reset into the partitions, synchronized again inside each before it reaches clk_px"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_px_n", "rst_d2d_n", "rst_ring_n", "u_px_reset_sync.stage2", "u_ring_reset_sync.stage2",
