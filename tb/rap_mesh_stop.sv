@@ -88,6 +88,7 @@ module rap_mesh_stop
     bit          allowed;
     bit          send_request;
     bit          send_credit;
+    bit          send_stray;
     bit          drive_wake;
     logic [39:0] line;
     logic [11:0] txn;
@@ -175,6 +176,16 @@ module rap_mesh_stop
       send_credit = want_credit && allowed;
       drive_wake = stop_wake[PORT] == WAKE_HIGH || ((want_request || want_credit) && !allowed);
 
+      // STRAY CREDIT
+      // Sent only after two quiet cycles without wake, so it meets the closed gate of an idle port
+      // and is lost. The stop does not count it as given.
+      send_stray = stop_wake[PORT] == WAKE_RULE && stop_rsp_stray[PORT] > 0 && !want_request && !want_credit
+                   && !active_1 && !active_2 && !wake_1 && !wake_2;
+      if (send_stray) begin
+        stop_rsp_stray[PORT]--;
+        stop_stray_sent[PORT]++;
+      end
+
       // DRIVE
       if (send_request) begin
         if (stop_program[PORT].size() > 0) begin
@@ -211,7 +222,7 @@ module rap_mesh_stop
           void'(credit_due.pop_front());
         end
       end
-      rsp_credit <= send_credit;
+      rsp_credit <= send_credit || send_stray;
       wake <= drive_wake;
 
       active_2 = active_1;

@@ -85,6 +85,7 @@ module rap_ref_model
   longint  arrival = 0;
   int      req_credit_out [PORTS];
   int      rsp_credit_held [PORTS];
+  int      stray_taken [PORTS];
   bit      beat_expected [PORTS];
   logic [271:0] first_beat [PORTS];
   realtime first_beat_time [PORTS];
@@ -132,6 +133,7 @@ module rap_ref_model
     foreach (req_credit_out[p]) begin
       req_credit_out[p] = 0;
       rsp_credit_held[p] = 0;
+      stray_taken[p] = 0;
       beat_expected[p] = 0;
       order_violation[p] = 0;
     end
@@ -463,7 +465,10 @@ module rap_ref_model
         end
 
         // RESPONSE CREDITS AND BEATS
-        if (port_rsp_credit[p]) begin
+        // A credit that the mesh stop sent against the wake rule reaches a closed gate and is lost
+        if (port_rsp_credit[p] && stop_stray_sent[p] > stray_taken[p]) begin
+          stray_taken[p]++;
+        end else if (port_rsp_credit[p]) begin
           rsp_credit_held[p]++;
           if (rsp_credit_held[p] > RSP_CREDITS_MAX) begin
             report_error($sformatf("port %0d: mesh stop gave more than 15 response credits", p));

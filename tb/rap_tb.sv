@@ -1274,29 +1274,80 @@ module rap_tb;
   endtask
 
   // Slots 10 and 22 of port 0 hold lines of a full set, so they are retried again and again, each
-  // time presented again exactly retry_delay cycles after the capture.
+  // time presented again exactly retry_delay cycles after the capture. Once the set has free ways,
+  // each slot's next presentation allocates and its line is requested on the link. The limit beyond
+  // the delay covers the returns of the full set, one more retry and the request path. The
+  // full_set_retry run at seeds 1 to 5 took 13 to 35 cycles from the release.
+  localparam int SLOT_REQUEST_LIMIT = 120;
+
   task automatic retry_slots_case(int delay);
     logic [5:0]  set;
     logic [1:0]  bank;
+    logic [31:0] retries_before;
+    logic [31:0] retries_after;
     realtime     from;
+    realtime     released;
+    realtime     issued [2];
+    int          slots [2];
 
+    slots = '{10, 22};
     ring_write(port_hops(0), 8'h04, 32'(delay));
     set = 6'(random32());
     bank = 2'(random32());
     fill_set(set, bank);
     start_slot_log();
+    ring_read(port_hops(0), 8'h10, retries_before);
     program_slots(0, 22, '{10, 22}, set, bank);
     while (stop_program[0].size() > 0) begin
       px_cycles(1);
     end
     px_cycles(4);
     from = $realtime;
-    wait_captures(0, 22, 6, 600, "retry schedule");
+    if (port_probe_bound[0]) begin
+      wait_captures(0, 22, 6, 600, "retry schedule");
+    end else begin
+      px_cycles(400);
+    end
+    ring_read(port_hops(0), 8'h10, retries_after);
+    if (retries_after - retries_before < 6) begin
+      report_error($sformatf("retry schedule: port 0 counts %0d retries of slots 10 and 22 under a full set, expected at least 6",
+                             retries_after - retries_before));
+    end
+
+    // the set freed, and each slot's line requested on the link
+    start_log();
     release_held_lines();
+    released = $realtime;
+    foreach (issued[i]) begin
+      issued[i] = -1.0;
+    end
+    for (int wait_cycles = 0; wait_cycles < delay + SLOT_REQUEST_LIMIT && (issued[0] < 0 || issued[1] < 0);
+         wait_cycles++) begin
+      px_cycles(1);
+      foreach (slots[i]) begin
+        foreach (u_model.request_log_line[j]) begin
+          if (issued[i] < 0 && u_model.request_log_line[j] == slot_line[slots[i]]) begin
+            issued[i] = u_model.request_log_time[j];
+          end
+        end
+      end
+    end
+    u_model.request_log_enable = 0;
+    foreach (slots[i]) begin
+      if (issued[i] < 0) begin
+        report_error($sformatf("retry schedule: the line of slot %0d of port 0 was not requested within %0d cycles after the full set was released, retry_delay %0d",
+                               slots[i], delay + SLOT_REQUEST_LIMIT, delay));
+      end else begin
+        note($sformatf("retry schedule: the line of slot %0d of port 0 requested %0d cycles after the full set was released",
+                       slots[i], cycles_between(released, issued[i])));
+      end
+    end
     drain(20000.0);
     slot_log_enable = 0;
-    check_retry_delays(0, from, delay, '{10}, 3, $sformatf("retry schedule of slot 10, delay %0d", delay));
-    check_retry_delays(0, from, delay, '{22}, 3, $sformatf("retry schedule of slot 22, delay %0d", delay));
+    if (port_probe_bound[0]) begin
+      check_retry_delays(0, from, delay, '{10}, 3, $sformatf("retry schedule of slot 10, delay %0d", delay));
+      check_retry_delays(0, from, delay, '{22}, 3, $sformatf("retry schedule of slot 22, delay %0d", delay));
+    end
   endtask
 
   // Slots 16, 24 and 25 of port 0 are retried while the top's hold bit keeps the port's two arbiter
@@ -1593,6 +1644,146 @@ module rap_tb;
     slot_log_enable = 0;
   endtask
 
+  // Slot 31 of port 0 is retried under a retry_delay of 255 while slots 0 to 30 hold lines that the
+  // remote side holds. Slots 2 and 30 are then freed and taken again by lines of the full set, and
+  // slots 4 and 5 by new requests that use both arbiter credits behind the top's hold bit. Slot 31
+  // becomes due first and waits, and slots 2 and 30 become due behind it. No slot lies above 31, so
+  // round robin must wrap to 2 and take 30 last. As in the wrap case, the set is freed before the
+  // hold bit is cleared, and the remote requests show the order at the block's pins.
+  task automatic retry_top_wrap_case();
+    logic [5:0]  set;
+    logic [1:0]  bank;
+    logic [31:0] retries_before;
+    logic [31:0] retries_after;
+    logic [39:0] line;
+    realtime     sent;
+    realtime     refill_sent;
+    realtime     cleared;
+    realtime     issued [3];
+    int          slots [3];
+    int          lines_before [PORTS];
+    int          order [3];
+    int          index;
+
+    slots = '{31, 2, 30};
+    ring_write(port_hops(0), 8'h04, 32'd255);
+    ring_read(port_hops(0), 8'h10, retries_before);
+    set = 6'(random32());
+    bank = 2'(random32());
+    fill_set(set, bank);
+    start_slot_log();
+    program_slots(0, 31, '{31}, set, bank);
+    while (stop_program[0].size() > 0) begin
+      px_cycles(1);
+    end
+    sent = $realtime;
+    wait_queue_empty(0, "retry top wrap");
+
+    // slots 2 and 30 freed and taken again by lines of the full set
+    lines_before[0] = stop_lines[0];
+    home_line_hold[slot_line[2]] = 0;
+    home_line_hold[slot_line[30]] = 0;
+    wait_lines(0, lines_before[0] + 2, 1000.0, "the lines of slots 2 and 30");
+    slot_line[2] = make_line(random32(), set, bank);
+    slot_line[30] = make_line(random32(), set, bank);
+    push_request(0, slot_line[2], 0);
+    push_request(0, slot_line[30], 0);
+    refill_sent = $realtime;
+
+    // Slots 4 and 5 are freed while the hold bit is written, and taken by new requests once it is
+    // set. Their lines are held again.
+    lines_before[0] = stop_lines[0];
+    home_line_hold[slot_line[4]] = 0;
+    home_line_hold[slot_line[5]] = 0;
+    ring_write(TOP_NODE, 8'h04, 32'h1);
+    wait_lines(0, lines_before[0] + 2, 1000.0, "the lines of slots 4 and 5");
+    for (int slot = 4; slot <= 5; slot++) begin
+      line = make_line(random32(), set + 6'(slot + 1), bank);
+      home_line_hold[line] = 1;
+      held_lines.push_back(line);
+      slot_line[slot] = line;
+      push_request(0, line, 0);
+    end
+    while (stop_program[0].size() > 0) begin
+      px_cycles(1);
+    end
+    px_cycles(6);
+    note($sformatf("retry top wrap: credits taken %0d cycles after the request of slot 31 was sent",
+                   cycles_between(sent, $realtime)));
+    if (cycles_between(sent, $realtime) > 250) begin
+      report_error($sformatf("retry top wrap: the port's arbiter credits were taken %0d cycles after the request of slot 31 was sent, too late for a retry_delay of 255",
+                             cycles_between(sent, $realtime)));
+    end
+
+    // the set freed behind the hold bit
+    for (int i = 0; i < 4; i++) begin
+      lines_before[i + 1] = stop_lines[i + 1];
+      home_line_hold[full_set_lines[i]] = 0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      wait_lines(i + 1, lines_before[i + 1] + 1, 2000.0, "a line of the full set");
+    end
+    while ($realtime < refill_sent + 300.0 * period_px) begin
+      px_cycles(1);
+    end
+    ring_read(port_hops(0), 8'h10, retries_after);
+    if (retries_after - retries_before != 3) begin
+      report_error($sformatf("retry top wrap: port 0 counts %0d retries before the hold bit is cleared, expected 3 (slots 31, 2 and 30 once each)",
+                             retries_after - retries_before));
+    end
+
+    // order at the pins, from the remote requests of the three lines
+    start_log();
+    cleared = $realtime;
+    ring_write(TOP_NODE, 8'h04, 32'h0);
+    foreach (issued[i]) begin
+      issued[i] = -1.0;
+    end
+    for (int wait_cycles = 0; wait_cycles < 400 && (issued[0] < 0 || issued[1] < 0 || issued[2] < 0); wait_cycles++) begin
+      px_cycles(1);
+      foreach (slots[i]) begin
+        foreach (u_model.request_log_line[j]) begin
+          if (issued[i] < 0 && u_model.request_log_line[j] == slot_line[slots[i]]) begin
+            issued[i] = u_model.request_log_time[j];
+          end
+        end
+      end
+    end
+    u_model.request_log_enable = 0;
+    foreach (slots[i]) begin
+      if (issued[i] < 0) begin
+        report_error($sformatf("retry top wrap: no remote request for the line of slot %0d after the hold bit was cleared",
+                               slots[i]));
+      end
+    end
+    if (issued[0] >= 0 && issued[1] >= 0 && issued[2] >= 0) begin
+      if (!(issued[0] < issued[1] && issued[1] < issued[2])) begin
+        report_error($sformatf("retry top wrap: remote requests of the lines of slots 31, 2 and 30 at %0.3f, %0.3f and %0.3f ns, expected in that order",
+                               issued[0], issued[1], issued[2]));
+      end else begin
+        note("retry top wrap: remote requests of the lines of slots 31, 2 and 30 of port 0 leave in that order");
+      end
+    end
+
+    // order at the partition's pins
+    if (port_probe_bound[0]) begin
+      index = 0;
+      foreach (present_log[0][i]) begin
+        if (present_log[0][i].edge_time > cleared && int'(present_log[0][i].slot) inside {slots} && index < 3) begin
+          order[index] = present_log[0][i].slot;
+          index++;
+        end
+      end
+      if (index < 3 || order[0] != 31 || order[1] != 2 || order[2] != 30) begin
+        report_error($sformatf("retry top wrap: slots presented as %0d, %0d, %0d after the credits came back, expected 31, 2, 30",
+                               index > 0 ? order[0] : -1, index > 1 ? order[1] : -1, index > 2 ? order[2] : -1));
+      end
+    end
+    release_held_lines();
+    drain(20000.0);
+    slot_log_enable = 0;
+  endtask
+
   // The slots of the group hold lines of a full set under a retry_delay of 1, so each is retried at
   // every presentation and due again at once. Between a slot's retry and its next presentation,
   // round robin presents every other retried slot of the group at most once. A slot's first request
@@ -1823,16 +2014,17 @@ module rap_tb;
     if (port_probe_bound[0]) begin
       retry_order_case();
       retry_turn_case();
-      retry_slots_case(16);
 
       // Three slots never give the pick a choice, because each comes back only after the other two
       // were presented. Eight slots keep several due at once.
       retry_rotation_case('{1, 2, 3}, 30);
       retry_rotation_case('{1, 2, 3, 4, 5, 6, 7, 8}, 30);
     end else begin
-      note("retry schedule of chosen slots and the rotation of slots kept due not checked: the design has no port partition module to probe");
+      note("retry order behind withheld credits, two delays ending together and the rotation of slots kept due not checked: the design has no port partition module to probe");
     end
+    retry_slots_case(16);
     retry_wrap_case();
+    retry_top_wrap_case();
 
     // five lines of one set from every port, with returns coming and going
     set_retry_delay(3);
@@ -2016,6 +2208,39 @@ module rap_tb;
         report_error("idle_wake: no acknowledge of an invalidation into an idle block within 2000 ns");
       end
     end
+
+    // Port 5 holds three response credits and has every beat's credit back, so it is not busy and
+    // its gate closes. A credit that its mesh stop then sends against the wake rule is lost, and of
+    // two new lines only one may leave before a further credit.
+    px_cycles(200);
+    lines_before = stop_lines[5];
+    stop_rsp_grant[5] += 2;
+    push_request(5, random_line(), 0);
+    wait_lines(5, lines_before + 1, 2000.0, "a line with two granted credits");
+    stop_rsp_grant[5] += 3;
+    px_cycles(100);
+    stop_rsp_stray[5] += 1;
+    px_cycles(20);
+    if (stop_rsp_stray[5] != 0) begin
+      report_error("idle_wake: port 5's mesh stop found no quiet cycle for its stray credit");
+    end
+    lines_before = stop_lines[5];
+    returns_before = home_returns;
+    push_request(5, random_line(), 0);
+    push_request(5, random_line(), 0);
+    start = $realtime;
+    while (home_returns < returns_before + 2 && $realtime - start < 2000.0) begin
+      px_cycles(1);
+    end
+    px_cycles(50);
+    if (stop_lines[5] != lines_before + 1) begin
+      report_error($sformatf("idle_wake: port 5 sent %0d lines on three response credits and one sent while its gate was closed, expected 1",
+                             stop_lines[5] - lines_before));
+    end else begin
+      note("idle_wake: port 5 sent one line on three response credits, the credit sent to its closed gate was lost");
+    end
+    stop_rsp_grant[5] += 1;
+    wait_lines(5, lines_before + 2, 2000.0, "a line after the credit lost at the closed gate");
 
     // port 5 gives its response credits only 50 cycles after the line has returned
     repeat (6) begin

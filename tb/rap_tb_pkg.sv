@@ -145,6 +145,7 @@ package rap_tb_pkg;
   int            stop_rsp_delay [PORTS];       // cycles before a used response credit goes back
   bit            stop_rsp_hold [PORTS];
   int            stop_rsp_grant [PORTS];       // extra response credits to give
+  int            stop_rsp_stray [PORTS];       // response credits to send against the wake rule
   wake_mode_t    stop_wake [PORTS];
 
   // written by the mesh stops
@@ -154,6 +155,7 @@ package rap_tb_pkg;
   bit            stop_ready [PORTS];
   int            stop_sent_since_reset [PORTS];
   int            stop_lines_since_reset [PORTS];
+  int            stop_stray_sent [PORTS];      // stray credits driven, read by the reference model
 
   source_t       auto_source = SOURCE_PAIRS;
   int            pair_per_mille = 500;
