@@ -1350,6 +1350,88 @@ module rap_tb;
     end
   endtask
 
+  // A request retried once, whose set frees long before its delay ends, allocates when it is
+  // presented again. With the same stimulus and no contention only retry_delay then changes the
+  // latency from the port to the link, so slots 10 and 22 of port 0 are each retried once under
+  // retry_delays of 255 and 200, and each slot's two latencies must differ by the 55 cycles between
+  // the delays, give or take DELAY_DIFFERENCE_LIMIT cycles for the phase of the clk_d2d crossing.
+  localparam int DELAY_DIFFERENCE_LIMIT = 2;
+
+  task automatic retry_once(int slot, int delay, output int cycles);
+    logic [5:0]  set;
+    logic [1:0]  bank;
+    logic [31:0] retries_before;
+    logic [31:0] retries_after;
+    realtime     accepted;
+    realtime     issued;
+
+    cycles = -1;
+    ring_write(port_hops(0), 8'h04, 32'(delay));
+    ring_read(port_hops(0), 8'h10, retries_before);
+    set = 6'(random32());
+    bank = 2'(random32());
+    fill_set(set, bank);
+    start_log();
+    program_slots(0, slot, '{slot}, set, bank);
+    while (stop_program[0].size() > 0) begin
+      px_cycles(1);
+    end
+    wait_queue_empty(0, "retry delay");
+    accepted = u_model.oldest_waiting(slot_line[slot]);
+
+    // the set freed while the delay runs
+    px_cycles(30);
+    foreach (full_set_lines[i]) begin
+      home_line_hold[full_set_lines[i]] = 0;
+    end
+    issued = -1.0;
+    for (int wait_cycles = 0; wait_cycles < delay + 200 && issued < 0; wait_cycles++) begin
+      px_cycles(1);
+      foreach (u_model.request_log_line[j]) begin
+        if (u_model.request_log_line[j] == slot_line[slot]) begin
+          issued = u_model.request_log_time[j];
+        end
+      end
+    end
+    u_model.request_log_enable = 0;
+    ring_read(port_hops(0), 8'h10, retries_after);
+    if (retries_after - retries_before != 1) begin
+      report_error($sformatf("retry delay: port 0 counts %0d retries for slot %0d, expected 1", retries_after - retries_before,
+                             slot));
+    end
+    if (accepted < 0 || issued < 0) begin
+      report_error($sformatf("retry delay: the line of slot %0d of port 0 was not requested within %0d cycles after its set was freed, retry_delay %0d",
+                             slot, delay + 200, delay));
+    end else begin
+      cycles = int'((issued - accepted) / period_px + 0.5);
+    end
+    release_held_lines();
+    drain(20000.0);
+  endtask
+
+  task automatic retry_delay_difference_case();
+    int slots [2];
+    int delays [2];
+    int cycles [2];
+
+    slots = '{10, 22};
+    delays = '{255, 200};
+    foreach (slots[i]) begin
+      foreach (delays[k]) begin
+        retry_once(slots[i], delays[k], cycles[k]);
+      end
+      if (cycles[0] >= 0 && cycles[1] >= 0) begin
+        note($sformatf("retry delay: slot %0d of port 0 requested on the link %0d and %0d cycles after the port took it, retry_delay %0d and %0d",
+                       slots[i], cycles[0], cycles[1], delays[0], delays[1]));
+        if (cycles[0] - cycles[1] > delays[0] - delays[1] + DELAY_DIFFERENCE_LIMIT
+            || cycles[0] - cycles[1] < delays[0] - delays[1] - DELAY_DIFFERENCE_LIMIT) begin
+          report_error($sformatf("retry delay: slot %0d of port 0 requested %0d cycles later under a retry_delay of %0d than of %0d, expected %0d",
+                                 slots[i], cycles[0] - cycles[1], delays[0], delays[1], delays[0] - delays[1]));
+        end
+      end
+    end
+  endtask
+
   // Slots 16, 24 and 25 of port 0 are retried while the top's hold bit keeps the port's two arbiter
   // credits in the input buffer. Slot 16 becomes due first and waits in the port. Slots 24 and 25
   // become due behind it, and when the credits come back they follow in round-robin order: 16, 24, 25.
@@ -2023,6 +2105,7 @@ module rap_tb;
       note("retry order behind withheld credits, two delays ending together and the rotation of slots kept due not checked: the design has no port partition module to probe");
     end
     retry_slots_case(16);
+    retry_delay_difference_case();
     retry_wrap_case();
     retry_top_wrap_case();
 
