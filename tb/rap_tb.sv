@@ -1432,6 +1432,55 @@ module rap_tb;
     end
   endtask
 
+  // A request whose set stays full is retried at every presentation, so its retries recur every
+  // retry_delay cycles plus a round trip that the delay does not change. Port 0's RETRIES counter
+  // over PERIOD_WINDOW cycles under retry_delays of 1, 2 and 3 gives three periods, and each must be
+  // one cycle longer than the one before, within PERIOD_TOLERANCE for the ring's sampling of the
+  // window.
+  localparam int PERIOD_WINDOW = 1500;
+  localparam real PERIOD_TOLERANCE = 0.4;
+
+  task automatic retry_period_case();
+    logic [5:0]  set;
+    logic [1:0]  bank;
+    logic [31:0] first_count;
+    logic [31:0] last_count;
+    realtime     first_time;
+    real         period [3];
+
+    set = 6'(random32());
+    bank = 2'(random32());
+    fill_set(set, bank);
+    ring_write(port_hops(0), 8'h04, 32'd1);
+    push_request(0, make_line(random32(), set, bank), 0);
+    for (int delay = 1; delay <= 3; delay++) begin
+      ring_write(port_hops(0), 8'h04, 32'(delay));
+      px_cycles(100);
+      ring_read(port_hops(0), 8'h10, first_count);
+      first_time = $realtime;
+      px_cycles(PERIOD_WINDOW);
+      ring_read(port_hops(0), 8'h10, last_count);
+      if (last_count == first_count) begin
+        report_error($sformatf("retry period: no retry of port 0 in %0d cycles under a full set, retry_delay %0d",
+                               PERIOD_WINDOW, delay));
+        period[delay - 1] = 0.0;
+      end else begin
+        period[delay - 1] = ($realtime - first_time) / period_px / real'(last_count - first_count);
+      end
+    end
+    release_held_lines();
+    drain(20000.0);
+    note($sformatf("retry period: a retried request of port 0 came back every %0.2f, %0.2f and %0.2f cycles under retry_delays of 1, 2 and 3",
+                   period[0], period[1], period[2]));
+    for (int delay = 2; delay <= 3; delay++) begin
+      if (period[delay - 1] - period[delay - 2] > 1.0 + PERIOD_TOLERANCE
+          || period[delay - 1] - period[delay - 2] < 1.0 - PERIOD_TOLERANCE) begin
+        report_error($sformatf("retry period: %0.2f cycles under a retry_delay of %0d and %0.2f under %0d, expected one cycle more",
+                               period[delay - 1], delay, period[delay - 2], delay - 1));
+      end
+    end
+  endtask
+
   // Slots 16, 24 and 25 of port 0 are retried while the top's hold bit keeps the port's two arbiter
   // credits in the input buffer. Slot 16 becomes due first and waits in the port. Slots 24 and 25
   // become due behind it, and when the credits come back they follow in round-robin order: 16, 24, 25.
@@ -2106,6 +2155,7 @@ module rap_tb;
     end
     retry_slots_case(16);
     retry_delay_difference_case();
+    retry_period_case();
     retry_wrap_case();
     retry_top_wrap_case();
 
