@@ -145,7 +145,7 @@ package rap_tb_pkg;
   int            stop_rsp_delay [PORTS];       // cycles before a used response credit goes back
   bit            stop_rsp_hold [PORTS];
   int            stop_rsp_grant [PORTS];       // extra response credits to give
-  int            stop_rsp_stray [PORTS];       // response credits to send against the wake rule
+  int            stop_rsp_stray [PORTS] = '{default: 0};  // response credits to send against the wake rule
   wake_mode_t    stop_wake [PORTS];
 
   // written by the mesh stops
@@ -155,7 +155,7 @@ package rap_tb_pkg;
   bit            stop_ready [PORTS];
   int            stop_sent_since_reset [PORTS];
   int            stop_lines_since_reset [PORTS];
-  int            stop_stray_sent [PORTS];      // stray credits driven, read by the reference model
+  int            stop_stray_sent [PORTS] = '{default: 0};  // stray credits driven, read by the reference model
 
   source_t       auto_source = SOURCE_PAIRS;
   int            pair_per_mille = 500;
