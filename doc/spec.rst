@@ -971,8 +971,11 @@ selected with ``+test=NAME``.
        credits, and groups of three and eight slots kept retrying
      - the fifth line is retried and then allocated with nothing else pending, retry counters, the
        largest retry count reported, each retry presented after exactly its delay, the round-robin
-       order of due retries (16, 24, 8 at the block's pins), and no retried slot passed over twice
-       (with the probes bound)
+       order of due retries (16, 24, 8 and, across the wrap, 31, 2, 30 at the block's pins), each
+       retried slot's line on the remote link within its delay and 120 cycles of its set being
+       freed, a retry 55 cycles later under ``retry_delay`` 255 than under 200, the retry period one
+       cycle longer for each step of ``retry_delay`` from 1 to 3, and no retried slot passed over
+       twice (with the probes bound)
    * - credits_zero
      - each credit held at zero in turn for a long time, at both levels
      - nothing lost or reordered, ``issue_ready`` backpressure, walk and acknowledge stalls, every
@@ -980,7 +983,8 @@ selected with ``+test=NAME``.
    * - idle_wake
      - wakes low through reset, single requests with idle gaps, response credits withheld 50 cycles
        after a single read, an invalidation into an idle block
-     - no lost transfer, gates close in idle, egress credits counted with the fan-out gate closed
+     - no lost transfer, gates close in idle, egress credits counted with the fan-out gate closed,
+       a response credit sent to an idle partition against the wake rule lost at its closed gate
    * - reset_px
      - px reset in mid-traffic with lines outstanding, invalidations in the crossing and sequencer,
        lines in the return buffer, a drain longer than the table clear
