@@ -891,9 +891,8 @@ nearest to the plan's 22,000 cells, at 21,865, so 16 stands.
 Die outline
 -----------
 
-The floorplan and the partition's utilization give these outlines, which the limits can take up once
-the RTL is frozen. The partition's is final for this RTL. The top's follows from the row of partitions
-and the bank columns, and its north strip may still change with the routed timing.
+The floorplan and the partition's utilization give these outlines for the frozen RTL, and the limits
+can take them up. The top's follows from the row of partitions and the bank columns.
 
 .. list-table::
    :header-rows: 1
@@ -906,11 +905,11 @@ and the bank columns, and its north strip may still change with the routed timin
    * - ``rap_port``
      - 87.264
      - 78.840
-     - 6,879.9 (59.0% of its core filled, run port-final-04)
+     - 6,879.9 (59.2% of its core filled, run port-final-06s)
    * - ``rap_top``
      - 798.552
      - 165.240
-     - 131,953 (runs top-14 and top-15)
+     - 131,953 (runs top-14 to top-19)
 
 RTL freeze
 ----------
