@@ -42,3 +42,7 @@ port-final-05,rap_port,routed,7f8c125,81.4,0.0,13.2,0,0,3875,59,retry round-robi
 top-16,rap_top,routed,7f8c125,-56.4,-1801.7,10.8,,0,,57,top-15's scripts on port-final-05: no router fault; trunk 267.4 ps and 74.9 ps spread; flat func SS -62.4 ps, shift hold -128.5 ps; the README's picture
 top-17,rap_top,routed,7f8c125,-60.2,-2203.0,,,0,,57,trial: trunk nets given a greatest length so that the router takes them first; routed trunk 323.9 ps and 132.4 ps spread, worse than top-16; not kept
 top-14s,rap_top,sign-off,fff2076,-84.4,,-83.3,,384,,57,sign-off of top-14's routed layout (configuration c835fd0): FAIL on size, structure, design, equiv, rtl, crossings, lvs, electrical, slack and drc; stopped after 3 h 7 min before routing, power, IR and the timing audit reported
+top-18,rap_top,global route,7a1535f,-211.6,-52961.3,8.5,,,,57,frozen RTL with buffered clock inputs and the d2d scan-clock delay; detailed routing stopped at 449 faults after 43 minutes
+port-final-06,rap_port,routed,7a1535f,63.1,0.0,10.6,0,0,3835,59,frozen RTL and the px reset echo buffer; fresh build folder of top-19
+port-final-06s,rap_port,sign-off,7a1535f,64.6,,7.5,,0,3835,59,whole sign-off (configuration d1817b1): FAIL on gatesim (testbench check since mended) and drc and lvs (GDS not yet written); all three pass when run again on the same layout
+top-19,rap_top,routed,7a1535f,-56.5,-11670.9,10.5,,0,,57,ungated and ring taps at the center branch's end; finish repair by sizing only; trunk 283.7 ps and 76.7 ps spread; flat func SS -104.5 ps; the README's picture
