@@ -39,12 +39,13 @@ crossing itself. No clock is divided inside the block, and every port is timed t
 its own domain. Each clock has a root mux that selects ``scan_clk`` while ``scan_mode`` is 1. The
 block's ``clk_px`` tree is a planned trunk to eleven regional gates, and its insertion from the pin is
 at most 600 ps, so the chiplet's clock tree should balance to the block's pin with that latency. In
-run top-16 the latest ``clk_px`` register sits 515.6 ps from the pin and ``clk_d2d`` reaches its
-registers in 217.6 to 265.5 ps at SS. The delivered trunk report gives the figure per regional gate.
-``clk_ring`` enters at the west edge and runs to the center's root mux, then beside the ``clk_px``
-trunk to every partition, so its insertion is long (a few hundred ps more than ``clk_px``) but its
-5 ns period and 2.5 ns port budgets leave room for it. In ``shift`` mode ``scan_clk`` drives all three
-roots from the south edge's center.
+run top-19 the latest ``clk_px`` register sits 537.0 ps from the pin and ``clk_d2d`` reaches its
+registers in 148.7 to 187.2 ps at SS. The delivered trunk report gives the figure per regional gate.
+``clk_ring`` enters at the west edge and is repeated every 100 um to the center's root mux, then
+runs beside the ``clk_px`` trunk to every partition, so its insertion is long (a few hundred ps more
+than ``clk_px``) but its 5 ns period and 2.5 ns port budgets leave room for it. In ``shift`` mode
+``scan_clk`` drives all three roots from the south edge's center through one port buffer, and the
+``clk_d2d`` root takes it behind eight more buffers.
 
 Resets
 ------
