@@ -46,3 +46,4 @@ top-18,rap_top,global route,7a1535f,-211.6,-52961.3,8.5,,,,57,frozen RTL with bu
 port-final-06,rap_port,routed,7a1535f,63.1,0.0,10.6,0,0,3835,59,frozen RTL and the px reset echo buffer; fresh build folder of top-19
 port-final-06s,rap_port,sign-off,7a1535f,64.6,,7.5,,0,3835,59,whole sign-off (configuration d1817b1): FAIL on gatesim (testbench check since mended) and drc and lvs (GDS not yet written); all three pass when run again on the same layout
 top-19,rap_top,routed,7a1535f,-56.5,-11670.9,10.5,,0,,57,ungated and ring taps at the center branch's end; finish repair by sizing only; trunk 283.7 ps and 76.7 ps spread; flat func SS -104.5 ps; the README's picture
+top-19s,rap_top,sign-off,7a1535f,-53.1,,-117.7,,,,57,sign-off of top-19 (configuration 603e4a8): size open; electrical and slack fail; lvs drc and crossings fail only on stale pending rows; stopped after 3 h 33 min during the timing audit before routing ir clocks sdc constrained exceptions macros levels goals and record reported

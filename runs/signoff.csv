@@ -8,16 +8,16 @@ rap_port,bench_cycles,19318
 rap_port,bench_remote_gbps,32
 rap_port,bench_request_pin_latency_ns,12.73
 rap_port,bench_return_latency_ns,10.937
-rap_port,cell_area_um2,3848.45
+rap_port,cell_area_um2,3835.33
 rap_port,core_area_um2,6525.77
 rap_port,die_area_um2,6879.89
 rap_port,excepted_endpoints,118
 rap_port,exceptions,7
-rap_port,hold_slack_ns,0.002102
+rap_port,hold_slack_ns,0.007493
 rap_port,max_delays_ns,4.722
 rap_port,period_ns,1.111
-rap_port,power_mw,8.74164
-rap_port,setup_slack_ns,0.048074
-rap_port,synth_cells,21865
+rap_port,power_mw,8.72466
+rap_port,setup_slack_ns,0.064646
+rap_port,synth_cells,21835
 rap_port,timed_endpoints,23394
-rap_port,wire_length_um,133729
+rap_port,wire_length_um,132787

@@ -83,3 +83,48 @@ Flat hold in shift mode now fails at the remote unit's invalidation pointer (d2d
 synchronizer: the ungated tap, which clocks that synchronizer, moved later by more than the eight
 buffers on the d2d tree's scan clock. The routed trunk comes out slower than in top-16, at the
 inner partitions' gates (278 to 284 ps).
+
+Sign-off
+========
+
+The whole sign-off of this layout (run top-19s, ``signoff run signoff/rap_top.toml -j 8 --record``,
+configuration of commit 603e4a8) was stopped after 3 h 33 min to land the session, while the timing
+audit of mode shift at SS was running; the audit of mode func at SS alone had taken 50 minutes. The
+routing, IR, clock, SDC, constraint, exception, macro, level, goal and record checks had not
+reported, so the run has no verdict line and no record row. Printed before the stop:
+
+.. code-block:: text
+
+   PASS  lock, design, structure, bench, coverage, equiv, rtl, placement, gatesim, mutants,
+         parasitics, corners, grid, power
+   OPEN  size         cells: 51202 cells (at most 51000)
+   FAIL  lvs          only the stale pending row (shorts) fails
+   FAIL  drc          only the stale pending rows (M5.AUX.3, M7.AUX.3) fail; 272 of 1360 windows
+   FAIL  crossings    only the stale pending row (reset/rst_px_n) fails
+   FAIL  electrical   4 of 14 items passed
+         capacitance/shift/SS: _067941_/Y 74.24 fF (at most 46.08)
+         slew/func/SS: 37 pins over; worst _089638_/A1 1.246 ns (at most 0.32)
+   FAIL  slack        34 of 47 items passed
+         setup/func/SS: -53.1 ps, u_port0/arb_req_valid to u_clock_control.u_issue_gate.u_icg/ENA; 277 ends
+         hold/func/FF: -14.5 ps, scan_in[6] to u_pipeline.u_arbiter.l0_next[8] scan input; 7 ends
+         hold/shift/FF: -117.7 ps, u_remote.u_invalidation.u_push_pointer.gray[1] to u_push_sync.stage1[1]; 348 ends
+         removal/shift/FF: -54.7 ps, rst_d2d_n to u_remote.u_reset.u_d2d_reset_sync.stage2 SETN; 8 ends
+
+The reset synchronizers' kept terms cleared the crossings, the shorts and bends at the south edge are
+gone since top-15, the scan_clk port buffer and the repeated clk_ring cleared the port-buffer item and
+the clk_ring slew, and the d2d scan-clock delay cleared output hold in shift mode at SS and TT. The
+new slew and capacitance misses sit on the px reset synchronizer's kept bypass term: the inverter
+after it drives the px reset's loads in shift mode, and the flow repairs design rules with
+``scan_mode`` at 0, where that net is constant. Before the stop, the IR check's analysis log for VDD
+read a worst drop of 12.13% (85 mV) at the return buffer's register files in the center bay, against
+2%; the check itself had not reported. The routing check was running the router's rule check in
+strips and had found markers in one of them (M3 and M5 spacing, end of line and minimum width), where
+the flow's own check of the same layout had found none.
+
+Decision
+========
+
+This is the layout that the README's picture and table show. Next: design rules repaired with
+``scan_mode`` free as well, hold repaired in shift mode, the d2d scan-clock delay matched to the
+ungated tap, a macro grid over the register files in the center bay, the routing check's strip
+markers read against the router's own, and the sign-off of the new layout run to its end.

@@ -7,80 +7,97 @@ port partition `rap_port`, hardened once and placed eight times, and the top `ra
 arbiter, the lookup with its pending-line table, the waiter lists, the fan-out, the remote interface and all
 16 SRAMs.
 
-![Routed top of run top-16](doc/images/rap_top.png)
+![Routed top of run top-19](doc/images/rap_top.png)
 
-The design is **not signed off**. Both levels are carried to GDS. The partition's whole sign-off run
-passes every layout, timing and logic check and fails only on its own mutant draw (run port-final-04).
-The top has had one sign-off run (run top-14s), which fails; its routing, power, IR, clock, SDC,
-constraint, exception, macro, level, goal and record checks had not reported when the run was stopped,
-after 3 h 7 min, to land the session. Two later layouts (runs top-15 and top-16) fix its router faults and part of its trunk but
-were not signed off. The latest top (top-16) routes without a fault and misses setup by 56.4 ps at SS on its own extracted timing, and its
-trunk misses the 250 ps and 25 ps limits on the routed wires. The RTL is **not frozen**: the top's
-routed timing asks for a register stage between pair 1 and the arbiter (see the specification's
-section RTL freeze). The table gives each target with the latest figure, the run that made it and the
-commit of its RTL; the runs are in `runs/`, and `signoff/pending` lists every sign-off miss with its
-figure. Figures from the top's own flow rest on typical-only SRAM views derated by 10%, so they are
-estimates.
+The design is **not signed off**. The RTL is **frozen** at commit 7a1535f (see the specification's
+section RTL freeze). Both levels are built to GDS from the committed files in one fresh build folder
+(runs port-final-06 and top-19, scripts of commit 71ba99d). The partition passes every layout, timing
+and logic check of its sign-off: its whole run (port-final-06s) stopped on a testbench check, since
+mended, and on a GDS that the build had not yet written, and those three checks passed when run again on
+the same layout. The top's sign-off run (top-19s) passes its logic, bench, equivalence, LVS, DRC,
+crossing, placement, grid and power checks, and misses setup, hold in both modes, electrical limits and
+the cell count. It was stopped after 3 h 33 min to land the session, before its routing, IR, clock, SDC,
+constraint, exception, macro, level and goal checks reported, so it has no verdict. The table gives each
+target with the latest figure, the run that made it and the commit of its RTL; the runs are in `runs/`,
+and `signoff/pending` lists every sign-off miss with its figure. Figures from the top's own flow rest on
+typical-only SRAM views derated by 10%, so they are estimates.
 
 ## Targets and results
 
 | target | limit | result | run (RTL commit) | state |
 |---|---|---|---|---|
-| partition cells | about 22,000 | 21,859 at `REQ_QUEUE_DEPTH` 16 | port-final-05 (7f8c125) | met |
-| top cells of its own | at most 51,000 at sign-off (1.5 times the locked 34,000) | 51,295 at sign-off; 51,195 after synthesis | top-14s (fff2076), top-16 (7f8c125) | missed |
-| clk_px setup and hold, partition | met at sign-off | +48.1 ps setup, +2.1 ps hold (shift) at sign-off | port-final-04 (f84b5b0) | met |
-| clk_px setup, top | met at sign-off | -56.4 ps at SS, extracted (own flow); -104.2 ps in the signed-off layout | top-16 (7f8c125), top-14 (fff2076) | missed |
-| hold, top | met at sign-off | +10.8 ps at FF, extracted (own flow) | top-16 (7f8c125) | met in the flow |
-| router faults, top | none | 0 | top-16 (7f8c125) | met; 384 in top-14s |
-| trunk, root to each regional gate | at most 250 ps, spread at most 25 ps | 267.4 ps and 74.9 ps on the routed wires; 189.8 ps and 16.1 ps estimated at the floorplan | top-16 (7f8c125) | missed |
-| clk_px insertion and skew across all partitions | at most 600 ps and 100 ps | 515.6 ps; 35.6 ps between the partitions' registers, 322.3 ps over every clk_px register (the enable registers stand on the trunk) | top-16 (7f8c125) | insertion met; skew met across partitions, missed over all registers |
-| clk_d2d insertion and skew | at most 350 ps and 80 ps | 265.5 ps and 47.9 ps | top-16 (7f8c125) | met |
-| clk_px flops behind a regional gate | at least 95% | 98.94% | top-16 (7f8c125) | met |
-| SLVT share | at most 25% | 5.79% | top-16 (7f8c125) | met |
-| partition utilization | 58% | 58.9% | port-final-05 (7f8c125) | met |
-| top channels | at most 12 um | 11.88 um | top-16 (7f8c125) | met |
-| flat timing across the hierarchy | no negative slack in either mode | func SS setup -62.4 ps; shift hold -128.5 ps at SS, -103.9 ps at FF | top-16 (7f8c125) | missed |
-| static IR drop | 1% partition, 2% top | 0.27% partition; the top's sign-off run was stopped before its IR check reported | port-final-04 (f84b5b0), top-14s | partition met, top open |
-| port edge to request crossing write | at most 10 cycles | 9 | `make latency-budgets` (7f8c125) | met |
-| return buffer to first beat out | at most 9 cycles | 9, no margin | `make latency-budgets` (7f8c125) | met |
-| remote throughput (`remote_gbps`) | at least 32 | 32.00, no margin | workload run of `make check` at 6f7f5d4 (7f8c125) | met |
-| one request per cycle into the lookup | one line and a one-bank stream | 0.998 on one line, 1.001 over four sets of one bank, 0.758 over eight sets | burst run of `make check` at 6f7f5d4 (7f8c125) | eight-set goal missed |
-| coverage | 90% of lines and branches | 99.38% and 99.36% (top), 99.17% and 98.96% (partition) | top-14s (fff2076); partition's coverage run on the bench of 9967b47 (f84b5b0) | met |
-| mutants | 85% of 30 | top 28 of 30; partition 24 of 30 (29 of 30 with the bench's probes bound, which sign-off's bench may not use) | top-14s (fff2076); partition `--only mutants` on 7f8c125 | top met, partition missed |
-| scan chains | every chain shifts | 16 chains through 55,051 scan flops and 32 lockup latches | `make scan-sim-top` on top-16 (7f8c125) | met |
+| partition cells | about 22,000 | 21,831 at sign-off (21,835 after synthesis) | port-final-06s (7a1535f) | met |
+| top cells of its own | at most 51,000 at sign-off (1.5 times the locked 34,000) | 51,202 at sign-off; 51,375 after synthesis | top-19s (7a1535f) | missed |
+| clk_px setup and hold, partition | met at sign-off | +64.6 ps setup (func, SS), +7.5 ps hold (shift, FF) | port-final-06s (7a1535f) | met |
+| clk_px setup, top | met at sign-off | -53.1 ps at SS on 277 ends, worst `u_port0/arb_req_valid` to the issue gate's enable; -56.5 ps in the flow's extracted timing | top-19s (7a1535f) | missed |
+| hold, top, func | met at sign-off | -14.5 ps at FF on 7 ends, all from `scan_in` pins to the top's scan inputs | top-19s (7a1535f) | missed |
+| hold and removal, top, shift | met at sign-off | hold -117.7 ps at FF (348 ends, d2d to px crossings); removal -54.7 ps at FF (`rst_d2d_n` into its synchronizer) | top-19s (7a1535f) | missed |
+| electrical, top | the cells' slew and capacitance limits | 37 pins over slew (1.25 ns against 0.32) and 2 outputs over capacitance (74.2 fF against 46.1), on the px reset synchronizer's bypass term | top-19s (7a1535f) | missed |
+| router faults, DRC, LVS | none | 0 router faults; drc and lvs find nothing at either level (the top's run failed them only on stale pending rows) | top-19s, port-final-06s with its rerun (7a1535f) | met |
+| crossings | every crossing listed and of its scheme | every crossing listed and of its scheme at both levels (the top's run failed only on a stale pending row) | top-19s, port-final-06s (7a1535f) | met |
+| trunk, root to each regional gate | at most 250 ps, spread at most 25 ps | 283.7 ps and 76.7 ps on the routed wires | top-19 (7a1535f) | missed |
+| clk_px insertion and skew across all partitions | at most 600 ps and 100 ps | 537.0 ps; 39.7 ps between the partitions' registers, 327.8 ps over every clk_px register (the top's 209.2 to 488.8 ps) | top-19 (7a1535f) | insertion met; skew met across partitions, missed over all registers |
+| clk_d2d insertion and skew | at most 350 ps and 80 ps | 187.2 ps and 38.5 ps | top-19 (7a1535f) | met |
+| clk_px flops behind a regional gate | at least 95% | 98.94% | top-19 (7a1535f) | met |
+| SLVT share | at most 25% | 2.55% | top-19 (7a1535f) | met |
+| partition utilization | 58% | 58.8% (59.2% of the core at sign-off) | top-19, port-final-06s (7a1535f) | met |
+| top channels | at most 12 um | 11.88 um | top-19 (7a1535f) | met |
+| flat timing across the hierarchy | no negative slack in either mode | func SS setup -104.5 ps; shift hold -49.5 ps at SS, -99.6 ps at FF | top-19 (7a1535f) | missed |
+| static IR drop | 1% partition, 2% top | 0.25% partition; top not judged, its analysis log read 12.13% for VDD at the return buffer's register files | port-final-06s, top-19s (7a1535f) | partition met, top open |
+| port edge to request crossing write | at most 10 cycles | 9 | `make latency-budgets` (7a1535f) | met |
+| return buffer to first beat out | at most 9 cycles | 9, no margin | `make latency-budgets` (7a1535f) | met |
+| remote throughput (`remote_gbps`) | at least 32 | 32.00, no margin | bench of top-19s (7a1535f) | met |
+| one request per cycle into the lookup | one line and a one-bank stream | 0.998 on one line, 1.001 over four sets of one bank, 0.760 over eight sets | bench of top-19s (7a1535f) | eight-set goal missed |
+| coverage | 90% of lines and branches | top and partition pass at sign-off (partition 99.17% and 98.95%) | top-19s, port-final-06s (7a1535f) | met |
+| mutants | 85% of 30 | top 28 of 30; partition 29 of 30 | top-19s; partition `--only` on the bench of 1d6bdd5 (7a1535f) | met |
+| scan chains | every chain shifts | 16 chains through 55,051 scan flops and 32 lockup latches | `make scan-sim-top` on top-19 (7a1535f) | met |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the RTL of both levels; the testbench with its
-twelve runs (all pass), four-state runs and both latency budgets; coverage at both levels; the
-partition routed to GDS with every layout, timing and logic check of its sign-off passing; the top
-synthesized on the partition's routed views, placed, clocked through a planned trunk with eleven
-regional gates and a ring trunk beside it, routed without a router fault and merged with the
-partition into one GDS; scan chains stitched at both levels and shifted in simulation through the
-final netlists; gating share, SLVT share, partition utilization, top channels and clk_d2d insertion
-and skew.
+Closed: the specification, interface and review table; the RTL of both levels, frozen at commit
+7a1535f; the testbench with its twelve runs (all pass, also from random and all-ones starts at gate
+level), four-state runs and both latency budgets; coverage and mutants at both levels; the partition
+routed to GDS with every check of its sign-off passing (the whole run and a rerun of three checks on
+the same layout); the top synthesized on the partition's routed views, placed, clocked through a
+planned trunk with eleven regional gates and a ring trunk beside it, routed without a router fault
+and merged with the partition into one GDS, with equivalence, gate-level simulation, placement,
+grid and power passing at sign-off and drc, lvs and crossings finding nothing (they failed only on
+pending rows from run top-14s that they had cleared); scan chains stitched at both levels and
+shifted in simulation through the final netlists; gating share, SLVT share, partition utilization,
+top channels and clk_d2d insertion and skew.
 
 Open, each with its figure in `signoff/pending`, the runs or the design review table:
 
-- Top setup misses by 56.4 ps at SS in run top-16 (20.2 ps in top-15 on the same scripts), mostly on
-  pair 1's set-filled flags reaching the arbiter and pair 0 in one cycle. That needs an RTL stage, so
-  the RTL is not frozen.
-- The routed trunk misses its limits (267.4 ps and 74.9 ps): the top gates' branch routes about 50 ps
-  shorter than the port branches, which the floorplan's estimate does not show.
-- Flat timing in shift mode fails hold by up to 128.5 ps inside the partitions, between their px and
-  ring reset synchronizers, because the two clocks share no clock cell below the root muxes at the top.
-- The top's sign-off (run top-14s) failed on the layout before the fixes of top-15: router faults and
-  LVS shorts at the south-edge pins, setup, the cell count (51,295 against 51,000), crossings (the reset
-  pins reach 3,500 registers through the reset synchronizers' scan-mode bypass), and configuration
-  items since mended (reserved link bits, the bench's probes, the partitions' rewired scan inputs).
-  The partition with the retry fix (port-final-05) and top-16 have not had a sign-off run.
-- The partition's own mutant draw catches 23 of 30 without the bench's probes.
-- `make signoff` has not yet been run end to end from a clean checkout; its stages ran one by one in
-  runs port-final-04, top-14s and top-16.
-- A one-bank stream over eight sets runs at 0.758 requests per cycle against the goal of one.
+- Top setup misses by 53.1 ps at SS on 277 ends (run top-19s): the partitions' arbiter requests into
+  the issue gate's enable, and pair 1's L2 results into the fan-out's descriptors, both across 300 um.
+- Top hold in shift mode misses by up to 117.7 ps at FF on the d2d to px crossings, and removal by
+  54.7 ps at `rst_d2d_n`. The flow repairs hold in func mode only. The shift-mode balance of the d2d
+  tree (eight buffers on its scan clock) is now short of the ungated tap, which moved to the center
+  branch's end in this run. Func hold misses by up to 14.5 ps on seven ends from `scan_in` pins.
+- The px reset synchronizer's bypass term drives its loads through one small inverter (74.2 fF,
+  1.25 ns of slew). The flow repairs design rules with `scan_mode` held at 0, where that net is
+  constant, so it was left unbuffered.
+- The top's IR analysis read a 12.13% worst drop on VDD at the return buffer's register files in the
+  center bay, against 2%, before the run stopped; the routing check had found router rule markers in
+  one strip that the flow's own check did not show.
+- The top's sign-off run was stopped before its routing, IR, clock, SDC, constraint, exception,
+  macro, level and goal checks reported.
+- The cell count is 51,202 against 51,000.
+- The routed trunk misses its limits (283.7 ps and 76.7 ps): the top gates' branch is about 70 ps
+  early and the inner partitions' gates late.
+- Flat timing fails in func mode at SS (-104.5 ps, the top's ring reset into each partition's px-side
+  reset synchronizer, which the partition's view times against clk_ring only) and in shift mode
+  (hold -99.6 ps at FF, the same d2d to px crossings as at sign-off).
+- The partition's sign-off passes check by check but not yet in one run: its whole run
+  (port-final-06s) failed gate-level simulation on a testbench check, since mended, and started drc
+  and lvs before the GDS was written.
+- `make signoff` has not been run end to end as one command: its steps ran one by one on the fresh
+  build folder of runs port-final-06 and top-19.
+- A one-bank stream over eight sets runs at 0.760 requests per cycle against the goal of one.
 - The pipeline's protocol model was not rerun after the bank-pair restructure and the claim priority
   change. Retried requests have no bound on their wait, and a fast retry pick does not move the
-  round-robin position (design review rows 20 and 37).
+  round-robin position (design review rows 20 and 37). The partition's mutant 4 (the REQUESTS
+  counter's carry) survives: it shows only after 65,535 requests at one port.
 
 ## Building
 
