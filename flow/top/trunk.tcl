@@ -366,9 +366,12 @@ foreach iterm $scan_sinks {
   $iterm connect $net
 }
 
-# In shift mode the d2d tree, 150 ps shorter than the px trunk and trees at FF, launched the crossings'
-# d2d registers early enough to miss hold into px by 83 ps (run top-14s). Eight buffers on the d2d root
-# mux's scan clock input delay that tree in shift mode alone.
+# In shift mode the d2d tree, fed from the scan clock's pin, launched the crossings' d2d registers
+# before the px registers that take them: hold missed by 83 ps at FF with the tree alone (run top-14s)
+# and by 117.7 ps behind eight delay buffers (run top-19s), which scale with the corner unlike the
+# trunk. The d2d root mux's scan input now hangs on the ungated tap's first buffer, beside the ungated
+# tap, so that in shift mode both sides of every crossing are clocked from the trunk's center branch.
+# In functional mode the mux passes clk_d2d and this input is idle.
 set d2d_mux [$block findInst u_d2d_root_mux.u_mux]
 set d2d_scan_pin NULL
 foreach iterm $scan_sinks {
@@ -380,20 +383,11 @@ if {$d2d_scan_pin eq "NULL"} {
   error "scan_clk does not reach the d2d root mux"
 }
 $d2d_scan_pin disconnect
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-for {set index 0} {$index < 8} {incr index} {
-  set inst [odb::dbInst_create $block $delay_master d2d_scan_delay$index]
-  set output [odb::dbNet_create $block d2d_scan_delay${index}_clk]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $output
-  place_legal $inst [expr {$::center_x - 6.0 + $index}] 2.4
-  set net $output
-}
-$d2d_scan_pin connect $net
-puts [format "CLOCK INPUTS clk_ring through %d repeaters, scan_clk through a buffer at %.3f um" \
-  [expr {$stage + 1}] $scan_x]
-puts "CLOCK INPUTS 8 delay buffers on the d2d root mux's scan clock"
+set ungated_box [[$block findInst trunk_ungated] getBBox]
+set d2d_tap [trunk_buffer d2d_scan_tap [expr {[microns [$ungated_box xMax]] + 1.0}] \
+  [microns [$ungated_box yMin]] $ungated_in]
+$d2d_scan_pin connect $d2d_tap
+puts "CLOCK INPUTS the d2d root mux's scan clock from the ungated tap's first buffer"
 
 # ENABLE REGISTERS
 # The clock control's registers behind each gate's enable are placed beside the gate, since their path
