@@ -51,11 +51,18 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::top_sdc
 set_propagated_clock [all_clocks]
+add_shift_mode
 estimate_parasitics -placement
 report_stage_timing 4_cts_tree
 
+# DESIGN RULES IN BOTH MODES
+# The px reset synchronizer's bypass term is constant in func mode and drives the px reset's loads in
+# shift mode; repaired in func mode alone, its inverter kept 74 fF and 1.25 ns of slew (run top-19s).
+repair_design
+
 # TIMING REPAIR
-# The scan enable leaves its case analysis for hold repair, so that the shift paths are held too.
+# Hold is repaired in both modes. In func mode the scan enable also leaves its case analysis, so that
+# the scan inputs' paths are held against the functional clocks too.
 set setup_margin 10
 set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin

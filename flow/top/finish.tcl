@@ -1,5 +1,6 @@
 source flow/top/settings.tcl
 read_stage 5_route 1
+add_shift_mode
 proc extraction_fault_option {} { return {} }
 source [setting PNR_OPTIONS tools/pnr_options.tcl]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -15,16 +16,101 @@ read_spef $::build_dir/6_routed.spef
 report_stage_timing 6_routed
 
 # REPAIR ON EXTRACTED WIRES
-# Hold is repaired with the scan enable free, as at the tree, and the touched nets are routed again.
+# Hold is repaired in both modes, with the scan enable free in func mode, as at the tree, and the
+# touched nets are routed again.
 # Setup repair adds no buffers and copies no gates here: in run top-19 it inserted 6,635 buffers,
 # and the incremental route of the 4,952 nets it had opened grew to 81,000 faults.
 set setup_margin 5
 set hold_margin 10
+# Slew on the extracted wires: in run top-20 they left 23 pins over the 320 ps limit at SS, on long
+# nets of the fan-out and pair 1's L2 results, after setup repair had sized 150 cells down. A general
+# design-rule repair here buffered 8,627 nets and the route grew to 197,816 faults, so each driver of
+# a net near the limit is sized up instead: one drive step from 90% of the limit (in run top-20 one
+# step left three pins up to 4% over), three steps beyond the limit (two left one pin 0.6 ps over
+# behind a BUFx8), and setup repair sizes nothing down. A buffer halfway along such nets, which run
+# around the table banks, put its own input 200 ps over the limit.
+proc pins_over_slew {scene} {
+  with_output_to_variable text { report_check_types -max_slew -violators -scenes $scene -digits 3 }
+  set found {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew]} {
+      lappend found $pin [expr {$slew / $limit}]
+    }
+  }
+  return $found
+}
+
+proc drive_steps {master_name} {
+  if {![regexp {^(.+?)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master_name -> family drive fast vt]} {
+    return {}
+  }
+  set steps {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {[regexp "^[string map {. \\.} $family]x(\\d+)(f?)_ASAP7_75t_$vt\$" $name -> other_drive other_fast]
+          && $other_drive > $drive} {
+        lappend steps [list $other_drive $other_fast $name]
+      }
+    }
+  }
+  return [lmap step [lsort -integer -index 0 [lsort -index 1 $steps]] {lindex $step 2}]
+}
+
+proc size_up_slew_drivers {scenes} {
+  set steps_of [dict create]
+  # The cells' limit is 320 ps; the listing takes 90% of it, and every mode's limit goes back after.
+  foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition 288 [current_design]
+  }
+  set_mode func
+  foreach scene $scenes {
+    foreach {pin_name ratio} [pins_over_slew $scene] {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        error "slew repair: no pin $pin_name"
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      set inst [get_full_name [get_cells -of_objects $driver]]
+      set steps [expr {$ratio > 320.0 / 288.0 ? 3 : 1}]
+      if {![dict exists $steps_of $inst] || [dict get $steps_of $inst] < $steps} {
+        dict set steps_of $inst $steps
+      }
+    }
+  }
+  foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition 320 [current_design]
+  }
+  set_mode func
+  set resized 0
+  dict for {inst steps} $steps_of {
+    set db_inst [[ord::get_db_block] findInst $inst]
+    if {$db_inst eq "NULL"} {
+      error "slew repair: no instance $inst in the database"
+    }
+    set larger [drive_steps [[$db_inst getMaster] getName]]
+    if {[llength $larger] == 0} {
+      puts "slew repair: no larger drive for $inst ([[$db_inst getMaster] getName])"
+      continue
+    }
+    set target [lindex $larger [expr {min($steps, [llength $larger]) - 1}]]
+    replace_cell $inst $target
+    incr resized
+  }
+  puts "slew repair: $resized drivers sized up"
+}
+
 global_route -start_incremental
+size_up_slew_drivers [concat {slow} $::shift_scenes]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_size_down
 detailed_placement
 global_route -end_incremental -congestion_report_file $::build_dir/6_repair_congestion.rpt
 detailed_route -output_drc $::build_dir/6_route_drc.rpt -droute_end_iter 64 -verbose 1
@@ -58,3 +144,11 @@ extract_parasitics -ext_model_file $rules {*}[extraction_fault_option]
 write_spef $::build_dir/6_final.spef
 read_spef $::build_dir/6_final.spef
 report_stage_timing 6_final
+
+# DESIGN RULES ON THE FINAL WIRES
+# Pins over their slew or capacitance limit in any scene, counted for the log.
+foreach scene [concat {slow fast} $::shift_scenes] {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -scenes $scene }
+  puts [format "electrical: %s %d pins over a limit" $scene [regexp -all -line {VIOLATED} $text]]
+}
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $::build_dir/6_final_electrical.rpt

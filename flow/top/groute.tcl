@@ -1,5 +1,6 @@
 source flow/top/settings.tcl
 read_stage 4_cts 1
+add_shift_mode
 source [setting PNR_OPTIONS tools/pnr_options.tcl]
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7

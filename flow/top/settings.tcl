@@ -12,6 +12,7 @@ set ::platform_dir [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/plat
 set ::build_dir [setting TOP_BUILD build/top]
 set ::top_netlist [setting TOP_NETLIST $::build_dir/synth/rap_top.v]
 set ::top_sdc [setting TOP_SDC constraints/rap_top_func.sdc]
+set ::shift_sdc [setting TOP_SHIFT_SDC constraints/rap_top_shift.sdc]
 set ::port_lef [setting PORT_LEF build/port/final/rap_port.lef]
 set ::port_lib_slow [setting PORT_LIB_SLOW build/port/final/rap_port_SS.lib]
 set ::port_lib_fast [setting PORT_LIB_FAST build/port/final/rap_port_FF.lib]
@@ -40,18 +41,22 @@ proc read_views {} {
   set lib_dir $::platform_dir/lib/NLDM
   define_corners slow fast
   foreach {corner code} {slow SS fast FF} {
+    set files {}
     foreach vt $::cell_vts {
       foreach {group release} {AO 211120 OA 211120 SIMPLE 211120 INVBUF 220122} {
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}VT_${code}_nldm_$release.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_${group}_${vt}VT_${code}_nldm_$release.lib.gz
       }
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${code}_nldm_220123.lib
+      lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${code}_nldm_220123.lib
     }
     foreach master $::macro_masters {
-      read_liberty -corner $corner $lib_dir/$master.lib
+      lappend files $lib_dir/$master.lib
     }
+    lappend files [expr {$corner eq "slow" ? $::port_lib_slow : $::port_lib_fast}]
+    foreach file $files {
+      read_liberty -corner $corner $file
+    }
+    set ::corner_libs($corner) $files
   }
-  read_liberty -corner slow $::port_lib_slow
-  read_liberty -corner fast $::port_lib_fast
 }
 
 # PARASITICS
@@ -66,16 +71,35 @@ proc set_rc {} {
 # STAGES
 # Behind the tree the constraints are read with the tree built, so that the port budgets count from
 # the registers' mean clock arrival.
+# The functional constraints are those of mode func, whose scenes are the two corners.
 proc read_stage {name {tree_built 0}} {
   read_views
   read_db $::build_dir/$name.odb
   set ::clock_tree_built $tree_built
+  set_mode func
   read_sdc $::top_sdc
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
   set_rc
 }
+
+# SHIFT MODE
+# Once the tree is built, the shift mode's constraints are timed beside the functional ones, in a
+# scene of their own at each corner, so that design-rule and hold repair see the scan clock's paths:
+# the crossings between the d2d and px registers, which are one clock in shift mode, the reset pins
+# against the trees that the scan clock reaches, and the bypass terms that are constant in func mode.
+# Commands go back to mode func afterwards.
+proc add_shift_mode {} {
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty $::corner_libs(slow)
+  define_scene shift_fast -mode shift -liberty $::corner_libs(fast)
+  read_sdc -mode shift $::shift_sdc
+  set_propagated_clock [all_clocks]
+  set_mode func
+  set ::shift_scenes {shift_slow shift_fast}
+}
+set ::shift_scenes {}
 
 proc write_stage {name} {
   write_db $::build_dir/$name.odb
@@ -169,13 +193,17 @@ proc stage_group_slack {group corner delay} {
 
 proc report_stage_timing {stage} {
   set summary [open $::build_dir/${stage}_timing.txt w]
-  foreach {corner delay check} {slow max setup fast min hold} {
+  set scenes {slow max setup fast min hold}
+  if {[llength $::shift_scenes]} {
+    lappend scenes shift_slow max setup shift_slow min hold shift_fast min hold
+  }
+  foreach {corner delay check} $scenes {
     foreach group [sta::path_group_names] {
       lassign [stage_group_slack $group $corner $delay] worst total failing
       if {$worst eq ""} {
         continue
       }
-      puts $summary [format "%s %-20s %-4s %-5s WNS %8.1f ps TNS %10.1f ps, %d failing endpoints" \
+      puts $summary [format "%s %-20s %-10s %-5s WNS %8.1f ps TNS %10.1f ps, %d failing endpoints" \
         [string toupper $stage] $group $corner $check $worst $total $failing]
     }
   }
@@ -184,6 +212,9 @@ proc report_stage_timing {stage} {
   set report $::build_dir/${stage}_timing.rpt
   report_checks -corner slow -path_delay max -group_path_count 5 -fields {cap slew fanout} -digits 1 > $report
   report_checks -corner fast -path_delay min -group_path_count 5 -fields {cap slew fanout} -digits 1 >> $report
+  foreach scene $::shift_scenes {
+    report_checks -corner $scene -path_delay min -group_path_count 5 -fields {cap slew fanout} -digits 1 >> $report
+  }
   foreach corner {slow fast} {
     report_clock_latency -scenes $corner -digits 1 >> $report
     report_clock_skew -scenes $corner -digits 1 >> $report
