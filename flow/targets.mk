@@ -40,6 +40,9 @@ endif
 # The partition's utilization passes within three points of its aim.
 CLOCK_LIMITS := clk_px:600:100 clk_d2d:350:80
 GATED_SHARE_LIMIT := 95
+# In func mode scan_mode is 0, which closes each clock root mux's scan input. The d2d root mux's scan
+# input hangs on the clk_px trunk, so clk_px reaches it, but no d2d flop takes clk_px in that mode.
+GATED_SHARE_CLOSED := u_px_root_mux.u_mux/B1 u_d2d_root_mux.u_mux/B1 u_ring_root_mux.u_mux/B1
 SLVT_SHARE_LIMIT := 25
 UTILIZATION_AIM := 58
 UTILIZATION_LOW := 55
@@ -105,7 +108,7 @@ clock-insertion: flat-session-func_SS
 gated-share:
 	@$(TARGETS_PYTHON) $(TARGET_SCRIPTS)/gated_share.py --top-netlist $(TARGETS_TOP_NETLIST) \
 	    --port-netlist $(TARGETS_PORT_NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(SEQUENTIAL_LIBS) \
-	    --limit $(GATED_SHARE_LIMIT)
+	    --limit $(GATED_SHARE_LIMIT) --closed $(GATED_SHARE_CLOSED)
 
 slvt-share:
 	@$(TARGETS_PYTHON) $(TARGET_SCRIPTS)/slvt_share.py --top-netlist $(TARGETS_TOP_NETLIST) \
@@ -169,6 +172,9 @@ test-targets:
 	$(EXPECT) $(CASES)/gated_share.expected $(TARGETS_PYTHON) $(TARGET_SCRIPTS)/gated_share.py \
 	    --top-netlist $(CASES)/gated_top.v --port-netlist $(CASES)/small_port.v --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	    --liberty $(SEQUENTIAL_LIBS) --limit $(GATED_SHARE_LIMIT) || status=1; \
+	$(EXPECT) $(CASES)/gated_closed.expected $(TARGETS_PYTHON) $(TARGET_SCRIPTS)/gated_share.py \
+	    --top-netlist $(CASES)/gated_top.v --port-netlist $(CASES)/small_port.v --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	    --liberty $(SEQUENTIAL_LIBS) --limit $(GATED_SHARE_LIMIT) --closed u_no_root_mux.u_mux/B1 || status=1; \
 	$(EXPECT) $(CASES)/slvt_share.expected $(TARGETS_PYTHON) $(TARGET_SCRIPTS)/slvt_share.py \
 	    --top-netlist $(CASES)/slvt_top.v --port-netlist $(CASES)/small_port.v --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	    --limit $(SLVT_SHARE_LIMIT) || status=1; \

@@ -149,6 +149,7 @@ if {[info exists ::env(ARRIVAL_CLOCKS)] && $::env(ARRIVAL_CLOCKS) ne ""} {
     puts $arrivals "clock\tpin\tearly_ps\tlate_ps\tedge"
     foreach clock $::env(ARRIVAL_CLOCKS) {
         set head "($clock ^) "
+        set elsewhere 0
         foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
             set cell [get_property $pin instance]
             if {[get_property $cell ref_name] in $::env(MACRO_NAMES)} continue
@@ -156,6 +157,12 @@ if {[info exists ::env(ARRIVAL_CLOCKS)] && $::env(ARRIVAL_CLOCKS) ne ""} {
             set at [string first $head $text]
             set times [string range $text [expr {$at + [string length $head]}] end]
             set pattern {^r (\S+):(\S+) f (\S+):(\S+)}
+            # A register that this clock reaches only through a mux input which the mode's case analysis
+            # closes takes another clock here, and is counted under that one.
+            if {$at < 0 && [regexp {\((\S+) \^\) r [0-9.-]+:[0-9.-]+} $text]} {
+                incr elsewhere
+                continue
+            }
             if {$at < 0 || ![regexp $pattern $times -> rise_early rise_late fall_early fall_late]} {
                 stop "no arrival of $clock at [get_full_name $pin]"
             }
@@ -166,6 +173,9 @@ if {[info exists ::env(ARRIVAL_CLOCKS)] && $::env(ARRIVAL_CLOCKS) ne ""} {
             } else {
                 stop "no arrival of $clock at [get_full_name $pin]"
             }
+        }
+        if {$elsewhere} {
+            puts "arrivals: $elsewhere registers on the structure of $clock take another clock in this mode"
         }
     }
     close $arrivals

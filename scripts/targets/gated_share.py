@@ -16,8 +16,9 @@ def single_module(path):
 class Trace:
     # Follows a clock forward from one port through buffers, inverters, muxes and clock gates to the
     # pins it reaches. A flop counts as gated once an integrated clock gate's clock pin lies on its way.
-    def __init__(self, module, masters, cells, partition=None):
+    def __init__(self, module, masters, cells, partition=None, closed=()):
         self.module = module
+        self.closed = set(closed)  # instance/pin inputs that the functional mode's case analysis closes
         self.masters = masters
         self.cells = cells
         self.partition = partition
@@ -27,6 +28,7 @@ class Trace:
         self.macros = set()
         self.gates = {}          # gate instance: gated ahead of it
         self.stray = []          # pins where the clock ends as data
+        self.stopped = []        # closed inputs that the clock reached
 
     def direction(self, instance, pin):
         master = self.module.instances[instance]
@@ -56,6 +58,9 @@ class Trace:
                 if self.direction(instance, pin) != "input":
                     continue
                 master = self.module.instances[instance]
+                if f"{instance}/{pin}" in self.closed:
+                    self.stopped.append(f"{instance}/{pin}")
+                    continue
                 if self.partition is not None and master == self.partition.name:
                     if pin == port:
                         self.partitions[instance] = gated
@@ -107,7 +112,13 @@ def check(args):
           f"({inside_gated} behind a gate of its own), {len(inside.latches)} latches")
 
     # TOP
-    outside = Trace(top, masters, cells, partition).run(args.clock)
+    outside = Trace(top, masters, cells, partition, args.closed).run(args.clock)
+    unknown = [pin for pin in args.closed if pin.split("/")[0] not in top.instances]
+    if unknown:
+        raise InputError(f"{top.name} has no instance for the closed input(s) {' '.join(unknown)}")
+    if outside.stopped:
+        print(f"{args.clock} stops at {len(outside.stopped)} input(s) that func mode's case analysis closes: "
+              f"{' '.join(outside.stopped)}")
     top_gated = sum(outside.flops.values())
     print(f"{top.name}: {flops_of(top, cells)} flops, {len(outside.flops)} on {args.clock} "
           f"({top_gated} behind a gate, {len(outside.flops) - top_gated} on the ungated trunk), "
@@ -141,6 +152,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell, macro and partition LEF files")
     parser.add_argument("--liberty", nargs="+", required=True, help="sequential cell libraries")
     parser.add_argument("--clock", default="clk_px")
+    parser.add_argument("--closed", nargs="*", default=[],
+                        help="instance/pin inputs of the top that the functional mode's case analysis closes")
     parser.add_argument("--limit", type=float, default=95.0, help="least share in percent")
     args = parser.parse_args()
     run_check(TARGET, f">= {args.limit:g}%", lambda: check(args))
