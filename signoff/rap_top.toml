@@ -1,5 +1,10 @@
-include = "signoff/rap_top.limits.toml"
+include = ["signoff/rap_top.limits.toml", "flow/top/power_sources.toml"]
 design = "design.json"
+
+# STATIC IR DROP
+# The chiplet's bumps feed the grid: flow/top/power_sources.toml holds their feed points on M9, which
+# the grid stage writes and checks. The drop is analysed at SS, as the specification's power budget says.
+power.corner = "SS"
 
 [files]
 synth = "build/top/synth/rap_top.v"
