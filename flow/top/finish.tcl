@@ -111,6 +111,9 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_size_down
+# Once more for the nets that hold repair made, whose wires are still estimated: in run top-21 one
+# scan input behind a new hold buffer came out at 399 ps.
+size_up_slew_drivers [concat {slow} $::shift_scenes]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::build_dir/6_repair_congestion.rpt
 detailed_route -output_drc $::build_dir/6_route_drc.rpt -droute_end_iter 64 -verbose 1

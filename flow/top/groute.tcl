@@ -13,6 +13,21 @@ set_global_routing_layer_adjustment M2-M7 0.10
 
 set_dont_use [setting DONT_USE {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}]
 
+# TRUNK ROUTES
+# The trunk nets keep to M6 and M7, where their rule is, and to 15% over their pin box. Routed as any
+# other net in run top-20, the west half's segments took detours of up to 100 um and stretches of M4,
+# and the routed trunk reached the inner partitions' gates in 296 ps, with 96 ps of spread, against
+# 190 and 17 at the floorplan.
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "trunk"} {
+    continue
+  }
+  set box [$net getTermBBox]
+  set length [expr {max(10.0, 1.15 * [microns [expr {[$box dx] + [$box dy]}]])}]
+  hold_net_route [$net getName] M6-M7 $length
+}
+
 # GLOBAL ROUTE
 global_route -allow_congestion -congestion_report_file $::build_dir/5_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -169,6 +169,9 @@ proc regional_gates {} {
 # A tool with more options than OpenROAD for a step gives them through the hook that the back-end
 # stages source after these; plain OpenROAD takes none.
 proc clock_skew_option {limit} { return {} }
+# Keeps a net to a range of layers and a length, where the router can be asked to; OpenROAD's own
+# routers take no such request, and the net then routes as any other.
+proc hold_net_route {net layers max_length} { return }
 
 # STAGE TIMING
 # Setup of every path group at the slow corner and hold at the fast one, with the worst paths of each
