@@ -349,7 +349,9 @@ Power grid
 
 The M7 straps join the partitions' M6 supply pins where they cross them. The ASAP7 rule deck wants V6
 cuts 45 nm apart, so the M6 to M7 via arrays have a cut pitch of 78 nm, and the M8 to M9 arrays one
-of 114 nm. The bumps stand on a 40 um grid centered on the die (19 x 3 sites), VDD and VSS alternating.
+of 114 nm. The bumps stand on a 40 um grid centered on the die (19 x 4 sites), VDD and VSS alternating.
 Each bump is given to sign-off as three feed points 6 um apart on its net's M9 strap
-(``flow/top/power_sources.toml``, written by ``flow/top/pdn.tcl``). No IR-drop figure exists for the
-top yet.
+(``flow/top/power_sources.toml``, written by ``flow/top/pdn.tcl``, which stops when the grid's points
+differ from the committed copy). The top's sign-off configuration includes that file and analyses
+the drop at SS; before commit 72f9140 it named no sources, and the IR check fed each
+supply over its pins at the die's north and south edges.

@@ -79,9 +79,11 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS, on an M8 and M9 mesh with M7 strap pairs about every
-10 um. The chiplet feeds it from bumps at a 40 um pitch that land on M9 over the whole block, about
-18 x 3 sites (estimate from the die size). The block's sign-off takes these sites as its power sources
-on M9, so the chiplet's bump plan must place VDD and VSS bumps at them. Timing is signed off at SS,
+10 um. The chiplet feeds it from bumps at a 40 um pitch that land on M9 over the whole block, 19 x 4
+sites on the 798.552 x 165.240 um die, VDD and VSS alternating as on a checkerboard, centered on the
+die. The block's sign-off takes three points 6 um apart on the M9 strap under each site as its power
+sources (``flow/top/power_sources.toml``), so the chiplet's bump plan must place VDD and VSS bumps at
+them. Timing is signed off at SS,
 0.63 V, 100 C with 5% OCV, and hold also at FF, 0.77 V, 0 C.
 
 The static IR drop inside the block is budgeted at 3% (1% in the partitions and 2% in the top),

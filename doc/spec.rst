@@ -777,7 +777,7 @@ The partition grid has M1 and M2 rails along the rows and M5 and M6 straps, with
 M6. The top has the same low grid in its own rows, and macro grids that strap over the SRAMs' M4
 supply pins. M7 strap pairs about every 10 um over the whole die (about 74 pairs) join the
 partitions' M6 pins and the top's M6 straps to an M8 and M9 mesh. The mesh is fed from the chiplet's
-bumps at a 40 um pitch, given to sign-off as power sources on M9, about 18 x 3 sites over the die.
+bumps at a 40 um pitch, given to sign-off as power sources on M9, 19 x 4 sites over the die.
 
 The static IR-drop budget of 3% per rail is shared out because the drops of the two levels add. The
 partition gets 1% (6.3 mV at 0.63 V) and the top 2% (12.6 mV). The drop is analysed at SS with the
