@@ -60,9 +60,12 @@ proc drive_steps {master_name} {
 proc size_up_slew_drivers {scenes} {
   set steps_of [dict create]
   # The cells' limit is 320 ps; the listing takes 90% of it, and every mode's limit goes back after.
+  # Sign-off judges slew on the nets that a mode's case analysis holds constant too (run top-20s: 17
+  # pins over at SS, most on the scan enable's tree), so the listing frees scan_en and scan_mode.
   foreach mode {func shift} {
     set_mode $mode
     set_max_transition 288 [current_design]
+    unset_case_analysis [get_ports {scan_en scan_mode}]
   }
   set_mode func
   foreach scene $scenes {
@@ -85,6 +88,8 @@ proc size_up_slew_drivers {scenes} {
   foreach mode {func shift} {
     set_mode $mode
     set_max_transition 320 [current_design]
+    set value [expr {$mode eq "func" ? 0 : 1}]
+    set_case_analysis $value [get_ports {scan_en scan_mode}]
   }
   set_mode func
   set resized 0
@@ -150,6 +155,12 @@ report_stage_timing 6_final
 
 # DESIGN RULES ON THE FINAL WIRES
 # Pins over their slew or capacitance limit in any scene, counted for the log.
+# As sign-off, with scan_en and scan_mode free of their case analysis.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+set_mode func
 foreach scene [concat {slow fast} $::shift_scenes] {
   with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -scenes $scene }
   puts [format "electrical: %s %d pins over a limit" $scene [regexp -all -line {VIOLATED} $text]]
