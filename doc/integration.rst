@@ -39,13 +39,15 @@ crossing itself. No clock is divided inside the block, and every port is timed t
 its own domain. Each clock has a root mux that selects ``scan_clk`` while ``scan_mode`` is 1. The
 block's ``clk_px`` tree is a planned trunk to eleven regional gates, and its insertion from the pin is
 at most 600 ps, so the chiplet's clock tree should balance to the block's pin with that latency. In
-run top-19 the latest ``clk_px`` register sits 537.0 ps from the pin and ``clk_d2d`` reaches its
-registers in 148.7 to 187.2 ps at SS. The delivered trunk report gives the figure per regional gate.
+run top-20 the latest ``clk_px`` register sits 548.2 ps from the pin (510.3 ps in run top-21, whose
+trunk routes are held to M6 and M7) and ``clk_d2d`` reaches its registers in 143.9 to 196.5 ps at SS. The delivered trunk report gives the figure per regional gate.
 ``clk_ring`` enters at the west edge and is repeated every 100 um to the center's root mux, then
 runs beside the ``clk_px`` trunk to every partition, so its insertion is long (a few hundred ps more
 than ``clk_px``) but its 5 ns period and 2.5 ns port budgets leave room for it. In ``shift`` mode
-``scan_clk`` drives all three roots from the south edge's center through one port buffer, and the
-``clk_d2d`` root takes it behind eight more buffers.
+``scan_clk`` drives the ``clk_px`` and ``clk_ring`` roots from the south edge's center through one port
+buffer, and the ``clk_d2d`` root takes it from the ``clk_px`` trunk's center branch, beside the tap of
+the ungated ``clk_px`` registers, so that both sides of every crossing are clocked from one point of
+the trunk in that mode.
 
 Resets
 ------

@@ -909,7 +909,7 @@ can take them up. The top's follows from the row of partitions and the bank colu
    * - ``rap_top``
      - 798.552
      - 165.240
-     - 131,953 (runs top-14 to top-19)
+     - 131,953 (runs top-14 to top-21)
 
 RTL freeze
 ----------

@@ -47,3 +47,9 @@ port-final-06,rap_port,routed,7a1535f,63.1,0.0,10.6,0,0,3835,59,frozen RTL and t
 port-final-06s,rap_port,sign-off,7a1535f,64.6,,7.5,,0,3835,59,whole sign-off (configuration d1817b1): FAIL on gatesim (testbench check since mended) and drc and lvs (GDS not yet written); all three pass when run again on the same layout
 top-19,rap_top,routed,7a1535f,-56.5,-11670.9,10.5,,0,,57,ungated and ring taps at the center branch's end; finish repair by sizing only; trunk 283.7 ps and 76.7 ps spread; flat func SS -104.5 ps; the README's picture
 top-19s,rap_top,sign-off,7a1535f,-53.1,,-117.7,,,,57,sign-off of top-19 (configuration 603e4a8): size open; electrical and slack fail; lvs drc and crossings fail only on stale pending rows; stopped after 3 h 33 min during the timing audit before routing ir clocks sdc constrained exceptions macros levels goals and record reported
+port-final-06r,rap_port,sign-off,7a1535f,64.6,,7.5,,0,3835,59,port-final-06 rebuilt from the committed files with the same figures; whole sign-off (configuration b20690b): SIGNOFF PASS
+top-20,rap_top,routed,7a1535f,4.9,0.0,10.0,,0,,59,shift mode timed and repaired beside func; d2d scan clock from the ungated tap's first buffer; slew sized on the extracted wires; trunk 296.2 ps and 95.9 ps spread; flat func SS -52.3 ps; the README's picture
+top-20s,rap_top,sign-off,7a1535f,,,,,,,,whole sign-off of top-20 (configuration 12f7798): slack passes all 45 items; electrical fails on 17 pins over slew at SS; size and ir open (ir fed at the die's edges)
+top-20i,rap_top,sign-off,7a1535f,,,,,,,,--only ir on top-20 with the bump feed points at SS (configuration 72f9140): VDD 10.42% and VSS 8.54%
+top-21,rap_top,routed,7a1535f,2.0,0.0,10.0,,0,,,trunk routes held to M6 and M7; trunk 257.8 ps and 64.5 ps spread; one pin over slew
+top-22,rap_top,routed,7a1535f,2.9,0.0,10.0,,0,,,flow of commit 7d7c27e: bump sources checked at the grid stage; slew listed with scan_en and scan_mode free; one pin over slew; trunk 257.8 ps and 64.7 ps
