@@ -84,8 +84,10 @@ Open, each with its figure in `signoff/pending`, the runs or the design review t
   echo holds only while the ring and px trunks reach the partition together.
 - clk_px skew over all registers: the top's own registers sit 200 to 475 ps from the pin, the
   partitions' about 500 ps.
-- The top's sign-off run top-20s had not finished its routing check when this README was written;
-  the record says what it found.
+- The top's sign-off run top-20s was still in its timing audits when this README was written: the
+  routing, clock, SDC, constraint, exception, level, goal and record checks had not reported, so the
+  run has no verdict here. Its router check had found markers in one strip (M2 to M4 corner spacing
+  and end of line, a few), which it was checking again in smaller tiles.
 - The layouts after top-20 (runs top-21 and top-22) are not signed off, and `make signoff` has not
   been run end to end as one command.
 - A one-bank stream over eight sets runs at 0.760 requests per cycle against the goal of one.
