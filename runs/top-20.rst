@@ -117,8 +117,9 @@ configuration of commit 12f7798) printed, in the order the checks ended:
    OPEN  ir           drop/VDD 12.792 % (89.5 mV), drop/VSS 12.058 % (84.4 mV), at
          u_remote.u_return.g_part[5].u_line.u_macro; fed over the 78 M9 pin shapes at the die's edges
 
-When this record was written the run was in its timing audits, 3 h 30 min in: the routing, clock,
-SDC, constraint, exception, level, goal and record checks had not reported. Its router check had
+When this record was written the run was in its timing audits, 3 h 55 min in: constrained (19 of
+19) and sdc (22 of 22) had passed since, and the routing, clock, exception, level, goal and record
+checks had not reported. Its router check had
 found a few markers in one strip (M3 corner spacing, M4 end of line, M2 end-of-line keep-out), which
 the flow's own check of the same layout had not, and was checking that strip again in smaller tiles.
 
