@@ -118,8 +118,16 @@ configuration of commit 12f7798) printed, in the order the checks ended:
          u_remote.u_return.g_part[5].u_line.u_macro; fed over the 78 M9 pin shapes at the die's edges
 
 When this record was written the run was in its timing audits, 3 h 55 min in: constrained (19 of
-19) and sdc (22 of 22) had passed since, and the routing, clock, exception, level, goal and record
-checks had not reported. Its router check had
+19) and sdc (22 of 22) had passed since, clocks had failed (below), and the routing, exception,
+level, goal and record checks had not reported.
+
+.. code-block:: text
+
+   FAIL  clocks   8 of 13 items passed
+         port_skew/func/SS/clk_px: 0.18135 ns (at most 0.05555), u_clock_control.req_valid_q[7] at
+         0.2255, mean 0.4069; 24 of 40 port registers over (TT 0.13952, FF 0.11788)
+         slew/func/TT and slew/shift/TT: 72.445 ps (at most 60),
+         u_pipeline.u_lookup.u_pair0.l2_set[169] CLK; 544 of 9683 pins over Its router check had
 found a few markers in one strip (M3 corner spacing, M4 end of line, M2 end-of-line keep-out), which
 the flow's own check of the same layout had not, and was checking that strip again in smaller tiles.
 

@@ -14,7 +14,8 @@ section RTL freeze). The partition is signed off: its whole sign-off run (port-f
 run port-final-06 rebuilt from the committed files) ends in `SIGNOFF PASS`. The top's whole sign-off
 run (top-20s, layout of run top-20, scripts of commit e8cf3d5) passes setup and hold in both modes at
 every corner, equivalence, LVS, DRC, crossings, gate-level simulation, bench, coverage, mutants,
-placement, grid, power, macros, constraints and SDC; it misses the slew limit at SS on 17 pins (most on the scan
+placement, grid, power, macros, constraints and SDC; it misses the clock checks (port register skew
+of clk_px, 0.181 ns against 0.056 at SS, and clock slew at TT on 544 pins of the lookup tree), the slew limit at SS on 17 pins (most on the scan
 enable's tree), the static IR drop (10.42% on VDD with the bump feed points, at the return buffer's
 register files) and the cell count. The flow in main has moved on since top-20: its latest build
 (run top-22, commit 7d7c27e) holds the trunk's routes and sizes the scan enable's tree, and has not
@@ -84,9 +85,12 @@ Open, each with its figure in `signoff/pending`, the runs or the design review t
   echo holds only while the ring and px trunks reach the partition together.
 - clk_px skew over all registers: the top's own registers sit 200 to 475 ps from the pin, the
   partitions' about 500 ps.
+- Clock checks of top-20s: the skew among clk_px port registers is 0.181 ns at SS against 0.056
+  (24 of 40 over; the top's port registers sit on early branches), and 544 clock pins of the lookup
+  tree reach 72.4 ps of slew at TT against 60 ps.
 - The top's sign-off run top-20s was still in its timing audits when this README was written: the
-  constraint and SDC checks had passed, and the routing, clock, exception, level, goal and record
-  checks had not reported, so the run has no verdict here. Its router check had found markers in one strip (M2 to M4 corner spacing
+  constraint and SDC checks had passed, the clock check had failed as above, and the routing,
+  exception, level, goal and record checks had not reported, so the run has no verdict here. Its router check had found markers in one strip (M2 to M4 corner spacing
   and end of line, a few), which it was checking again in smaller tiles.
 - The layouts after top-20 (runs top-21 and top-22) are not signed off, and `make signoff` has not
   been run end to end as one command.
