@@ -2,10 +2,10 @@
 MODEL_BUILD   := build/model
 MODEL_THREADS := 4
 MODEL_SECONDS := 300
-MODEL_NAMES   := pipeline pipeline_one_set pipeline_two_lines \
+MODEL_NAMES   := pipeline pipeline_two_pairs pipeline_one_set pipeline_two_lines \
                  messages messages_blocking_home
 
-PIPELINE_FAULTS := 1 2 3 4 5 6
+PIPELINE_FAULTS := 1 2 3 4 5 6 7 8 9 10
 MESSAGES_FAULTS := 1 3 4 5 6 7
 
 .PHONY: model model-clean
@@ -36,19 +36,30 @@ $(MODEL_BUILD)/messages_fault%.m: model/messages.m
 	sed 's/^  FAULT : 0;/  FAULT : $*;/' $< > $@
 	grep -q '^  FAULT : $*;' $@
 
-# Smaller sizes with the progress proof. Their covers are dropped because the
-# full size checks them, and some cannot be reached with fewer sets or lines.
+# Smaller sizes with the progress proof, and three requests over both pairs.
+# Their covers are dropped because the full size checks them, and some cannot
+# be reached with fewer sets or lines or in another layout.
 PIPELINE_PROGRESS := -e 's/^  PROGRESS : false;/  PROGRESS : true;/' -e '/^ *cover "/d'
+PIPELINE_PAIRS := -e 's/^  SETS     : 3;/  SETS     : 2;/' -e 's/^  OTHER_PAIR : false;/  OTHER_PAIR : true;/'
+
+$(MODEL_BUILD)/pipeline_two_pairs.m: model/pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed $(PIPELINE_PAIRS) -e '/^ *cover "/d' -e 's/^  REQUESTS : 2;/  REQUESTS : 3;/' \
+	    -e 's/^  SLOTS    : 4;/  SLOTS    : 6;/' $< > $@
+	grep -q '^  OTHER_PAIR : true;' $@
+	grep -q '^  REQUESTS : 3;' $@
+	grep -q '^  SLOTS    : 6;' $@
 
 $(MODEL_BUILD)/pipeline_one_set.m: model/pipeline.m
 	@mkdir -p $(MODEL_BUILD)
-	sed $(PIPELINE_PROGRESS) -e 's/^  SETS     : 2;/  SETS     : 1;/' $< > $@
+	sed $(PIPELINE_PROGRESS) -e 's/^  SETS     : 3;/  SETS     : 1;/' $< > $@
 	grep -q '^  SETS     : 1;' $@
 	grep -q '^  PROGRESS : true;' $@
 
 $(MODEL_BUILD)/pipeline_two_lines.m: model/pipeline.m
 	@mkdir -p $(MODEL_BUILD)
-	sed $(PIPELINE_PROGRESS) -e 's/^  TAGS     : 3;/  TAGS     : 1;/' $< > $@
+	sed $(PIPELINE_PROGRESS) $(PIPELINE_PAIRS) -e 's/^  TAGS     : 3;/  TAGS     : 1;/' $< > $@
+	grep -q '^  OTHER_PAIR : true;' $@
 	grep -q '^  TAGS     : 1;' $@
 	grep -q '^  PROGRESS : true;' $@
 
