@@ -36,7 +36,8 @@ $(MODEL_BUILD)/messages_fault%.m: model/messages.m
 	sed 's/^  FAULT : 0;/  FAULT : $*;/' $< > $@
 	grep -q '^  FAULT : $*;' $@
 
-# Smaller sizes with the progress proof, and three requests over both pairs.
+# Smaller sizes with the progress proof, and three requests over both pairs
+# with two lines in set 0, since three lines there run past five minutes.
 # Their covers are dropped because the full size checks them, and some cannot
 # be reached with fewer sets or lines or in another layout.
 PIPELINE_PROGRESS := -e 's/^  PROGRESS : false;/  PROGRESS : true;/' -e '/^ *cover "/d'
@@ -45,10 +46,20 @@ PIPELINE_PAIRS := -e 's/^  SETS     : 3;/  SETS     : 2;/' -e 's/^  OTHER_PAIR :
 $(MODEL_BUILD)/pipeline_two_pairs.m: model/pipeline.m
 	@mkdir -p $(MODEL_BUILD)
 	sed $(PIPELINE_PAIRS) -e '/^ *cover "/d' -e 's/^  REQUESTS : 2;/  REQUESTS : 3;/' \
-	    -e 's/^  SLOTS    : 4;/  SLOTS    : 6;/' $< > $@
+	    -e 's/^  SLOTS    : 4;/  SLOTS    : 6;/' -e 's/^  TAGS     : 3;/  TAGS     : 2;/' $< > $@
 	grep -q '^  OTHER_PAIR : true;' $@
 	grep -q '^  REQUESTS : 3;' $@
 	grep -q '^  SLOTS    : 6;' $@
+	grep -q '^  TAGS     : 2;' $@
+
+# Two requests never append in two cycles beside a walk, so the walk's skip is
+# seeded at the size of three requests
+$(MODEL_BUILD)/pipeline_fault10.m: model/pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed $(PIPELINE_PAIRS) -e 's/^  FAULT : 0;/  FAULT : 10;/' -e 's/^  REQUESTS : 2;/  REQUESTS : 3;/' \
+	    -e 's/^  SLOTS    : 4;/  SLOTS    : 6;/' -e 's/^  TAGS     : 3;/  TAGS     : 2;/' $< > $@
+	grep -q '^  FAULT : 10;' $@
+	grep -q '^  REQUESTS : 3;' $@
 
 $(MODEL_BUILD)/pipeline_one_set.m: model/pipeline.m
 	@mkdir -p $(MODEL_BUILD)
