@@ -14,12 +14,27 @@ least once.
 Pipeline model
 --------------
 
-The model (``model/pipeline.m``) holds the L0 arbiter register, L1 bank read, L2 compare and L3
-update of the lookup pipeline in *Merula-RAP specification*, the claim beside L2 with its bank read
-one cycle ahead, the write-back buffer with its drain, the waiter slots with reserved tails and a
-free list that hands out two spare slots, the fan-out walk, and the second step as an L0
-operation. One rule is one ``clk_px`` cycle. Ports, returns and invalidations are free inputs
-between cycles, so every timing of them is explored.
+The model (``model/pipeline.m``) follows the lookup pipeline of *Merula-RAP specification* as the
+frozen RTL builds it. It holds the L0 register, which keeps its operation until the operation moves,
+then L1 with the bank read, L2 with the compare and L3's update. Each bank pair has its own banks,
+set images, set-filled bits and claim. The claim decides first, in its bank-read cycle, from
+registers and the return alone, and is applied beside L2 a cycle later. L0 waits a cycle when the claim of its pair reads the bank that L0 must read,
+takes the only free image, takes a new image of L0's set, or takes the image of L0's set. ``l0_move``
+is formed for an empty and a filled set and then chosen by the set-filled flag, as in the RTL. A new
+image of an empty set starts from zeros without a bank read. Images stay as clean copies after they
+drain, L3 and claim writes go through to a bank that is not read, and the set-filled bit follows a
+bank write one cycle later. The model also holds the waiter slots with reserved tails, a free list
+that hands out two spare slots, the walk with its skip for the waiter write buffer, the reserved slot
+freed at the unmarked claim, and the second step as an L0 operation. One rule is one ``clk_px``
+cycle. Ports, returns and invalidations are free inputs between cycles, so every timing of them is
+explored.
+
+We scaled the pair down to two images for three sets, so that the claim and L0 run short of images
+and meet on one bank at a size that the checker can finish. The default size has two requests. They
+still collide, since a marked entry keeps its served head until the second step, so its port can
+fill set 0 or use up the waiter slots with a new request. The run ``pipeline_two_pairs`` keeps the
+earlier three requests and six slots, with two lines in set 0 in pair 0 and one line in set 1 in
+pair 1.
 
 .. list-table::
    :header-rows: 1
@@ -28,14 +43,16 @@ between cycles, so every timing of them is explored.
    * - item
      - size
    * - requests
-     - 3, symmetric, each presented again any time after it is served or retried
+     - 2, symmetric, each presented again any time after it is served or retried
    * - table
-     - 2 sets of 2 ways in one bank, 3 lines in set 0 (so a set fills and a third line retries) and
-       1 line in set 1
-   * - write-back buffer
-     - 1 image, so two sets in flight already compete for it
+     - pair 0 only, with sets 0 and 1 in its bank 0 and set 2 in its bank 1, 2 ways a set, 3 lines
+       in set 0 (so a set fills and a third line retries) and 1 line in each other set
+   * - set images
+     - 2 in the pair, so three sets compete for them
    * - waiter slots
-     - 6, symmetric
+     - 4, symmetric
+   * - waiter write buffer
+     - 2 entries, and the walk reads as if all slots were in one SRAM
    * - fan-out
      - one claimed line, one pending second step
    * - invalidations
@@ -43,35 +60,34 @@ between cycles, so every timing of them is explored.
 
 The checks are:
 
-* every reader's view of a set (its image if the buffer holds one, else the bank) equals a reference
-  table to which each operation applies its own way at its ordered point,
+* every reader's view of a set (its image once written, else the bank) equals a reference table to
+  which each operation applies its own way at its ordered point, and a clean image equals its bank
+  set,
 * no set holds a line twice,
-* the write-back buffer is never over-committed,
+* every operation and claim in flight holds an image of its own set, and no set has two images,
+* the set-filled bit of every set without an image agrees with the bank,
+* no image is read by the compare or the claim between its take and its first write,
 * every waiting request sits in exactly one waiter slot, and no reserved slot is orphaned,
 * each valid entry's count equals its list length, and its tail is a reserved slot,
 * an entry with a return in flight is valid and holds that line, and no entry has two live remote
   requests,
 * every data response goes to a waiting request of that line, and waiters of one line are served in
   the order in which they entered the lookup,
+* the waiter write buffer never fills,
 * from every reachable state every request can still be served (progress proof, at the smaller
   sizes below).
 
 The model leaves out the ports, tracker and egress queues with their credits (a broadcast is taken in
-its cycle), the arbiter's input buffers and round-robin (the model's arbiter picks any candidate,
-which covers every order but proves progress only as possible, not as guaranteed under round-robin),
-the waiter write buffer and its bypass, three of the four banks and multiple drains per cycle, the
-request path and ``issue_ready``, every reset, the table clear and the sweep. Its write-back buffer
-rule is the accounting form of the specification's rule (an operation owns an image from L0 on): it
-admits an operation only while the images in use plus the sets in flight without an image fit in the
-buffer. It does not keep drained images as clean copies as the RTL does. A claim waits when L1 reads
-its bank, and L0 then inserts one bubble.
-
-The RTL has since moved away from the model in ways that the model was not rerun for. The table now
-stands in two bank pairs with four images each, the claim goes ahead of L0 in its pair (L0 waits a
-cycle when the claim takes its bank or its image), the claim is decided in its bank-read cycle, the
-second step enters through L0 from a queue of four, L3 and claim writes go straight into a free bank,
-and a per-set bit lets a new image of an empty set start without a bank read. These rules rest on the
-testbench runs alone, not on a proof.
+its cycle), the arbiter's input buffers, priority and round-robin (the model's arbiter picks any
+candidate, which covers every order but proves progress only as possible, not as guaranteed under
+round-robin), the request path, every reset, the table clear and the sweep. It may hold a second
+step back for any number of cycles, which is what ``issue_ready`` can do. A return is consumed when
+its claim is taken, so the next return or an invalidation may follow while the claim is beside L2.
+It holds one walk and one pending second step, where the RTL holds two lines and a queue of four.
+The four images of an RTL pair are two here, and the four banks are three sets in two banks at the
+default size. The waiter write buffer is two entries deep instead of four, and the slots are not
+split over two SRAMs, so the walk's rule reduces to a skip whenever the buffer holds an entry, and
+the case in which entries for both SRAMs let the walk read is not reached.
 
 Message model
 -------------
@@ -125,9 +141,10 @@ slots (it is a list of ports here) and all cycle timing. With 3 ports the run we
 Runs
 ----
 
-The figures below are from one run of the ``model`` target (``make -f model/model.mk model``, which
-``make model`` includes), with Rumur 2025.02.02, verifiers compiled with ``cc -O2 -mcx16`` and 4
-threads. The time is the verifier's own report and leaves out generation and compilation.
+The figures below are from this run, the ``model`` target (``make -f model/model.mk model``, which
+``make model`` includes) on the models of commit 6f1eb82 with the run settings of commit b814c12, on
+2026-12-21. It used Rumur 2025.02.02, verifiers compiled with ``cc -O2 -mcx16`` and 4 threads. The
+time is the verifier's own report and leaves out generation and compilation.
 
 .. list-table::
    :header-rows: 1
@@ -140,35 +157,53 @@ threads. The time is the verifier's own report and leaves out generation and com
      - time
    * - ``pipeline``
      - as above, without the progress proof
-     - 2,014,445
-     - 10,709,410
-     - 164 s
+     - 4,804,703
+     - 15,374,629
+     - 245 s
+   * - ``pipeline_two_pairs``
+     - 3 requests, 6 slots, set 0 in pair 0 with 2 lines, set 1 in pair 1, without the progress
+       proof
+     - 2,834,726
+     - 8,601,844
+     - 145 s
    * - ``pipeline_one_set``
      - 1 set with 3 lines, with the progress proof
-     - 201,533
-     - 882,498
-     - 52 s
+     - 68,938
+     - 191,331
+     - 8 s
    * - ``pipeline_two_lines``
-     - 2 sets with 1 line each, with the progress proof
-     - 84,385
-     - 405,962
-     - 22 s
+     - 2 sets with 1 line each, one in each pair, with the progress proof
+     - 39,567
+     - 97,053
+     - 4 s
    * - ``messages``
      - as above
      - 1,207,183
      - 4,319,959
-     - 34 s
+     - 26 s
    * - ``messages_blocking_home``
      - home answers no read during an invalidation, marked head gets a shared copy
      - 683,787
      - 2,370,262
-     - 17 s
+     - 14 s
 
-Every run ends with no error, and each seeded fault below is caught. The whole target took 15
-minutes from a clean build, most of it compiling the 17 verifiers. The progress proof at the full
-pipeline size went past five minutes (about 2.0 million states explored, then 5.5 million liveness
-constraints proved at about 1,500 a second), so it is made at the two smaller sizes only. Progress
-with a full set and a full write-back buffer at the same time is therefore not proved.
+Every run ends with no error and every cover of the full size is hit. Each seeded fault below is
+caught. The pipeline model found no violation of its checks in the RTL's rules. The target took 14
+minutes, and the two changed runs below 8 minutes more with their compilation, besides 6.5 minutes
+to compile the other verifiers.
+
+Two attempts in this run did not decide, and their sizes were changed:
+
+* ``pipeline_two_pairs`` with 3 lines in set 0 ran out of its 300 s after 4,890,000 states, with
+  states still queued. It is now run with 2 lines in set 0, so no set fills at three requests.
+* Pipeline fault 10 at the default size explored all 4,862,572 states in 226 s without a check
+  failing. With two requests no two appends meet a walk's read, so the buffer cannot fill even
+  without the skip. The fault is now seeded at the size of ``pipeline_two_pairs``.
+
+The pipeline's progress proof is made at the two smallest sizes only, since the safety run at the
+default size already takes most of the 300 s. Progress with three sets competing for the images, or
+with three requests, is therefore not proved. The full size at three requests over three sets, the
+earlier model's request count, ran past 300 s in trial runs of drafts of this model and is not made.
 
 Findings and decisions
 ----------------------
@@ -254,13 +289,13 @@ which it failed, and the rule that the specification and the models now use.
        invalidation again (the model's choice) or no longer waits for it.
      - MM-6
 
-The writer of the models also had to decide points that the specification left open. The claim reads its
-bank one cycle ahead unless its set is in the buffer, L2 or L3, with the bank going to L1 first, then
-the claim, then a drain. New waiter slots are known at L2, because a merge in L2 behind an allocation
-in L3 appends into the tail that L3 creates. Every operation that reaches L3 writes its set image,
-including a probe miss and a retry. Walks run in claim order, which keeps the waiters of one line in
-arrival order across an old walk and a new entry. The sweep starts after every operation admitted
-before the hold has passed L3, which holds because a d2d reset lasts longer than the pipeline.
+The writer of the models also had to decide points that the specification left open. Those of the
+pipeline model now follow the RTL. The claim reads its bank only when it takes a new image, and the
+bank goes to the claim first, then to L0, then to a write. New waiter slots are known at L3, where
+the append is made. Every operation that reaches L3 writes its set image, including a probe miss and
+a retry. Walks run in claim order, which keeps the waiters of one line in arrival order across an old
+walk and a new entry. The sweep starts after every operation admitted before the hold has passed L3,
+which holds because a d2d reset lasts longer than the pipeline.
 
 Seeded faults
 -------------
@@ -273,23 +308,35 @@ Seeded faults
      - change
      - check that catches it
    * - pipeline 1
-     - L2 ignores the write-back buffer
-     - read of a dead bank copy
+     - the compare ignores L3's update of its image
+     - read of an image between its take and its first write
    * - pipeline 2
-     - claim ordered after L2
+     - claim ordered after the compare
      - append into a slot that is not the reserved tail
    * - pipeline 3
-     - an image drains while L1 relies on it
-     - L2 finds neither read data nor an image
+     - an image held by L1 is taken for another set
+     - each set in flight holds its own image
    * - pipeline 4
      - second step uses the claim's count
      - entry count against its list
    * - pipeline 5
-     - bubble only when no image is free
-     - write-back buffer over-committed
+     - L0 takes the only free image beside the claim
+     - each set in flight holds its own image
    * - pipeline 6
-     - reserved tail never freed
+     - the unmarked claim keeps its reserved slot
      - no waiter slot leaks
+   * - pipeline 7
+     - L0 reads its bank beside the claim's read of another set of that bank
+     - second step on an entry that is not marked (L0 got the claim's set)
+   * - pipeline 8
+     - L0 keeps its set's image when the claim takes it
+     - each set in flight holds its own image
+   * - pipeline 9
+     - set-filled bit written two cycles after its bank write
+     - set-filled bit agrees with the bank
+   * - pipeline 10
+     - the walk reads while the waiter write buffer holds an entry
+     - waiter write buffer full (at three requests, see below)
    * - messages 1
      - acknowledge right after the probe
      - shared copy of an invalidated line
@@ -309,8 +356,9 @@ Seeded faults
      - acknowledge held in px survives a d2d reset
      - acknowledge that the home did not expect
 
-Messages fault 2 (returns and invalidations out of arrival order) is not caught, which is finding M3,
-so ``make model`` does not run it.
+Pipeline faults 1 to 9 are seeded at the default size and fault 10 at the size of
+``pipeline_two_pairs``. Messages fault 2 (returns and invalidations out of arrival order) is not
+caught, which is finding M3, so ``make model`` does not run it.
 
 Testbench cases
 ---------------
