@@ -1016,8 +1016,9 @@ Protocol models
 ---------------
 
 The merge, claim, invalidation and re-issue rules are model-checked in Murphi. The models are in
-``model/`` and run with ``make model``, outside CI. Their findings, what they leave out and what their
-writer had to decide are in *Merula-RAP protocol models* (``doc/protocol_models.rst``). The findings
+``model/`` and run with ``make model``, outside CI. The pipeline model follows the lookup as the frozen
+RTL builds it, with two bank pairs and the claim ahead of L0 in its pair. Their findings, what they
+leave out and what their writer had to decide are in *Merula-RAP protocol models*. The findings
 that changed this document are the L0 rule for images, the reserved slot freed at the unmarked
 claim, the retry on a waiter slot shortage, and the sweep's skip of entries waiting for their second
 step together with the discard of misses made during the hold. Two findings are rules for the remote

@@ -95,9 +95,11 @@ Open, each with its figure in `signoff/pending`, the runs or the design review t
 - The layouts after top-20 (runs top-21 and top-22) are not signed off, and `make signoff` has not
   been run end to end as one command.
 - A one-bank stream over eight sets runs at 0.760 requests per cycle against the goal of one.
-- The pipeline's protocol model was not rerun after the bank-pair restructure and the claim priority
-  change. Retried requests have no bound on their wait, and a fast retry pick does not move the
-  round-robin position (design review rows 20 and 37). The partition's mutant 4 (the REQUESTS
+- The pipeline's protocol model follows the frozen RTL's bank pairs and claim priority and passes,
+  but at two requests (three over both pairs) and with two set images per pair, and its progress
+  proof runs only at the two smallest sizes (see the protocol models' section Runs). Retried
+  requests have no bound on their wait, and a fast retry pick does not move the round-robin position
+  (design review rows 20 and 37). The partition's mutant 4 (the REQUESTS
   counter's carry) survives: it shows only after 65,535 requests at one port.
 
 ## Building
@@ -112,7 +114,7 @@ KLayout's Python module and the team's synthesis, place-and-route, simulation an
 | `make bench` | builds the testbench in Verilator and runs its twelve runs, with the probes bound |
 | `make latency-budgets` | counts both latency budgets in `clk_px` cycles and fails over a limit |
 | `make four-state` | two bench runs in a four-state simulator |
-| `make model` | runs the Murphi models of the protocol and of the lookup pipeline (outside CI) |
+| `make model` | runs the Murphi models of the protocol and of the lookup pipeline with Rumur (outside CI) |
 | `make place-port`, `make final-port` | partition: synthesis, floorplan, scan, grid, placement; then clock tree, routing, fill and GDS |
 | `make port-views`, `make port-final-views` | partition's LEF and Liberty per corner, placed and routed |
 | `make place-top` | top: synthesis on the partition's routed views, floorplan with trunk, scan, grid, placement |
