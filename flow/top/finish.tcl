@@ -19,8 +19,10 @@ report_stage_timing 6_routed
 # Hold is repaired in both modes, with the scan enable free in func mode, as at the tree, and the
 # touched nets are routed again.
 # Setup repair adds no buffers and copies no gates here: in run top-19 it inserted 6,635 buffers,
-# and the incremental route of the 4,952 nets it had opened grew to 81,000 faults.
-set setup_margin 5
+# and the incremental route of the 4,952 nets it had opened grew to 81,000 faults. It keeps 15 ps in
+# hand: sign-off read an input path of the d2d side 14 ps worse than this extraction (run top-24s,
+# rmt_rsp_data[270] to u_remote.u_return.owed[6], -5.0 ps).
+set setup_margin 15
 set hold_margin 10
 # Slew on the extracted wires: in run top-20 they left 23 pins over the 320 ps limit at SS, on long
 # nets of the fan-out and pair 1's L2 results, after setup repair had sized 150 cells down. A general
@@ -110,6 +112,64 @@ proc size_up_slew_drivers {scenes} {
   puts "slew repair: $resized drivers sized up"
 }
 
+proc free_scan_controls {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+  }
+  set_mode func
+}
+
+proc hold_scan_controls {} {
+  foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $value [get_ports {scan_en scan_mode}]
+  }
+  set_mode func
+}
+
+# Nets that still break the listing after sizing and run far beyond their pin box are routed again,
+# held to 1.2 times the box. In run top-24 a scan input kept 368 ps behind a BUFx10: its net spans
+# 68 um and had been routed over 254 um, 163 um of it on M5.
+proc reroute_detoured_slew_nets {scenes} {
+  foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition 288 [current_design]
+  }
+  free_scan_controls
+  set names {}
+  foreach scene $scenes {
+    foreach {pin_name ratio} [pins_over_slew $scene] {
+      lappend names $pin_name
+    }
+  }
+  foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition 320 [current_design]
+  }
+  hold_scan_controls
+  set block [ord::get_db_block]
+  set rerouted 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set span [microns [expr {[$box dx] + [$box dy]}]]
+    set length [microns [$wire getLength]]
+    if {$length < 1.5 * $span + 10} {
+      continue
+    }
+    hold_net_route [$net getName] M2-M7 [expr {1.2 * $span + 10}]
+    odb::dbWire_destroy $wire
+    puts [format "slew repair: %s routed again, %.0f um over a box of %.0f um" [$net getName] $length $span]
+    incr rerouted
+  }
+  puts "slew repair: $rerouted detoured nets routed again"
+}
+
 global_route -start_incremental
 size_up_slew_drivers [concat {slow} $::shift_scenes]
 unset_case_analysis [get_ports scan_en]
@@ -119,6 +179,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_clon
 # Once more for the nets that hold repair made, whose wires are still estimated: in run top-21 one
 # scan input behind a new hold buffer came out at 399 ps.
 size_up_slew_drivers [concat {slow} $::shift_scenes]
+reroute_detoured_slew_nets [concat {slow} $::shift_scenes]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::build_dir/6_repair_congestion.rpt
 detailed_route -output_drc $::build_dir/6_route_drc.rpt -droute_end_iter 64 -verbose 1
@@ -152,6 +213,53 @@ extract_parasitics -ext_model_file $rules {*}[extraction_fault_option]
 write_spef $::build_dir/6_final.spef
 read_spef $::build_dir/6_final.spef
 report_stage_timing 6_final
+
+# HOLD ECO ON THE ROUTED WIRES
+# Hold is repaired once more on the final extraction if the routed wires left any end short, and
+# only the touched nets are routed again. In run top-27 the clock nets routed after the finish's
+# hold repair left 30 ends up to 18 ps short at FF.
+proc worst_hold {} {
+  set worst 1e9
+  foreach scene [concat {fast} [lrange $::shift_scenes 1 end]] {
+    set paths [find_timing_paths -corner $scene -path_delay min -sort_by_slack]
+    if {[llength $paths]} {
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set paths [find_timing_paths -corner fast -path_delay min -sort_by_slack]
+  set_case_analysis 0 [get_ports scan_en]
+  if {[llength $paths]} {
+    set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+  }
+  return $worst
+}
+set hold_before [worst_hold]
+puts [format "hold eco: worst hold %.1f ps on the final wires" $hold_before]
+if {$hold_before < 0} {
+  remove_fillers
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::build_dir/6_eco_congestion.rpt
+  detailed_route -output_drc $::build_dir/6_route_drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  set antennas [check_antennas -report_file $::build_dir/6_antenna.rpt]
+  puts "antennas: $antennas violations after the hold eco"
+  drt::check_drc -output_file $drc_report
+  set markers [expr {[file exists $drc_report] ? [regexp -all -line {^\s*violation type:} [exec cat $drc_report]] : 0}]
+  puts "drc: $markers router markers after the hold eco"
+  write_stage 6_final
+  write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fill_cells] $::build_dir/6_final.v
+  extract_parasitics -ext_model_file $rules {*}[extraction_fault_option]
+  write_spef $::build_dir/6_final.spef
+  read_spef $::build_dir/6_final.spef
+  report_stage_timing 6_final
+}
 
 # DESIGN RULES ON THE FINAL WIRES
 # Pins over their slew or capacitance limit in any scene, counted for the log.
