@@ -53,3 +53,12 @@ top-20s,rap_top,sign-off,7a1535f,,,,,,,,whole sign-off of top-20 (configuration 
 top-20i,rap_top,sign-off,7a1535f,,,,,,,,--only ir on top-20 with the bump feed points at SS (configuration 72f9140): VDD 10.42% and VSS 8.54%
 top-21,rap_top,routed,7a1535f,2.0,0.0,10.0,,0,,,trunk routes held to M6 and M7; trunk 257.8 ps and 64.5 ps spread; one pin over slew
 top-22,rap_top,routed,7a1535f,2.9,0.0,10.0,,0,,,flow of commit 7d7c27e: bump sources checked at the grid stage; slew listed with scan_en and scan_mode free; one pin over slew; trunk 257.8 ps and 64.7 ps
+top-24,rap_top,routed,7a1535f,2.9,0.0,10.0,,0,,,flow of commit f1231de rebuilt from the floorplan; the same figures as top-22; one pin over slew; trunk 257.8 ps and 64.7 ps spread
+top-24s,rap_top,sign-off,7a1535f,,,,,,,,whole sign-off of top-24 (configuration f1231de): setup at SS -5.0 ps on rmt_rsp_data[270]; one pin over slew in every scene; ir 10.42%; size 51202 cells
+top-25,rap_top,routed,7a1535f,0.8,0.0,10.7,,40,,,trial: leaf clusters of 32; port register chains of BUFx2 RVT per gate net; long nets split at the finish; 8 pins over slew; not in main
+top-26,rap_top,global route,7a1535f,,,,,,,,trial: design-rule repair on global routes buffered 39015 nets; stopped; not in main
+top-27,rap_top,routed,7a1535f,3.3,0.0,-18.0,,58,,,trial: port register chains per 20 um; clock leaves sized at the finish; 87 markers after the route stage; not in main
+top-28,rap_top,routed,7a1535f,3.0,0.0,7.7,,0,,,trial: clock leaves sized at the finish (99 drivers) and detoured nets routed again; worst clock pin 76.2 ps at SS; not in main
+top-29,rap_top,routed,7a1535f,-9.5,-157.9,9.9,,68,,,trial: BUFx12f leaves on clusters of 32; port register chains above the band; not in main
+top-30,rap_top,routed,7a1535f,4.2,0.0,10.0,,0,,,finish of commit 14ab5fb: detoured nets routed again and 15 ps of setup in hand; no pin over slew
+top-30c,rap_top,sign-off,7a1535f,,,,,,,,--only slack electrical clocks on top-30: every slew item passes; setup at SS -2.5 ps on rmt_rsp_data[270]
