@@ -1,5 +1,8 @@
 include = ["signoff/rap_top.limits.toml", "flow/top/power_sources.toml"]
 design = "design.json"
+# The top's routing check reruns the router's rule check on a strip in smaller tiles, and that has
+# run for hours at this size: every tool's time-out is doubled.
+patience = 2
 
 # STATIC IR DROP
 # The chiplet's bumps feed the grid: flow/top/power_sources.toml holds their feed points on M9, which
