@@ -214,10 +214,56 @@ write_spef $::build_dir/6_final.spef
 read_spef $::build_dir/6_final.spef
 report_stage_timing 6_final
 
-# HOLD ECO ON THE ROUTED WIRES
-# Hold is repaired once more on the final extraction if the routed wires left any end short, and
-# only the touched nets are routed again. In run top-27 the clock nets routed after the finish's
-# hold repair left 30 ends up to 18 ps short at FF.
+# THRESHOLD SWAP ON THE FINAL WIRES
+# Every end at SS still under the setup margin gets the RVT and LVT logic cells of its worst path
+# swapped to SLVT. The cells keep their footprint and pins, so no wire changes. Sign-off read the
+# d2d input path rmt_rsp_data[270] to u_remote.u_reset.outstanding[8] 15 ps worse than this
+# extraction (run top-30c, -2.5 ps), and setup repair had left an RVT AO21 on it: it sizes by the
+# slack it gains for the area at the tool's default trade, and a wider trade in run top-31x swapped
+# 1,638 cells and left a lookup end 3.9 ps short once routed. Flops, clock gates and hold buffers
+# keep their threshold voltage, and hold is checked again below.
+proc swap_slow_paths {margin} {
+  set swapped 0
+  set paths [find_timing_paths -corner slow -path_delay max -sort_by_slack -slack_max $margin \
+    -group_path_count 100000 -endpoint_path_count 1]
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      set name [get_full_name $inst]
+      if {[string match hold* $name] || [info exists seen($name)]} {
+        continue
+      }
+      set seen($name) 1
+      set master [get_property $inst ref_name]
+      if {[regexp {DFF|SDF|DLL|DHL|ICG} $master] || ![regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> base]} {
+        continue
+      }
+      set target [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+      if {[llength $target] == 0 || [get_property [lindex $target 0] dont_use]} {
+        continue
+      }
+      replace_cell $inst [get_name [lindex $target 0]]
+      incr swapped
+    }
+  }
+  puts [format "threshold swap: %d cells on %d paths under %.0f ps swapped to SLVT" $swapped [llength $paths] $margin]
+  return $swapped
+}
+# Fill is placed again, since a filler takes the threshold voltage of the cells beside it.
+if {[swap_slow_paths $setup_margin] > 0} {
+  remove_fillers
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  write_stage 6_final
+  write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fill_cells] $::build_dir/6_final.v
+  report_stage_timing 6_final
+}
+
+# TIMING ECO ON THE ROUTED WIRES
+# Setup and hold are repaired once more on the final extraction if the routed wires left any end
+# short, and only the touched nets are routed again. In run top-27 the clock nets routed after the
+# finish's hold repair left 30 ends up to 18 ps short at FF. Setup repair here may buffer.
 proc worst_hold {} {
   set worst 1e9
   foreach scene [concat {fast} [lrange $::shift_scenes 1 end]] {
@@ -234,11 +280,23 @@ proc worst_hold {} {
   }
   return $worst
 }
+proc worst_setup {} {
+  set paths [find_timing_paths -corner slow -path_delay max -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
 set hold_before [worst_hold]
-puts [format "hold eco: worst hold %.1f ps on the final wires" $hold_before]
-if {$hold_before < 0} {
+set setup_before [worst_setup]
+puts [format "timing eco: worst setup %.1f ps at SS, worst hold %.1f ps on the final wires" \
+  $setup_before $hold_before]
+if {$hold_before < 0 || $setup_before < 0} {
   remove_fillers
   global_route -start_incremental
+  if {$setup_before < 0} {
+    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_size_down
+  }
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin
   set_case_analysis 0 [get_ports scan_en]
@@ -249,10 +307,10 @@ if {$hold_before < 0} {
   global_connect
   check_placement -verbose
   set antennas [check_antennas -report_file $::build_dir/6_antenna.rpt]
-  puts "antennas: $antennas violations after the hold eco"
+  puts "antennas: $antennas violations after the timing eco"
   drt::check_drc -output_file $drc_report
   set markers [expr {[file exists $drc_report] ? [regexp -all -line {^\s*violation type:} [exec cat $drc_report]] : 0}]
-  puts "drc: $markers router markers after the hold eco"
+  puts "drc: $markers router markers after the timing eco"
   write_stage 6_final
   write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fill_cells] $::build_dir/6_final.v
   extract_parasitics -ext_model_file $rules {*}[extraction_fault_option]
