@@ -63,6 +63,6 @@ top-29,rap_top,routed,7a1535f,-9.5,-157.9,9.9,,68,,,trial: BUFx12f leaves on clu
 top-30,rap_top,routed,7a1535f,4.2,0.0,10.0,,0,,,finish of commit 14ab5fb: detoured nets routed again and 15 ps of setup in hand; no pin over slew
 top-30c,rap_top,sign-off,7a1535f,,,,,,,,--only slack electrical clocks on top-30: every slew item passes; setup at SS -2.5 ps on rmt_rsp_data[270]
 top-31,rap_top,routed,7a1535f,4.2,0.0,10.0,,0,,,main's flow of commit 14ab5fb rebuilt from the committed files on a new machine; the same figures as top-30
-top-31x,rap_top,routed,7a1535f,-3.9,-3.9,10.0,,0,,,trial: the finish's setup repair at the tool's area trade of 20; d2d +28.6 ps but one lookup end 3.9 ps short; not kept
+top-31x,rap_top,routed,7a1535f,-3.9,-3.9,10.0,,0,,,trial: the finish's setup repair allowed more area for slack than the tool's default trade; d2d +28.6 ps but one lookup end 3.9 ps short; not kept
 top-32,rap_top,routed,7a1535f,4.2,0.0,10.0,,0,,,finish: logic cells on paths under the 15 ps margin swapped to SLVT after routing (30 cells); d2d +16.3 ps
 top-32c,rap_top,sign-off,7a1535f,,,,,,,,--only slack electrical on top-32: setup at SS +2.5 ps on rmt_rsp_data[270]; hold +8.3 ps; electrical passes

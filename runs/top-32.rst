@@ -13,12 +13,13 @@ setup repair stopped at +0.02 ps of that margin on every group with the table's 
 steps gained less than their area at the tool's default trade, and it left an RVT AO21x2 on the
 path (50 ps at 3.6 fF).
 
-- top-31x: the finish's setup repair with the tool's area trade raised to 20 (its own option, given
-  through the place-and-route hook). It resized 2,123 cells (1,638 threshold swaps, 485 sizes up).
+- top-31x: the finish's setup repair allowed to spend more area for slack than the tool's default
+  trade (a setting of the place-and-route tool, given through its hook). It resized 2,123 cells
+  (1,638 threshold swaps, 485 sizes up).
   The d2d group reached +28.6 ps, but once routed one lookup end (pair 0's l0_bank to pair 1's
   l0_bank) came out 3.9 ps short at SS behind an OAI22x1 that drives 13 fF and has no larger size.
-  A setup round with buffering on the final wires, tried on that database, made no change with the
-  tool's few-cells steps and inserted 417 buffers (247 nets to route again) at a 5 ps margin. Not
+  A setup round with buffering on the final wires, tried on that database, made no change when held to
+  steps of a few cells and inserted 417 buffers (247 nets to route again) at a 5 ps margin. Not
   kept.
 - top-32 (commit on this record): the finish as in main, and then, on the final extraction, every
   end at SS still under the 15 ps margin has the RVT and LVT logic cells of its worst path swapped
