@@ -66,3 +66,5 @@ top-31,rap_top,routed,7a1535f,4.2,0.0,10.0,,0,,,main's flow of commit 14ab5fb re
 top-31x,rap_top,routed,7a1535f,-3.9,-3.9,10.0,,0,,,trial: the finish's setup repair allowed more area for slack than the tool's default trade; d2d +28.6 ps but one lookup end 3.9 ps short; not kept
 top-32,rap_top,routed,7a1535f,4.2,0.0,10.0,,0,,,finish: logic cells on paths under the 15 ps margin swapped to SLVT after routing (30 cells); d2d +16.3 ps
 top-32c,rap_top,sign-off,7a1535f,,,,,,,,--only slack electrical on top-32: setup at SS +2.5 ps on rmt_rsp_data[270]; hold +8.3 ps; electrical passes
+top-32r,rap_top,sign-off,7a1535f,,,,,0,,,--only routing on top-32: every rule item passes after the strips are checked again in smaller tiles; fails only on the stale pending row
+top-31s,rap_top,sign-off,7a1535f,-2.5,,8.3,,0,,,whole sign-off of top-31 (configuration 5e8116d): SIGNOFF FAIL; routing fails only on a stale pending row and levels for want of a partition run in the new build; size ir slack clocks goals open

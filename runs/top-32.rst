@@ -121,3 +121,21 @@ Own checks on top-32
 
 These equal top-30's but for flat setup (-37.9 to -37.7 ps) and the SLVT share (5.24 to 5.25%). The
 README's picture of this layout does not differ from top-30's, since only cell masters changed.
+
+A probe on the clock pin slew
+-----------------------------
+
+On the database of top-32, the place-and-route tool's evening-out of a routed clock tree (aimed at
+55 ps of slew at SS, routed and extracted in its rounds) changed 8 clock cells in its first round and
+none in its second, and left the worst register clock pin at 84.0 ps at SS
+(u_pipeline.u_lookup.u_pair0.l2_set[169], 1,695 of 9,715 pins over 60 ps, the same before and
+after). The leaf net there has 57 sinks behind one BUFx12f. The probe was not kept.
+
+Routing check of top-32 (top-32r)
+---------------------------------
+
+``signoff run --only routing`` on this layout, 27 minutes at four jobs: the router's rule check found
+markers in two strips (end-of-line keep-out on M5 and M6 near (36, 84) and (53, 86) um, among
+others), checked both again in smaller tiles and found none there, so every rule item passed. The
+check failed only on the pending row ``rap_top:routing:rules``, which had nothing under it and
+leaves the list with this record.
