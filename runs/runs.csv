@@ -68,3 +68,5 @@ top-32,rap_top,routed,7a1535f,4.2,0.0,10.0,,0,,,finish: logic cells on paths und
 top-32c,rap_top,sign-off,7a1535f,,,,,,,,--only slack electrical on top-32: setup at SS +2.5 ps on rmt_rsp_data[270]; hold +8.3 ps; electrical passes
 top-32r,rap_top,sign-off,7a1535f,,,,,0,,,--only routing on top-32: every rule item passes after the strips are checked again in smaller tiles; fails only on the stale pending row
 top-31s,rap_top,sign-off,7a1535f,-2.5,,8.3,,0,,,whole sign-off of top-31 (configuration 5e8116d): SIGNOFF FAIL; routing fails only on a stale pending row and levels for want of a partition run in the new build; size ir slack clocks goals open
+port-final-06s2,rap_port,sign-off,7a1535f,64.6,,7.5,,0,3835,59,whole sign-off of the partition rebuilt on a new machine (configuration 5e8116d): SIGNOFF PASS with the figures of port-final-06r
+top-31l,rap_top,sign-off,7a1535f,,,,,,,,--only levels on top-31 after port-final-06s2: passes

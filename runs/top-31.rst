@@ -62,3 +62,18 @@ Both failures are of the run's setting, not of the layout:
 Every other miss is one that the pending list holds, with the same figures as in run top-24s but
 for the IR drop (10.15% against 10.42% on VDD), which the layouts' few differences moved. The
 figures recorded in ``runs/signoff.csv`` are this run's.
+
+Partition run and the levels check (port-final-06s2, top-31l)
+-------------------------------------------------------------
+
+``signoff run signoff/rap_port.toml -j 8 --record`` on the partition of this build, with the
+configuration of commit 5e8116d, then ``signoff run signoff/rap_top.toml --only levels`` in a folder
+of its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS rap_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   PASS  levels       1 of 1 items passed, 59 s
+
+The partition's recorded figures are unchanged from run port-final-06r. With the partition's own run
+in the build folder, the top's levels check passes; the top's whole run was not repeated.

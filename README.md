@@ -7,57 +7,65 @@ port partition `rap_port`, hardened once and placed eight times, and the top `ra
 arbiter, the lookup with its pending-line table, the waiter lists, the fan-out, the remote interface and all
 16 SRAMs.
 
-![Routed top of run top-30](doc/images/rap_top.png)
+![Routed top of run top-32](doc/images/rap_top.png)
 
 The design is **not signed off**. The RTL is **frozen** at commit 7a1535f (see the specification's
 section RTL freeze). The partition is signed off: its whole sign-off run (port-final-06r, layout of
-run port-final-06 rebuilt from the committed files) ends in `SIGNOFF PASS`. The top's latest whole
-sign-off run is top-24s, on the layout that the scripts of commit f1231de build (run top-24). It
-passes equivalence, LVS, DRC, crossings, gate-level simulation, bench, coverage, mutants, placement,
-grid, power, parasitics, corners and hold in both modes at every corner; it misses setup at SS by
-5.0 ps on one input of the d2d side, the slew limit on one scan input, the static IR drop (10.42% on
-VDD at the return buffer's register files) and the cell count (51,202 against 51,000).
-Its clock check misses the spread of the clk_px port registers and the clock pin slew at TT on the
-lookup tree. The run was stopped by a machine shutdown while its routing check was checking one
-strip again in smaller tiles, before macros, routing, levels, goals and record reported, so it has
-no verdict.
-The finish in main has moved on since top-24 (commit 14ab5fb): it routes detoured nets again and
-keeps 15 ps of setup in hand. Its layout (run top-30) was checked by sign-off for slack, electrical
-and clocks only (run top-30c): every slew item passes, and setup at SS misses by 2.5 ps on the same
-input. The table gives each target with the latest figure, the run that made it and the commit of
-its RTL; the runs are in `runs/`, and `signoff/pending` lists every sign-off miss with its figure.
-Figures from the top's own flow rest on typical-only SRAM views derated by 10%, so they are
-estimates.
+run port-final-06 rebuilt from the committed files) ends in `SIGNOFF PASS`, and so does the whole
+run of the partition rebuilt on a new machine (port-final-06s2, run top-31), with the same figures.
+
+The top's latest whole sign-off run is top-31s, on the layout of run top-31: the flow of commit
+14ab5fb rebuilt from the committed files, whose figures equal those of top-30. It ends in
+`SIGNOFF FAIL`: its routing check failed only on a pending row with nothing under it, every rule
+item passing once two strips were checked again in smaller tiles, and its levels check because no
+whole run of the partition had yet judged the partition's GDS as rebuilt on the new machine. The
+partition's whole run on this build (port-final-06s2) then ended in `SIGNOFF PASS`, and the top's
+levels check alone (top-31l) passes. The whole run passes equivalence, LVS, DRC, crossings,
+gate-level simulation, bench, coverage, mutants, placement, power, parasitics, corners, electrical
+and hold in both modes at every corner, and exceptions, constraints, SDC, grid and macros. It misses
+setup at SS by 2.5 ps on one input of the d2d side, the static IR drop (10.15% on VDD and 8.44% on
+VSS at SS, at the return buffer's register files), the cell count (51,202 against 51,000), the clock
+check (the spread of the clk_px port registers and the clock pin slew at TT on the lookup tree) and
+the eight-set lookup rate goal (0.760 against 0.99).
+
+The finish in main has moved on since (commit 781c05b): on the final wires it swaps the logic cells
+of paths still under the 15 ps setup margin to SLVT, with no change to the wires. Its layout (run
+top-32) was checked by sign-off for slack and electrical only (run top-32c): setup passes at every
+corner (+2.5 ps at SS on the same input), hold and every slew item pass. No whole sign-off run has
+yet been made of this layout, and `make signoff` has not been run end to end as one command. The
+table gives each target with the latest figure, the run that made it and the commit of its RTL; the
+runs are in `runs/`, and `signoff/pending` lists every sign-off miss with its figure. Figures from
+the top's own flow rest on typical-only SRAM views derated by 10%, so they are estimates.
 
 ## Targets and results
 
 | target | limit | result | run (RTL commit) | state |
 |---|---|---|---|---|
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks passed | port-final-06r (7a1535f) | met |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks passed | port-final-06r, port-final-06s2 (7a1535f) | met |
 | partition cells | about 22,000 | 21,831 at sign-off (21,835 after synthesis) | port-final-06r (7a1535f) | met |
-| top cells of its own | at most 51,000 at sign-off (1.5 times the locked 34,000) | 51,202 at sign-off, buffers and ties aside; 51,375 after synthesis | top-24s (7a1535f) | missed |
+| top cells of its own | at most 51,000 at sign-off (1.5 times the locked 34,000) | 51,202 at sign-off, buffers and ties aside; 51,375 after synthesis | top-31s (7a1535f) | missed |
 | clk_px setup and hold, partition | met at sign-off | +64.6 ps setup (func, SS), +7.5 ps hold (shift, FF) | port-final-06r (7a1535f) | met |
-| setup and hold, top, both modes, SS, TT and FF | met at sign-off | 44 of 45 items pass; setup at SS -5.0 ps on the d2d input rmt_rsp_data[270] into two counters (3 ends); -2.5 ps (2 ends) on the layout of main's finish; hold passes everywhere | top-24s, top-30c (7a1535f) | setup at SS missed |
-| electrical, top | the cells' slew and capacitance limits | one pin over the 0.32 ns slew limit in every mode and corner, 0.346 ns at SS (a scan input on a detoured route); none on the layout of main's finish | top-24s, top-30c (7a1535f) | missed in the whole run, met in top-30c |
-| clock checks, top | port registers within 5% of the period of the mean arrival; clock pin slew at most 60 ps at TT | port register spread 0.168 ns at SS (25 of 40 over); 74.6 ps at TT on 453 pins of the lookup tree | top-24s (7a1535f) | missed |
-| router faults, DRC, LVS | none | 0 router faults in the flow; drc and lvs pass at both levels; the top's routing check had not reported when top-24s was stopped | top-24s, port-final-06r (7a1535f) | drc and lvs met; top routing check undecided |
-| crossings | every crossing listed and of its scheme | pass at both levels | top-24s, port-final-06r (7a1535f) | met |
-| static IR drop | 1% partition, 2% top | 0.25% partition; top 10.42% on VDD and 8.54% on VSS at SS with the bump feed points | port-final-06r, top-24s (7a1535f) | partition met, top missed |
-| trunk, root to each regional gate | at most 250 ps, spread at most 25 ps | 257.8 ps and 64.7 ps on the routed wires (top-30: 257.9 ps and 65.5 ps) | top-24, top-30 (7a1535f) | missed |
-| clk_px insertion and skew across all partitions | at most 600 ps and 100 ps | 510.6 ps; 24.0 ps between the partitions' registers, 317.2 ps over every clk_px register (top-30: 510.5 ps and 317.3 ps) | top-24, top-30 (7a1535f) | insertion met; skew met across partitions, missed over all registers |
-| clk_d2d insertion and skew | at most 350 ps and 80 ps | 197.9 ps and 53.4 ps | top-24, top-30 (7a1535f) | met |
-| clk_px flops behind a regional gate | at least 95% | 98.94% | top-24, top-30 (7a1535f) | met |
-| SLVT share | at most 25% | 5.24% | top-24, top-30 (7a1535f) | met |
-| partition utilization | 58% | 58.8% (59.2% of the core at sign-off) | top-24, port-final-06r (7a1535f) | met |
-| top channels | at most 12 um | 11.88 um | top-24, top-30 (7a1535f) | met |
-| flat timing across the hierarchy | no negative slack in either mode | func SS setup -43.9 ps (mesh request inputs into the partitions); shift hold -18.1 ps at SS, -23.2 ps at FF (the ring node's px reset echo inside the partitions); top-30: -37.9, -17.7 and -23.2 ps | top-24, top-30 (7a1535f) | missed |
+| setup and hold, top, both modes, SS, TT and FF | met at sign-off | every setup and hold item passes on the layout of main's finish: +2.5 ps setup at SS on the d2d input rmt_rsp_data[270] into u_remote.u_return.owed[6], +8.3 ps hold; the whole run of the layout before it misses setup at SS by 2.5 ps on the same input (2 ends) | top-32c, top-31s (7a1535f) | met in top-32c, not yet in a whole run |
+| electrical, top | the cells' slew and capacitance limits | no pin over a limit in any mode or corner | top-31s, top-32c (7a1535f) | met |
+| clock checks, top | port registers within 5% of the period of the mean arrival; clock pin slew at most 60 ps at TT | port register spread 0.169 ns at SS (25 of 40 over); 74.5 ps at TT on 452 pins of the lookup tree | top-31s (7a1535f) | missed |
+| router faults, DRC, LVS | none | 0 router faults in the flow; drc and lvs pass at both levels; the top's routing check passes every rule item; top-31s failed it only on a pending row with nothing under it, which is removed | top-31s, top-32r, port-final-06r (7a1535f) | met |
+| crossings | every crossing listed and of its scheme | pass at both levels | top-31s, port-final-06r (7a1535f) | met |
+| static IR drop | 1% partition, 2% top | 0.25% partition; top 10.15% on VDD and 8.44% on VSS at SS with the bump feed points, at the return buffer's register files | port-final-06r, top-31s (7a1535f) | partition met, top missed |
+| trunk, root to each regional gate | at most 250 ps, spread at most 25 ps | 257.9 ps and 65.5 ps at SS on the routed wires | top-32 (7a1535f) | missed |
+| clk_px insertion and skew across all partitions | at most 600 ps and 100 ps | 510.5 ps; 24.0 ps between the partitions' registers, 317.3 ps over every clk_px register | top-32 (7a1535f) | insertion met; skew met across partitions, missed over all registers |
+| clk_d2d insertion and skew | at most 350 ps and 80 ps | 197.9 ps and 53.4 ps | top-32 (7a1535f) | met |
+| clk_px flops behind a regional gate | at least 95% | 98.94% | top-32 (7a1535f) | met |
+| SLVT share | at most 25% | 5.25% | top-32 (7a1535f) | met |
+| partition utilization | 58% | 58.8% (59.2% of the core at sign-off) | top-32, port-final-06r (7a1535f) | met |
+| top channels | at most 12 um | 11.88 um | top-32 (7a1535f) | met |
+| flat timing across the hierarchy | no negative slack in either mode | func SS setup -37.7 ps (mesh request inputs into the partitions); shift hold -17.7 ps at SS, -23.2 ps at FF (the ring node's px reset echo inside the partitions) | top-32 (7a1535f) | missed |
 | port edge to request crossing write | at most 10 cycles | 9 | `make latency-budgets` (7a1535f) | met |
 | return buffer to first beat out | at most 9 cycles | 9, no margin | `make latency-budgets` (7a1535f) | met |
 | remote throughput (`remote_gbps`) | at least 32 | 32.00, no margin | bench of port-final-06r (7a1535f) | met |
 | one request per cycle into the lookup | one line and a one-bank stream | 0.998 on one line, 1.001 over four sets of one bank, 0.760 over eight sets | bench of port-final-06r (7a1535f) | eight-set goal missed |
-| coverage | 90% of lines and branches | top and partition pass at sign-off | top-24s, port-final-06r (7a1535f) | met |
-| mutants | 85% of 30 | pass at both levels | top-24s, port-final-06r (7a1535f) | met |
-| scan chains | every chain shifts | 16 chains through 55,051 scan flops and 32 lockup latches | `make scan-sim-top` on top-24 (7a1535f) | met |
+| coverage | 90% of lines and branches | top and partition pass at sign-off | top-31s, port-final-06r (7a1535f) | met |
+| mutants | 85% of 30 | pass at both levels | top-31s, port-final-06r (7a1535f) | met |
+| scan chains | every chain shifts | 16 chains through 55,051 scan flops and 32 lockup latches | `make scan-sim-top` on top-32 (7a1535f) | met |
 
 ## What is closed and what is open
 
@@ -65,31 +73,37 @@ Closed: the specification, interface and review table; the RTL of both levels, f
 7a1535f; the testbench with its twelve runs, four-state runs and both latency budgets; the protocol
 models; the partition, signed off in one whole run; the top synthesized on the partition's routed
 views, placed, clocked through a planned trunk with eleven regional gates and a ring trunk beside it,
-routed and merged with the partition into one GDS, with hold in both modes at every corner,
-equivalence, gate-level simulation, LVS, DRC, crossings, placement, grid, power, parasitics and
-corners passing at sign-off; scan chains stitched at both levels and shifted in simulation through
-the final netlists; gating share, SLVT share, partition utilization, top channels and clk_d2d
-insertion and skew; `make check` in a fresh clone (CI).
+routed and merged with the partition into one GDS, with equivalence, gate-level simulation, LVS, DRC,
+crossings, placement, grid, power, parasitics, corners, electrical, exceptions, constraints, SDC,
+macros and hold in both modes at every corner passing in the whole sign-off run top-31s, and every
+rule item of its routing check; setup at every corner on the layout of main's finish (top-32c);
+scan chains stitched at both levels and shifted in simulation through the final netlists; gating
+share, SLVT share, partition utilization, top channels and clk_d2d insertion and skew; `make check`
+in a fresh clone (CI).
 
 Open, each with its figure in `signoff/pending`, the runs or the design review table:
 
-- The top's static IR drop: 10.42% on VDD and 8.54% on VSS at SS with the bump feed points (limit
-  2%). The drop gathers in the 64 um bay between partitions 3 and 4, where the ten register files
-  draw 6.8 mW each in the analysis: 5.3 mW from their Liberty view at the workload, to which
-  sign-off adds the specification's 1.5 mW, while the requirements give 1.5 mW as the whole figure
-  for the analysis (the SRAMs likewise draw their Liberty's 2.5 to 2.6 mW plus 2 or 3 mW). Outside
-  the bay the drop reaches 3.8%. We take the bay's power density, more than the grid, to set it.
-- Setup at SS on the d2d input rmt_rsp_data[270] into the counters u_remote.u_return.owed and
-  u_remote.u_reset.outstanding: -5.0 ps in top-24s, -2.5 ps with main's finish (top-30c). The path
-  is a hold buffer and eight full-adder and majority stages, and the flow's extraction reads it
-  14 ps better than sign-off's.
-- Sign-off's clock check (top-24s): the clk_px port registers spread 0.168 ns at SS against 0.056
+- The top's static IR drop: 10.15% on VDD and 8.44% on VSS at SS with the bump feed points (top-31s;
+  limit 2%, the top's share of the 3% per rail). The drop gathers in the 64 um bay between
+  partitions 3 and 4, where the ten register files draw 6.8 mW each in the analysis: 5.3 mW from
+  their Liberty view at the workload, to which sign-off adds the specification's 1.5 mW, while the
+  requirements give 1.5 mW as the whole figure for the analysis (the SRAMs likewise draw their
+  Liberty's 2.5 to 2.6 mW plus 2 or 3 mW). The specification's limits state the 1.5 mW as a figure
+  that sign-off adds, which does not carry the requirements' meaning. Outside the bay the drop
+  reaches 3.8% (top-20i), over the 2% even so. We take the bay's power density, more than the grid,
+  to set it.
+- Sign-off's clock check (top-31s): the clk_px port registers spread 0.169 ns at SS against 0.056
   (25 of 40 over), since the clock control's registers of the ports' wake, request and credit inputs
   are the regional gates' enable registers and are clocked at the gates' pins, 170 ps before the
-  mean; and 453 clock pins of the lookup tree reach 74.6 ps of slew at TT against 60 ps, on leaf nets
-  of 80 to 107 um. Trials with buffer chains and with smaller clusters are in runs top-25 to top-29.
+  mean; and 452 clock pins of the lookup tree reach 74.5 ps of slew at TT against 60 ps, on leaf nets
+  of up to 57 sinks and 80 to 107 um. Trials with buffer chains and with smaller clusters are in runs
+  top-25 to top-29; an evening-out of the routed tree by the place-and-route tool changed 8 cells and
+  left the worst pin at 84 ps at SS (tried on top-32, not kept, no record of its own).
 - The cell count is 51,202 against 51,000.
-- The routed trunk misses its limits (257.8 ps and 64.7 ps): the top gates' branch arrives about
+- The setup fix of main's finish (top-32, +2.5 ps at SS in top-32c) has not yet been through a whole
+  run. Its margin rests on an end that the flow reads 13.8 ps better than sign-off does, a gap whose
+  cause is not settled (run top-32).
+- The routed trunk misses its limits (257.9 ps and 65.5 ps): the top gates' branch arrives about
   60 ps before the partitions' gates once routed, although the floorplan's estimate balances it.
 - Flat timing fails in func mode at SS on the mesh stops' request inputs into the partitions, whose
   budgets count from the mean clock arrival of every register in the flat netlist where sign-off
@@ -97,11 +111,11 @@ Open, each with its figure in `signoff/pending`, the runs or the design review t
   echo holds only while the ring and px trunks reach the partition together.
 - clk_px skew over all registers: the top's own registers sit 193 to 493 ps from the pin, the
   partitions' about 490 to 511 ps.
-- No whole sign-off run of the top has yet ended with a verdict: top-24s was stopped by a machine
-  shutdown before its routing, macros, levels, goals and record checks reported.
-- The layout of main's finish (top-30) is checked by sign-off for slack, electrical and clocks only,
-  and `make signoff` has not been run end to end as one command: the top's whole sign-off alone runs
-  for about four hours.
+- The top's whole run top-31s ended in `SIGNOFF FAIL` on two setting faults since mended (the stale
+  routing row, and the partition's run missing from the new build folder); no whole run has yet
+  been made with both mended, nor of the layout of main's finish.
+- `make signoff` has not been run end to end as one command: the top's whole sign-off alone runs for
+  about four hours.
 - A one-bank stream over eight sets runs at 0.760 requests per cycle against the goal of one.
 - The pipeline's protocol model follows the frozen RTL's bank pairs and claim priority and passes,
   but at two requests (three over both pairs) and with two set images per pair, and its progress
