@@ -98,7 +98,7 @@ Open, each with its figure in `signoff/pending`, the runs or the design review t
   mean; and 452 clock pins of the lookup tree reach 74.5 ps of slew at TT against 60 ps, on leaf nets
   of up to 57 sinks and 80 to 107 um. Trials with buffer chains and with smaller clusters are in runs
   top-25 to top-29; an evening-out of the routed tree by the place-and-route tool changed 8 cells and
-  left the worst pin at 84 ps at SS (tried on top-32, not kept, no record of its own).
+  left the worst pin at 84 ps at SS (a probe on top-32, not kept; see run top-32).
 - The cell count is 51,202 against 51,000.
 - The setup fix of main's finish (top-32, +2.5 ps at SS in top-32c) has not yet been through a whole
   run. Its margin rests on an end that the flow reads 13.8 ps better than sign-off does, a gap whose
