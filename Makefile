@@ -5,6 +5,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place-port
 
 THREADS := 4
+# The sign-off command's cores; its results do not depend on them.
+SIGNOFF_THREADS := 8
 include tools/tools.mk
 include flow/settings.mk
 
@@ -310,11 +312,11 @@ check:
 	@scripts/check.sh
 
 # Both levels from a clean checkout to GDS, the sign-off of each, then the project's own checks. Every
-# step runs, and the target fails at the end if any failed.
+# step runs, and the target fails at the end if any failed. Each run writes its figures to runs/signoff.csv.
 signoff: final-port port-final-views place-top final-top
 	@status=0; \
-	signoff run signoff/rap_port.toml -j $(THREADS) || status=1; \
-	signoff run signoff/rap_top.toml -j $(THREADS) || status=1; \
+	signoff run signoff/rap_port.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	signoff run signoff/rap_top.toml -j $(SIGNOFF_THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
 	$(MAKE) --no-print-directory trunk-report-top || status=1; \
 	$(MAKE) --no-print-directory scan-sim-top || status=1; \
