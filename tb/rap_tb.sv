@@ -2123,6 +2123,82 @@ module rap_tb;
     end
   endtask
 
+  // Each port in turn has one request retried on a full set that four other ports fill. The port
+  // presents it again after retry_delay and waits for no other event (*Merula-RAP interface*,
+  // section Request, response and retry), so its line reaches the link once the set is freed. Every
+  // partition holds its own retry logic, so a fault in one shows only at that port.
+  localparam int PORT_RETRY_LIMIT = 3000;
+
+  task automatic retry_at_every_port_case(int delay);
+    logic [39:0] lines [5];
+    logic [31:0] retries_before;
+    logic [31:0] retries_after;
+    logic [5:0]  set;
+    logic [1:0]  bank;
+    int          requests_before;
+    realtime     released;
+    realtime     issued;
+
+    for (int port = 0; port < PORTS; port++) begin
+      set = 6'(random32());
+      bank = 2'(random32());
+      for (int i = 0; i < 5; i++) begin
+        lines[i] = make_line(random32(), set, bank);
+        home_line_hold[lines[i]] = 1;
+      end
+
+      // set filled by four ports
+      requests_before = u_model.remote_requests;
+      for (int i = 0; i < 4; i++) begin
+        push_request((port + 1 + i) % PORTS, lines[i], 0);
+      end
+      for (int wait_cycles = 0; wait_cycles < 400 && u_model.remote_requests < requests_before + 4; wait_cycles++) begin
+        px_cycles(1);
+      end
+      px_cycles(30);
+      if (u_model.remote_requests != requests_before + 4) begin
+        report_error($sformatf("retry at port %0d: %0d remote requests for the four lines of the full set", port,
+                               u_model.remote_requests - requests_before));
+      end
+
+      // fifth line retried, set freed
+      ring_read(port_hops(port), 8'h10, retries_before);
+      start_log();
+      push_request(port, lines[4], 0);
+      while (stop_program[port].size() > 0) begin
+        px_cycles(1);
+      end
+      px_cycles(30);
+      for (int i = 0; i < 4; i++) begin
+        home_line_hold[lines[i]] = 0;
+      end
+      released = $realtime;
+
+      issued = -1.0;
+      for (int wait_cycles = 0; wait_cycles < delay + PORT_RETRY_LIMIT && issued < 0; wait_cycles++) begin
+        px_cycles(1);
+        if (logged_requests(lines[4]) > 0) begin
+          issued = $realtime;
+        end
+      end
+      u_model.request_log_enable = 0;
+      home_line_hold[lines[4]] = 0;
+      ring_read(port_hops(port), 8'h10, retries_after);
+
+      if (retries_after == retries_before) begin
+        report_error($sformatf("retry at port %0d: the port counts no retry for the fifth line of a full set", port));
+      end
+      if (issued < 0) begin
+        report_error($sformatf("retry at port %0d: the retried line was not requested within %0d cycles after the full set was released, retry_delay %0d",
+                               port, delay + PORT_RETRY_LIMIT, delay));
+      end else begin
+        note($sformatf("retry at port %0d: %0d retries, line requested %0d cycles after the full set was released", port,
+                       retries_after - retries_before, cycles_between(released, issued)));
+      end
+      drain(20000.0);
+    end
+  endtask
+
   task automatic run_full_set_retry();
     logic [31:0] port_retries [PORTS];
     logic [31:0] top_retries;
@@ -2138,6 +2214,9 @@ module rap_tb;
       set_retry_delay(delays[i]);
       retry_case(delays[i]);
     end
+
+    // one retry at each port
+    retry_at_every_port_case(16);
 
     // chosen tracker slots of port 0: order behind withheld credits, two delays ending together, the
     // exact delay of slots retried again and again, the rotation of slots kept due, and the wrap of
