@@ -966,9 +966,11 @@ selected with ``+test=NAME``.
      - oldest waiter only, one merged re-issue in arrival order, one live request per entry
    * - full_set_retry
      - four pending lines fill a set, their returns held and then released together, a fifth line in
-       that set, ``retry_delay`` 0, 1, 16 and 255; retried slots due together behind withheld arbiter
-       credits, and groups of three and eight slots kept retrying
-     - the fifth line is retried and then allocated with nothing else pending, retry counters, the
+       that set, ``retry_delay`` 0, 1, 16 and 255, and at 16 the fifth line from each port in turn;
+       retried slots due together behind withheld arbiter credits, and groups of three and eight
+       slots kept retrying
+     - the fifth line is retried and then allocated with nothing else pending, at every port its
+       retry counted and its line on the remote link after the set is freed, retry counters, the
        largest retry count reported, each retry presented after exactly its delay, the round-robin
        order of due retries (16, 24, 8 and, across the wrap, 31, 2, 30 at the block's pins), each
        retried slot's line on the remote link within its delay and 120 cycles of its set being
