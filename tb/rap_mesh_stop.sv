@@ -19,6 +19,7 @@ module rap_mesh_stop
   bit          ready = 0;
   int          initial_due = 0;
   int          given = 0;                // response credits that the partition holds
+  int          owed = 0;                 // beats whose credit has not gone back, floored at 0
   longint      credit_due [$];
   bit          txn_used [4096];
   int          outstanding = 0;
@@ -27,6 +28,7 @@ module rap_mesh_stop
   bit          wake_1 = 0;
   bit          wake_2 = 0;
   int          since_request = 1000;
+  int          late_wait = 0;
   bit          auto_pending = 0;
   logic [39:0] auto_line;
   logic [39:0] pair_inbox [$];
@@ -89,6 +91,7 @@ module rap_mesh_stop
     bit          send_request;
     bit          send_credit;
     bit          send_stray;
+    bit          send_late;
     bit          drive_wake;
     logic [39:0] line;
     logic [11:0] txn;
@@ -102,6 +105,7 @@ module rap_mesh_stop
       ready = 0;
       initial_due = 0;
       given = 0;
+      owed = 0;
       credit_due.delete();
       if (outstanding != 0 || stop_outstanding[PORT] != 0) begin
         foreach (txn_used[i]) begin
@@ -115,6 +119,7 @@ module rap_mesh_stop
       wake_1 = stop_wake[PORT] == WAKE_HIGH;
       since_request = 1000;
       stop_credits[PORT] = 0;
+      stop_rsp_owed[PORT] = 0;
       stop_ready[PORT] = 0;
       stop_outstanding[PORT] = 0;
       stop_sent_since_reset[PORT] = 0;
@@ -134,6 +139,7 @@ module rap_mesh_stop
       end
       if (rsp_valid) begin
         given--;
+        owed++;
         credit_due.push_back(cycle + longint'(stop_rsp_delay[PORT]));
         if (rsp_data[271]) begin
           if (txn_used[rsp_data[267:256]]) begin
@@ -186,6 +192,28 @@ module rap_mesh_stop
         stop_stray_sent[PORT]++;
       end
 
+      // LATE CREDIT
+      // A wake pulse after two quiet cycles, then one credit stop_rsp_late cycles after it with nothing
+      // between, against the wake rule. A credit counted as stray is not given.
+      send_late = 0;
+      if (late_wait > 0) begin
+        late_wait--;
+        send_late = late_wait == 0;
+      end else if (stop_wake[PORT] == WAKE_RULE && stop_rsp_late[PORT] > 0 && !want_request && !want_credit
+                   && !active_1 && !active_2 && !wake_1 && !wake_2) begin
+        late_wait = stop_rsp_late[PORT];
+        stop_rsp_late[PORT] = 0;
+        drive_wake = 1;
+      end
+      if (send_late) begin
+        if (stop_rsp_late_lost[PORT]) begin
+          stop_stray_sent[PORT]++;
+        end else begin
+          given++;
+          owed -= owed > 0 ? 1 : 0;
+        end
+      end
+
       // DRIVE
       if (send_request) begin
         if (stop_program[PORT].size() > 0) begin
@@ -214,6 +242,7 @@ module rap_mesh_stop
 
       if (send_credit) begin
         given++;
+        owed -= owed > 0 ? 1 : 0;
         if (stop_rsp_grant[PORT] > 0) begin
           stop_rsp_grant[PORT]--;
         end else if (initial_due > 0) begin
@@ -222,7 +251,7 @@ module rap_mesh_stop
           void'(credit_due.pop_front());
         end
       end
-      rsp_credit <= send_credit || send_stray;
+      rsp_credit <= send_credit || send_stray || send_late;
       wake <= drive_wake;
 
       active_2 = active_1;
@@ -230,6 +259,7 @@ module rap_mesh_stop
       wake_2 = wake_1;
       wake_1 = drive_wake;
       stop_credits[PORT] = credits;
+      stop_rsp_owed[PORT] = owed;
       stop_ready[PORT] = ready;
       stop_outstanding[PORT] = outstanding;
     end

@@ -2346,6 +2346,62 @@ module rap_tb;
   endtask
 
   // IDLE AND WAKE
+  // Port 5 is made idle holding an odd number of response credits, none owed back, and its mesh stop
+  // then sends one more credit offset cycles after a lone wake pulse. With one line for every two
+  // credits, the last of the requests leaves only if that credit was taken.
+  task automatic late_credit_case(int offset, bit lost);
+    int      held;
+    int      requests;
+    int      expected;
+    int      lines_before;
+    int      returns_before;
+    realtime start;
+
+    // idle port, odd credits held
+    px_cycles(200);
+    held = stop_rsp_owed[5] | 1;
+    stop_rsp_grant[5] += held;
+    px_cycles(100);
+
+    // late credit
+    stop_rsp_late_lost[5] = lost;
+    stop_rsp_late[5] = offset;
+    px_cycles(20);
+    if (stop_rsp_late[5] != 0) begin
+      report_error("idle_wake: port 5's mesh stop found no quiet cycle for its late credit");
+    end
+
+    // one line per two credits
+    requests = (held + 1) / 2;
+    expected = lost ? requests - 1 : requests;
+    lines_before = stop_lines[5];
+    returns_before = home_returns;
+    for (int i = 0; i < requests; i++) begin
+      push_request(5, random_line(), 0);
+    end
+    start = $realtime;
+    while (home_returns < returns_before + requests && $realtime - start < 3000.0) begin
+      px_cycles(1);
+    end
+    px_cycles(50);
+    if (stop_lines[5] - lines_before != expected) begin
+      report_error($sformatf("idle_wake: port 5 sent %0d lines on %0d granted credits and one sent %0d cycles after a lone wake pulse, expected %0d",
+                             stop_lines[5] - lines_before, held, offset, expected));
+    end else if (lost) begin
+      note($sformatf("idle_wake: port 5's credit sent %0d cycles after a lone wake pulse was lost at the closed gate",
+                     offset));
+    end else begin
+      note($sformatf("idle_wake: port 5's credit sent %0d cycles after a lone wake pulse was taken at the last held edge",
+                     offset));
+    end
+
+    // the missing credit for a line still waiting
+    if (stop_lines[5] - lines_before < requests) begin
+      stop_rsp_grant[5] += 1;
+    end
+    wait_lines(5, lines_before + requests, 2000.0, "a line after a late credit");
+  endtask
+
   task automatic run_idle_wake();
     int          port;
     int          lines_before;
@@ -2453,6 +2509,12 @@ module rap_tb;
     end
     stop_rsp_grant[5] += 1;
     wait_lines(5, lines_before + 2, 2000.0, "a line after the credit lost at the closed gate");
+
+    // The gate stays open for three cycles after the last cycle that the top sampled with wake
+    // (*Merula-RAP interface*, section Wake). A credit sent against the wake rule four cycles after a
+    // lone wake pulse meets the last held edge and is taken, one sent five cycles after is lost.
+    late_credit_case(4, 0);
+    late_credit_case(5, 1);
 
     // port 5 gives its response credits only 50 cycles after the line has returned
     repeat (6) begin

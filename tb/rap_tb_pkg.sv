@@ -146,11 +146,14 @@ package rap_tb_pkg;
   bit            stop_rsp_hold [PORTS];
   int            stop_rsp_grant [PORTS];       // extra response credits to give
   int            stop_rsp_stray [PORTS] = '{default: 0};  // response credits to send against the wake rule
+  int            stop_rsp_late [PORTS] = '{default: 0};   // cycles from a lone wake pulse to one credit
+  bit            stop_rsp_late_lost [PORTS] = '{default: 0};  // that credit counted as stray
   wake_mode_t    stop_wake [PORTS];
 
   // written by the mesh stops
   int            stop_credits [PORTS];
   int            stop_lines [PORTS];
+  int            stop_rsp_owed [PORTS];        // beats sent less credits returned, floored at 0
   int            stop_outstanding [PORTS];
   bit            stop_ready [PORTS];
   int            stop_sent_since_reset [PORTS];
