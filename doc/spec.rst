@@ -985,7 +985,9 @@ selected with ``+test=NAME``.
      - wakes low through reset, single requests with idle gaps, response credits withheld 50 cycles
        after a single read, an invalidation into an idle block
      - no lost transfer, gates close in idle, egress credits counted with the fan-out gate closed,
-       a response credit sent to an idle partition against the wake rule lost at its closed gate
+       a response credit sent to an idle partition against the wake rule lost at its closed gate,
+       one sent four cycles after a lone wake pulse taken at the last held edge and one sent five
+       cycles after lost
    * - reset_px
      - px reset in mid-traffic with lines outstanding, invalidations in the crossing and sequencer,
        lines in the return buffer, a drain longer than the table clear
