@@ -70,3 +70,9 @@ top-32r,rap_top,sign-off,7a1535f,,,,,0,,,--only routing on top-32: every rule it
 top-31s,rap_top,sign-off,7a1535f,-2.5,,8.3,,0,,,whole sign-off of top-31 (configuration 5e8116d): SIGNOFF FAIL; routing fails only on a stale pending row and levels for want of a partition run in the new build; size ir slack clocks goals open
 port-final-06s2,rap_port,sign-off,7a1535f,64.6,,7.5,,0,3835,59,whole sign-off of the partition rebuilt on a new machine (configuration 5e8116d): SIGNOFF PASS with the figures of port-final-06r
 top-31l,rap_top,sign-off,7a1535f,,,,,,,,--only levels on top-31 after port-final-06s2: passes
+top-33,rap_top,routed,7a1535f,4.2,0.0,10.0,,0,,,make signoff of commit 8abf782 from an empty build folder; the same figures as top-32
+top-33s,rap_top,sign-off,7a1535f,,,,,,,,whole sign-off of top-33 cut off by a machine restart after power; 16 checks reported (15 pass; size open); no verdict
+top-33x,rap_top,routed,7a1535f,-3.2,,10.6,,44,,,trial: port registers on the ungated tree and leaf clusters of 24 sinks within 40 um; 44 router markers on trunk nets; not in main
+top-33y,rap_top,route,7a1535f,,,,,116,,,trial: top-33x with the ungated tree held to M4 and M5; stopped after the route stage
+top-33a,rap_top,route,7a1535f,-274.3,,,,106,,,trial: port registers on the ungated tree alone; setup at global route; stopped after the route stage
+top-33b,rap_top,routed,7a1535f,-181.2,,9.6,,52715,,,trial: leaf clusters alone; the finish's timing ECO inserted 2740 buffers; not in main
