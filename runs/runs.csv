@@ -76,3 +76,5 @@ top-33x,rap_top,routed,7a1535f,-3.2,,10.6,,44,,,trial: port registers on the ung
 top-33y,rap_top,route,7a1535f,,,,,116,,,trial: top-33x with the ungated tree held to M4 and M5; stopped after the route stage
 top-33a,rap_top,route,7a1535f,-274.3,,,,106,,,trial: port registers on the ungated tree alone; setup at global route; stopped after the route stage
 top-33b,rap_top,routed,7a1535f,-181.2,,9.6,,52715,,,trial: leaf clusters alone; the finish's timing ECO inserted 2740 buffers; not in main
+top-34x,rap_top,route,7a1535f,-167.2,,4.2,1825,101,,,trial: top-33x's changes and half of the band's M6 kept from the global routes; stopped after the route stage; not in main
+top-34m,rap_top,route,7a1535f,-148.5,,5.0,63,61,,,trial: main's floorplan with half of the band's M6 kept from the global routes; stopped after the route stage; not in main
