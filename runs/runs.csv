@@ -78,3 +78,5 @@ top-33a,rap_top,route,7a1535f,-274.3,,,,106,,,trial: port registers on the ungat
 top-33b,rap_top,routed,7a1535f,-181.2,,9.6,,52715,,,trial: leaf clusters alone; the finish's timing ECO inserted 2740 buffers; not in main
 top-34x,rap_top,route,7a1535f,-167.2,,4.2,1825,101,,,trial: top-33x's changes and half of the band's M6 kept from the global routes; stopped after the route stage; not in main
 top-34m,rap_top,route,7a1535f,-148.5,,5.0,63,61,,,trial: main's floorplan with half of the band's M6 kept from the global routes; stopped after the route stage; not in main
+top-34,rap_top,routed,7a1535f,4.2,0.0,10.0,,0,,,make signoff of the tree of commit 303a92b from an empty build folder; the same figures as top-32
+top-34s,rap_top,sign-off,7a1535f,2.5,,8.3,,0,,,whole sign-off of top-34: SIGNOFF OPEN with 25 checks passed; size ir clocks goals open; the partition's run SIGNOFF PASS

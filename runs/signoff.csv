@@ -38,8 +38,8 @@ rap_top,exceptions,14
 rap_top,hold_slack_ns,0.008263
 rap_top,max_delays_ns,2.111
 rap_top,period_ns,1.111
-rap_top,power_mw,131.466
-rap_top,setup_slack_ns,-0.002488
+rap_top,power_mw,201.268
+rap_top,setup_slack_ns,0.002485
 rap_top,synth_cells,51351
 rap_top,timed_endpoints,56353
 rap_top,wire_length_um,1.57344e+06
