@@ -10,76 +10,63 @@ arbiter, the lookup with its pending-line table, the waiter lists, the fan-out, 
 ![Routed top of run top-32](doc/images/rap_top.png)
 
 The design is **not signed off**. The RTL is **frozen** at commit 7a1535f (see the specification's
-section RTL freeze). The partition is signed off: its whole sign-off run (port-final-06r, layout of
-run port-final-06 rebuilt from the committed files) ends in `SIGNOFF PASS`, and so does the whole
-run of the partition rebuilt on a new machine (port-final-06s2, run top-31), with the same figures.
-
-The top's latest whole sign-off run is top-31s, on the layout of run top-31: the flow of commit
-14ab5fb rebuilt from the committed files, whose figures equal those of top-30. It ends in
-`SIGNOFF FAIL`: its routing check failed only on a pending row with nothing under it, every rule
-item passing once two strips were checked again in smaller tiles, and its levels check because no
-whole run of the partition had yet judged the partition's GDS as rebuilt on the new machine. The
-partition's whole run on this build (port-final-06s2) then ended in `SIGNOFF PASS`, and the top's
-levels check alone (top-31l) passes. The whole run passes equivalence, LVS, DRC, crossings,
-gate-level simulation, bench, coverage, mutants, placement, power, parasitics, corners, electrical
-and hold in both modes at every corner, and exceptions, constraints, SDC, grid and macros. It misses
-setup at SS by 2.5 ps on one input of the d2d side, the static IR drop (10.15% on VDD and 8.44% on
-VSS at SS, at the return buffer's register files), the cell count (51,202 against 51,000), the clock
-check (the spread of the clk_px port registers and the clock pin slew at TT on the lookup tree) and
-the eight-set lookup rate goal (0.760 against 0.99).
-
-The finish in main has moved on since (commit 781c05b): on the final wires it swaps the logic cells
-of paths still under the 15 ps setup margin to SLVT, with no change to the wires. Its layout (run
-top-32) was checked by sign-off for slack and electrical only (run top-32c): setup passes at every
-corner (+2.5 ps at SS on the same input), hold and every slew item pass. No whole sign-off run has
-yet been made of this layout, and `make signoff` has not been run end to end as one command. The
-table gives each target with the latest figure, the run that made it and the commit of its RTL; the
-runs are in `runs/`, and `signoff/pending` lists every sign-off miss with its figure. Figures from
+section RTL freeze). The partition is signed off. The latest whole run, `make signoff` of the tree of
+commit 303a92b from an empty build folder (layout top-34, sign-off runs top-34s), rebuilt both levels
+to GDS and ended with the partition in `SIGNOFF PASS` (26 checks) and the top in `SIGNOFF OPEN`: 25
+of its checks pass, setup and hold at every corner in both modes among them, and four are open. These
+are the cell count, the static IR drop at the return buffer's register files, the clock check (the
+spread of the clk_px port registers and the clock pin slew at TT on the lookup tree) and the
+eight-set lookup rate goal. Their figures in the table are those of the whole run top-31s, whose
+layout differs from top-34's only by 30 threshold swaps, since the reports of top-34s were lost
+with the build folder before they were read in full.
+The table gives each target with the latest figure, the run that made it and the commit of its RTL;
+the runs are in `runs/`, and `signoff/pending` lists every sign-off miss with its figure. Figures from
 the top's own flow rest on typical-only SRAM views derated by 10%, so they are estimates.
 
 ## Targets and results
 
 | target | limit | result | run (RTL commit) | state |
 |---|---|---|---|---|
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks passed | port-final-06r, port-final-06s2 (7a1535f) | met |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks passed | top-34s, port-final-06r (7a1535f) | met |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 25 checks passed; size, ir, clocks and goals open | top-34s (7a1535f) | open |
 | partition cells | about 22,000 | 21,831 at sign-off (21,835 after synthesis) | port-final-06r (7a1535f) | met |
 | top cells of its own | at most 51,000 at sign-off (1.5 times the locked 34,000) | 51,202 at sign-off, buffers and ties aside; 51,375 after synthesis | top-31s (7a1535f) | missed |
 | clk_px setup and hold, partition | met at sign-off | +64.6 ps setup (func, SS), +7.5 ps hold (shift, FF) | port-final-06r (7a1535f) | met |
-| setup and hold, top, both modes, SS, TT and FF | met at sign-off | every setup and hold item passes on the layout of main's finish: +2.5 ps setup at SS on the d2d input rmt_rsp_data[270] into u_remote.u_return.owed[6], +8.3 ps hold; the whole run of the layout before it misses setup at SS by 2.5 ps on the same input (2 ends) | top-32c, top-31s (7a1535f) | met in top-32c, not yet in a whole run |
-| electrical, top | the cells' slew and capacitance limits | no pin over a limit in any mode or corner | top-31s, top-32c (7a1535f) | met |
+| setup and hold, top, both modes, SS, TT and FF | met at sign-off | every setup and hold item passes: +2.5 ps setup at SS on the d2d input rmt_rsp_data[270] into u_remote.u_return.owed[6], +8.3 ps hold | top-34s (7a1535f) | met |
+| electrical, top | the cells' slew and capacitance limits | no pin over a limit in any mode or corner | top-34s (7a1535f) | met |
 | clock checks, top | port registers within 5% of the period of the mean arrival; clock pin slew at most 60 ps at TT | port register spread 0.169 ns at SS (25 of 40 over); 74.5 ps at TT on 452 pins of the lookup tree | top-31s (7a1535f) | missed |
-| router faults, DRC, LVS | none | 0 router faults in the flow; drc and lvs pass at both levels; the top's routing check passes every rule item; top-31s failed it only on a pending row with nothing under it, which is removed | top-31s, top-32r, port-final-06r (7a1535f) | met |
-| crossings | every crossing listed and of its scheme | pass at both levels | top-31s, port-final-06r (7a1535f) | met |
+| router faults, DRC, LVS | none | 0 router faults in the flow; drc and lvs pass at both levels; the top's routing check passes all 6 items | top-34s, port-final-06r (7a1535f) | met |
+| crossings | every crossing listed and of its scheme | pass at both levels | top-34s (7a1535f) | met |
 | static IR drop | 1% partition, 2% top | 0.25% partition; top 10.15% on VDD and 8.44% on VSS at SS with the bump feed points, at the return buffer's register files | port-final-06r, top-31s (7a1535f) | partition met, top missed |
 | trunk, root to each regional gate | at most 250 ps, spread at most 25 ps | 257.9 ps and 65.5 ps at SS on the routed wires | top-32 (7a1535f) | missed |
-| clk_px insertion and skew across all partitions | at most 600 ps and 100 ps | 510.5 ps; 24.0 ps between the partitions' registers, 317.3 ps over every clk_px register | top-32 (7a1535f) | insertion met; skew met across partitions, missed over all registers |
-| clk_d2d insertion and skew | at most 350 ps and 80 ps | 197.9 ps and 53.4 ps | top-32 (7a1535f) | met |
-| clk_px flops behind a regional gate | at least 95% | 98.94% | top-32 (7a1535f) | met |
-| SLVT share | at most 25% | 5.25% | top-32 (7a1535f) | met |
-| partition utilization | 58% | 58.8% (59.2% of the core at sign-off) | top-32, port-final-06r (7a1535f) | met |
-| top channels | at most 12 um | 11.88 um | top-32 (7a1535f) | met |
-| flat timing across the hierarchy | no negative slack in either mode | func SS setup -37.7 ps (mesh request inputs into the partitions); shift hold -17.7 ps at SS, -23.2 ps at FF (the ring node's px reset echo inside the partitions) | top-32 (7a1535f) | missed |
+| clk_px insertion and skew across all partitions | at most 600 ps and 100 ps | 510.5 ps; 24.0 ps between the partitions' registers, 317.3 ps over every clk_px register | top-34 (7a1535f) | insertion met; skew met across partitions, missed over all registers |
+| clk_d2d insertion and skew | at most 350 ps and 80 ps | 197.9 ps and 53.4 ps | top-34 (7a1535f) | met |
+| clk_px flops behind a regional gate | at least 95% | 98.94% | top-34 (7a1535f) | met |
+| SLVT share | at most 25% | 5.25% | top-34 (7a1535f) | met |
+| partition utilization | 58% | 58.8% (59.2% of the core at sign-off) | top-34, port-final-06r (7a1535f) | met |
+| top channels | at most 12 um | 11.88 um | top-34 (7a1535f) | met |
+| flat timing across the hierarchy | no negative slack in either mode | func SS setup -37.7 ps (mesh request inputs into the partitions); shift hold -17.7 ps at SS, -23.2 ps at FF (the ring node's px reset echo inside the partitions) | top-34 (7a1535f) | missed |
 | port edge to request crossing write | at most 10 cycles | 9 | `make latency-budgets` (7a1535f) | met |
 | return buffer to first beat out | at most 9 cycles | 9, no margin | `make latency-budgets` (7a1535f) | met |
 | remote throughput (`remote_gbps`) | at least 32 | 32.00, no margin | bench of port-final-06r (7a1535f) | met |
 | one request per cycle into the lookup | one line and a one-bank stream | 0.998 on one line, 1.001 over four sets of one bank, 0.760 over eight sets | bench of port-final-06r (7a1535f) | eight-set goal missed |
-| coverage | 90% of lines and branches | top and partition pass at sign-off | top-31s, port-final-06r (7a1535f) | met |
-| mutants | 85% of 30 | pass at both levels | top-31s, port-final-06r (7a1535f) | met |
-| scan chains | every chain shifts | 16 chains through 55,051 scan flops and 32 lockup latches | `make scan-sim-top` on top-32 (7a1535f) | met |
+| coverage | 90% of lines and branches | top and partition pass at sign-off | top-34s (7a1535f) | met |
+| mutants | 85% of 30 | pass at both levels; the top's survivors 7, 10, 14, 93 and 98 | top-34s (7a1535f) | met |
+| scan chains | every chain shifts | 16 chains through 55,051 scan flops and 32 lockup latches | `make scan-sim-top` on top-34 (7a1535f) | met |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the RTL of both levels, frozen at commit
 7a1535f; the testbench with its twelve runs, four-state runs and both latency budgets; the protocol
-models; the partition, signed off in one whole run; the top synthesized on the partition's routed
+models; the partition, signed off in whole runs; the top synthesized on the partition's routed
 views, placed, clocked through a planned trunk with eleven regional gates and a ring trunk beside it,
-routed and merged with the partition into one GDS, with equivalence, gate-level simulation, LVS, DRC,
-crossings, placement, grid, power, parasitics, corners, electrical, exceptions, constraints, SDC,
-macros and hold in both modes at every corner passing in the whole sign-off run top-31s, and every
-rule item of its routing check; setup at every corner on the layout of main's finish (top-32c);
-scan chains stitched at both levels and shifted in simulation through the final netlists; gating
-share, SLVT share, partition utilization, top channels and clk_d2d insertion and skew; `make check`
-in a fresh clone (CI).
+routed and merged with the partition into one GDS, with setup and hold in both modes at every corner,
+equivalence, gate-level simulation, LVS, DRC, routing, crossings, placement, grid, power, parasitics,
+corners, electrical, exceptions, constraints, SDC, macros, levels, bench, coverage and mutants passing
+in the whole sign-off run top-34s; `make signoff` run end to end as one command from an empty build
+folder; scan chains stitched at both levels and shifted in simulation through the final netlists;
+gating share, SLVT share, partition utilization, top channels and clk_d2d insertion and skew;
+`make check` in a fresh clone (CI).
 
 Open, each with its figure in `signoff/pending`, the runs or the design review table:
 
@@ -100,9 +87,6 @@ Open, each with its figure in `signoff/pending`, the runs or the design review t
   top-25 to top-29; an evening-out of the routed tree by the place-and-route tool changed 8 cells and
   left the worst pin at 84 ps at SS (a probe on top-32, not kept; see run top-32).
 - The cell count is 51,202 against 51,000.
-- The setup fix of main's finish (top-32, +2.5 ps at SS in top-32c) has not yet been through a whole
-  run. Its margin rests on an end that the flow reads 13.8 ps better than sign-off does, a gap whose
-  cause is not settled (run top-32).
 - The routed trunk misses its limits (257.9 ps and 65.5 ps): the top gates' branch arrives about
   60 ps before the partitions' gates once routed, although the floorplan's estimate balances it.
 - Flat timing fails in func mode at SS on the mesh stops' request inputs into the partitions, whose
@@ -111,11 +95,16 @@ Open, each with its figure in `signoff/pending`, the runs or the design review t
   echo holds only while the ring and px trunks reach the partition together.
 - clk_px skew over all registers: the top's own registers sit 193 to 493 ps from the pin, the
   partitions' about 490 to 511 ps.
-- The top's whole run top-31s ended in `SIGNOFF FAIL` on two setting faults since mended (the stale
-  routing row, and the partition's run missing from the new build folder); no whole run has yet
-  been made with both mended, nor of the layout of main's finish.
-- `make signoff` has not been run end to end as one command: the top's whole sign-off alone runs for
-  about four hours.
+- The routing of the trunk and the ring trunk is clean on main's layout, but every trial that
+  changed the tree below the regional gates or the band's contents (runs top-33x to top-34m) left 44
+  to 121 router markers on their M6 and M7 wires, mostly Rect Only where a tapered stretch of the
+  double-width wire meets its full width. The fixes for the clock check (port registers on the
+  ungated tree, smaller leaf clusters) wait on this, and its cause is not found.
+- The finish's timing ECO round repairs setup by buffering with no bound on what it adds: on a
+  layout 115 ps short it inserted 2,740 buffers and the route after it did not close (run top-33b).
+- The top's mutants check passes with five survivors (7, 10, 14, 93 and 98 in run top-34s).
+- The top's power figure rose from 131.5 mW (top-31s) to 201.3 mW (top-34s) on nearly the same
+  layout, with the power check passing in both. The reason was not read.
 - A one-bank stream over eight sets runs at 0.760 requests per cycle against the goal of one.
 - The pipeline's protocol model follows the frozen RTL's bank pairs and claim priority and passes,
   but at two requests (three over both pairs) and with two set images per pair, and its progress
