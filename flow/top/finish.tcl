@@ -263,7 +263,10 @@ if {[swap_slow_paths $setup_margin] > 0} {
 # TIMING ECO ON THE ROUTED WIRES
 # Setup and hold are repaired once more on the final extraction if the routed wires left any end
 # short, and only the touched nets are routed again. In run top-27 the clock nets routed after the
-# finish's hold repair left 30 ends up to 18 ps short at FF. Setup repair here may buffer.
+# finish's hold repair left 30 ends up to 18 ps short at FF. Setup repair here may buffer, but only
+# for a near miss: on layouts 115 ps and 53 ps short it inserted 2,740 and 1,421 buffers, and the
+# route after it did not close (runs top-33b and top-35a). A larger setup miss is left as it stands.
+set eco_setup_limit -10.0
 proc worst_hold {} {
   set worst 1e9
   foreach scene [concat {fast} [lrange $::shift_scenes 1 end]] {
@@ -291,10 +294,15 @@ set hold_before [worst_hold]
 set setup_before [worst_setup]
 puts [format "timing eco: worst setup %.1f ps at SS, worst hold %.1f ps on the final wires" \
   $setup_before $hold_before]
-if {$hold_before < 0 || $setup_before < 0} {
+set eco_setup [expr {$setup_before < 0 && $setup_before >= $eco_setup_limit}]
+if {$setup_before < $eco_setup_limit} {
+  puts [format "timing eco: setup %.1f ps short is past the round's limit of %.1f ps and is not repaired" \
+    $setup_before $eco_setup_limit]
+}
+if {$hold_before < 0 || $eco_setup} {
   remove_fillers
   global_route -start_incremental
-  if {$setup_before < 0} {
+  if {$eco_setup} {
     repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_size_down
   }
   unset_case_analysis [get_ports scan_en]
