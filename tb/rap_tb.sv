@@ -2123,26 +2123,32 @@ module rap_tb;
     end
   endtask
 
-  // Each port in turn has one request retried on a full set that four other ports fill. The port
-  // presents it again after retry_delay and waits for no other event (*Merula-RAP interface*,
-  // section Request, response and retry), so its line reaches the link once the set is freed. Every
-  // partition holds its own retry logic, so a fault in one shows only at that port.
+  // Each port in turn fills all 32 of its tracker slots with lines of a set that four other ports
+  // hold full, so every slot is retried. The port presents each again after retry_delay and waits
+  // for no other event (*Merula-RAP interface*, section Request, response and retry), so once the
+  // set is freed all 32 lines reach the link, four at a time as the set's ways come free. Every
+  // partition holds its own retry logic and every slot its own delay count, so a fault in one slot
+  // of one port shows only there.
+  localparam int TRACKER_SLOTS = 32;
   localparam int PORT_RETRY_LIMIT = 3000;
 
   task automatic retry_at_every_port_case(int delay);
-    logic [39:0] lines [5];
+    logic [39:0] lines [4];
+    logic [39:0] slot_lines [$];
+    logic [39:0] line;
     logic [31:0] retries_before;
     logic [31:0] retries_after;
     logic [5:0]  set;
     logic [1:0]  bank;
     int          requests_before;
+    int          missing;
+    int          first_missing;
     realtime     released;
-    realtime     issued;
 
     for (int port = 0; port < PORTS; port++) begin
       set = 6'(random32());
       bank = 2'(random32());
-      for (int i = 0; i < 5; i++) begin
+      for (int i = 0; i < 4; i++) begin
         lines[i] = make_line(random32(), set, bank);
         home_line_hold[lines[i]] = 1;
       end
@@ -2161,39 +2167,56 @@ module rap_tb;
                                u_model.remote_requests - requests_before));
       end
 
-      // fifth line retried, set freed
+      // every tracker slot retried
       ring_read(port_hops(port), 8'h10, retries_before);
       start_log();
-      push_request(port, lines[4], 0);
+      slot_lines.delete();
+      while (slot_lines.size() < TRACKER_SLOTS) begin
+        line = make_line(random32(), set, bank);
+        if (!(line inside {slot_lines}) && !(line inside {lines})) begin
+          slot_lines.push_back(line);
+          push_request(port, line, 0);
+        end
+      end
       while (stop_program[port].size() > 0) begin
         px_cycles(1);
       end
-      px_cycles(30);
+      px_cycles(60);
+      ring_read(port_hops(port), 8'h10, retries_after);
+      if (retries_after - retries_before < TRACKER_SLOTS) begin
+        report_error($sformatf("retry at port %0d: the port counts %0d retries for %0d lines of a full set",
+                               port, retries_after - retries_before, TRACKER_SLOTS));
+      end
+
+      // set freed, every line on the link
       for (int i = 0; i < 4; i++) begin
         home_line_hold[lines[i]] = 0;
       end
       released = $realtime;
-
-      issued = -1.0;
-      for (int wait_cycles = 0; wait_cycles < delay + PORT_RETRY_LIMIT && issued < 0; wait_cycles++) begin
+      missing = TRACKER_SLOTS;
+      for (int wait_cycles = 0; wait_cycles < delay + PORT_RETRY_LIMIT && missing > 0; wait_cycles++) begin
         px_cycles(1);
-        if (logged_requests(lines[4]) > 0) begin
-          issued = $realtime;
+        missing = 0;
+        foreach (slot_lines[i]) begin
+          if (logged_requests(slot_lines[i]) == 0) begin
+            missing++;
+          end
         end
       end
       u_model.request_log_enable = 0;
-      home_line_hold[lines[4]] = 0;
-      ring_read(port_hops(port), 8'h10, retries_after);
 
-      if (retries_after == retries_before) begin
-        report_error($sformatf("retry at port %0d: the port counts no retry for the fifth line of a full set", port));
-      end
-      if (issued < 0) begin
-        report_error($sformatf("retry at port %0d: the retried line was not requested within %0d cycles after the full set was released, retry_delay %0d",
-                               port, delay + PORT_RETRY_LIMIT, delay));
+      if (missing > 0) begin
+        first_missing = -1;
+        foreach (slot_lines[i]) begin
+          if (first_missing < 0 && logged_requests(slot_lines[i]) == 0) begin
+            first_missing = i;
+          end
+        end
+        report_error($sformatf("retry at port %0d: %0d of %0d retried lines were not requested within %0d cycles after the full set was released, the first of them request %0d, retry_delay %0d",
+                               port, missing, TRACKER_SLOTS, delay + PORT_RETRY_LIMIT, first_missing, delay));
       end else begin
-        note($sformatf("retry at port %0d: %0d retries, line requested %0d cycles after the full set was released", port,
-                       retries_after - retries_before, cycles_between(released, issued)));
+        note($sformatf("retry at port %0d: %0d retries, all %0d lines requested %0d cycles after the full set was released",
+                       port, retries_after - retries_before, TRACKER_SLOTS, cycles_between(released, $realtime)));
       end
       drain(20000.0);
     end
@@ -2215,7 +2238,7 @@ module rap_tb;
       retry_case(delays[i]);
     end
 
-    // one retry at each port
+    // every tracker slot retried at each port
     retry_at_every_port_case(16);
 
     // chosen tracker slots of port 0: order behind withheld credits, two delays ending together, the
