@@ -120,6 +120,7 @@ module rap_mesh_stop
       since_request = 1000;
       stop_credits[PORT] = 0;
       stop_rsp_owed[PORT] = 0;
+      stop_rsp_given[PORT] = 0;
       stop_ready[PORT] = 0;
       stop_outstanding[PORT] = 0;
       stop_sent_since_reset[PORT] = 0;
@@ -260,6 +261,7 @@ module rap_mesh_stop
       wake_1 = drive_wake;
       stop_credits[PORT] = credits;
       stop_rsp_owed[PORT] = owed;
+      stop_rsp_given[PORT] = given;
       stop_ready[PORT] = ready;
       stop_outstanding[PORT] = outstanding;
     end

@@ -2369,60 +2369,76 @@ module rap_tb;
   endtask
 
   // IDLE AND WAKE
-  // Port 5 is made idle holding an odd number of response credits, none owed back, and its mesh stop
-  // then sends one more credit offset cycles after a lone wake pulse. With one line for every two
-  // credits, the last of the requests leaves only if that credit was taken.
-  task automatic late_credit_case(int offset, bit lost);
+  // The port is made idle holding an odd number of response credits, none owed back, and its mesh
+  // stop then sends one more credit offset cycles after a lone wake pulse. The stop withholds the
+  // credits that the lines use, so with one line for every two credits the last of the requests
+  // leaves only if that credit was taken. Every port has its own gate and hold count, so each port
+  // is tried in turn.
+  task automatic late_credit_case(int port, int offset, bit lost);
     int      held;
     int      requests;
     int      expected;
     int      lines_before;
     int      returns_before;
+    bit      hold_before;
     realtime start;
 
     // idle port, odd credits held
     px_cycles(200);
-    held = stop_rsp_owed[5] | 1;
-    stop_rsp_grant[5] += held;
+    stop_rsp_grant[port] += stop_rsp_owed[port];
+    px_cycles(20);
+    if (stop_rsp_given[port] % 2 == 0) begin
+      stop_rsp_grant[port] += 1;
+    end
     px_cycles(100);
+    held = stop_rsp_given[port];
+    if (held % 2 == 0 || held >= RSP_CREDITS_MAX || stop_rsp_owed[port] != 0) begin
+      report_error($sformatf("idle_wake: port %0d holds %0d response credits with %0d owed, so a late credit cannot be tried",
+                             port, held, stop_rsp_owed[port]));
+      return;
+    end
 
     // late credit
-    stop_rsp_late_lost[5] = lost;
-    stop_rsp_late[5] = offset;
+    stop_rsp_late_lost[port] = lost;
+    stop_rsp_late[port] = offset;
     px_cycles(20);
-    if (stop_rsp_late[5] != 0) begin
-      report_error("idle_wake: port 5's mesh stop found no quiet cycle for its late credit");
+    if (stop_rsp_late[port] != 0) begin
+      report_error($sformatf("idle_wake: port %0d's mesh stop found no quiet cycle for its late credit", port));
     end
 
     // one line per two credits
+    hold_before = stop_rsp_hold[port];
+    stop_rsp_hold[port] = 1;
     requests = (held + 1) / 2;
     expected = lost ? requests - 1 : requests;
-    lines_before = stop_lines[5];
+    lines_before = stop_lines[port];
     returns_before = home_returns;
     for (int i = 0; i < requests; i++) begin
-      push_request(5, random_line(), 0);
+      push_request(port, random_line(), 0);
     end
     start = $realtime;
     while (home_returns < returns_before + requests && $realtime - start < 3000.0) begin
       px_cycles(1);
     end
     px_cycles(50);
-    if (stop_lines[5] - lines_before != expected) begin
-      report_error($sformatf("idle_wake: port 5 sent %0d lines on %0d granted credits and one sent %0d cycles after a lone wake pulse, expected %0d",
-                             stop_lines[5] - lines_before, held, offset, expected));
+    if (stop_lines[port] - lines_before != expected) begin
+      report_error($sformatf("idle_wake: port %0d sent %0d lines on %0d held credits and one sent %0d cycles after a lone wake pulse, expected %0d",
+                             port, stop_lines[port] - lines_before, held, offset, expected));
     end else if (lost) begin
-      note($sformatf("idle_wake: port 5's credit sent %0d cycles after a lone wake pulse was lost at the closed gate",
-                     offset));
+      note($sformatf("idle_wake: port %0d's credit sent %0d cycles after a lone wake pulse was lost at the closed gate",
+                     port, offset));
     end else begin
-      note($sformatf("idle_wake: port 5's credit sent %0d cycles after a lone wake pulse was taken at the last held edge",
-                     offset));
+      note($sformatf("idle_wake: port %0d's credit sent %0d cycles after a lone wake pulse was taken at the last held edge",
+                     port, offset));
     end
 
-    // the missing credit for a line still waiting
-    if (stop_lines[5] - lines_before < requests) begin
-      stop_rsp_grant[5] += 1;
+    // The withheld credits go back, or port 5, which keeps withholding, gets one more for a line still
+    // waiting. A credit granted beside withheld ones would later go back twice.
+    stop_rsp_hold[port] = hold_before;
+    if (hold_before && stop_lines[port] - lines_before < requests) begin
+      stop_rsp_grant[port] += 1;
     end
-    wait_lines(5, lines_before + requests, 2000.0, "a line after a late credit");
+    wait_lines(port, lines_before + requests, 2000.0, "a line after a late credit");
   endtask
 
   task automatic run_idle_wake();
@@ -2435,6 +2451,10 @@ module rap_tb;
 
     for (int p = 0; p < PORTS; p++) begin
       stop_wake[p] = WAKE_RULE;
+    end
+    // Ports other than 5 start with 13 response credits, so that each holds an odd count when idle
+    for (int p = 0; p < PORTS; p++) begin
+      stop_rsp_initial[p] = 13;
     end
     stop_rsp_initial[5] = 0;
     stop_rsp_hold[5] = 1;
@@ -2535,9 +2555,12 @@ module rap_tb;
 
     // The gate stays open for three cycles after the last cycle that the top sampled with wake
     // (*Merula-RAP interface*, section Wake). A credit sent against the wake rule four cycles after a
-    // lone wake pulse meets the last held edge and is taken, one sent five cycles after is lost.
-    late_credit_case(4, 0);
-    late_credit_case(5, 1);
+    // lone wake pulse meets the last held edge and is taken, one sent five cycles after is lost. The
+    // lost credit comes first, since a taken one leaves an even count of credits held.
+    for (int p = 0; p < PORTS; p++) begin
+      late_credit_case(p, 5, 1);
+      late_credit_case(p, 4, 0);
+    end
 
     // port 5 gives its response credits only 50 cycles after the line has returned
     repeat (6) begin

@@ -154,6 +154,7 @@ package rap_tb_pkg;
   int            stop_credits [PORTS];
   int            stop_lines [PORTS];
   int            stop_rsp_owed [PORTS];        // beats sent less credits returned, floored at 0
+  int            stop_rsp_given [PORTS];       // response credits that the partition holds
   int            stop_outstanding [PORTS];
   bit            stop_ready [PORTS];
   int            stop_sent_since_reset [PORTS];
