@@ -966,28 +966,32 @@ selected with ``+test=NAME``.
      - oldest waiter only, one merged re-issue in arrival order, one live request per entry
    * - full_set_retry
      - four pending lines fill a set, their returns held and then released together, a fifth line in
-       that set, ``retry_delay`` 0, 1, 16 and 255, and at 16 the fifth line from each port in turn;
-       retried slots due together behind withheld arbiter credits, and groups of three and eight
-       slots kept retrying
-     - the fifth line is retried and then allocated with nothing else pending, at every port its
-       retry counted and its line on the remote link after the set is freed, retry counters, the
-       largest retry count reported, each retry presented after exactly its delay, the round-robin
-       order of due retries (16, 24, 8 and, across the wrap, 31, 2, 30 at the block's pins), each
-       retried slot's line on the remote link within its delay and 120 cycles of its set being
-       freed, a retry 55 cycles later under ``retry_delay`` 255 than under 200, the retry period one
-       cycle longer for each step of ``retry_delay`` from 1 to 3, and no retried slot passed over
-       twice (with the probes bound)
+       that set, ``retry_delay`` 0, 1, 16 and 255, and at 16 all 32 tracker slots of each port in
+       turn filled with lines of the full set; retried slots due together behind withheld arbiter
+       credits, and groups of three and eight slots kept retrying
+     - the fifth line is retried and then allocated with nothing else pending, at every port at
+       least 32 retries counted and all 32 lines on the remote link after the set is freed (seen to
+       fail when one slot of one port never becomes due), retry counters, the largest retry count
+       reported, each retry presented after exactly its delay, the round-robin order of due retries
+       (16, 24, 8 and, across the wrap, 31, 2, 30 at the block's pins), each retried slot's line on
+       the remote link within its delay and 120 cycles of its set being freed, a retry 55 cycles
+       later under ``retry_delay`` 255 than under 200, the retry period one cycle longer for each
+       step of ``retry_delay`` from 1 to 3, and no retried slot passed over twice (with the probes
+       bound)
    * - credits_zero
      - each credit held at zero in turn for a long time, at both levels
      - nothing lost or reordered, ``issue_ready`` backpressure, walk and acknowledge stalls, every
        acknowledge held while a partition holds egress lines without response credits
    * - idle_wake
      - wakes low through reset, single requests with idle gaps, response credits withheld 50 cycles
-       after a single read, an invalidation into an idle block
+       after a single read, an invalidation into an idle block, 13 initial response credits from
+       every mesh stop but port 5's, and at each partition in turn a lone wake pulse followed by one
+       response credit against the wake rule
      - no lost transfer, gates close in idle, egress credits counted with the fan-out gate closed,
        a response credit sent to an idle partition against the wake rule lost at its closed gate,
-       one sent four cycles after a lone wake pulse taken at the last held edge and one sent five
-       cycles after lost
+       at every partition the credit sent five cycles after a lone wake pulse lost and the one sent
+       four cycles after taken at the last held edge (seen to fail when one partition's gate hold
+       ends a cycle early or late)
    * - reset_px
      - px reset in mid-traffic with lines outstanding, invalidations in the crossing and sequencer,
        lines in the return buffer, a drain longer than the table clear
