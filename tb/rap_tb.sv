@@ -2123,26 +2123,32 @@ module rap_tb;
     end
   endtask
 
-  // Each port in turn has one request retried on a full set that four other ports fill. The port
-  // presents it again after retry_delay and waits for no other event (*Merula-RAP interface*,
-  // section Request, response and retry), so its line reaches the link once the set is freed. Every
-  // partition holds its own retry logic, so a fault in one shows only at that port.
+  // Each port in turn fills all 32 of its tracker slots with lines of a set that four other ports
+  // hold full, so every slot is retried. The port presents each again after retry_delay and waits
+  // for no other event (*Merula-RAP interface*, section Request, response and retry), so once the
+  // set is freed all 32 lines reach the link, four at a time as the set's ways come free. Every
+  // partition holds its own retry logic and every slot its own delay count, so a fault in one slot
+  // of one port shows only there.
+  localparam int TRACKER_SLOTS = 32;
   localparam int PORT_RETRY_LIMIT = 3000;
 
   task automatic retry_at_every_port_case(int delay);
-    logic [39:0] lines [5];
+    logic [39:0] lines [4];
+    logic [39:0] slot_lines [$];
+    logic [39:0] line;
     logic [31:0] retries_before;
     logic [31:0] retries_after;
     logic [5:0]  set;
     logic [1:0]  bank;
     int          requests_before;
+    int          missing;
+    int          first_missing;
     realtime     released;
-    realtime     issued;
 
     for (int port = 0; port < PORTS; port++) begin
       set = 6'(random32());
       bank = 2'(random32());
-      for (int i = 0; i < 5; i++) begin
+      for (int i = 0; i < 4; i++) begin
         lines[i] = make_line(random32(), set, bank);
         home_line_hold[lines[i]] = 1;
       end
@@ -2161,39 +2167,56 @@ module rap_tb;
                                u_model.remote_requests - requests_before));
       end
 
-      // fifth line retried, set freed
+      // every tracker slot retried
       ring_read(port_hops(port), 8'h10, retries_before);
       start_log();
-      push_request(port, lines[4], 0);
+      slot_lines.delete();
+      while (slot_lines.size() < TRACKER_SLOTS) begin
+        line = make_line(random32(), set, bank);
+        if (!(line inside {slot_lines}) && !(line inside {lines})) begin
+          slot_lines.push_back(line);
+          push_request(port, line, 0);
+        end
+      end
       while (stop_program[port].size() > 0) begin
         px_cycles(1);
       end
-      px_cycles(30);
+      px_cycles(60);
+      ring_read(port_hops(port), 8'h10, retries_after);
+      if (retries_after - retries_before < TRACKER_SLOTS) begin
+        report_error($sformatf("retry at port %0d: the port counts %0d retries for %0d lines of a full set",
+                               port, retries_after - retries_before, TRACKER_SLOTS));
+      end
+
+      // set freed, every line on the link
       for (int i = 0; i < 4; i++) begin
         home_line_hold[lines[i]] = 0;
       end
       released = $realtime;
-
-      issued = -1.0;
-      for (int wait_cycles = 0; wait_cycles < delay + PORT_RETRY_LIMIT && issued < 0; wait_cycles++) begin
+      missing = TRACKER_SLOTS;
+      for (int wait_cycles = 0; wait_cycles < delay + PORT_RETRY_LIMIT && missing > 0; wait_cycles++) begin
         px_cycles(1);
-        if (logged_requests(lines[4]) > 0) begin
-          issued = $realtime;
+        missing = 0;
+        foreach (slot_lines[i]) begin
+          if (logged_requests(slot_lines[i]) == 0) begin
+            missing++;
+          end
         end
       end
       u_model.request_log_enable = 0;
-      home_line_hold[lines[4]] = 0;
-      ring_read(port_hops(port), 8'h10, retries_after);
 
-      if (retries_after == retries_before) begin
-        report_error($sformatf("retry at port %0d: the port counts no retry for the fifth line of a full set", port));
-      end
-      if (issued < 0) begin
-        report_error($sformatf("retry at port %0d: the retried line was not requested within %0d cycles after the full set was released, retry_delay %0d",
-                               port, delay + PORT_RETRY_LIMIT, delay));
+      if (missing > 0) begin
+        first_missing = -1;
+        foreach (slot_lines[i]) begin
+          if (first_missing < 0 && logged_requests(slot_lines[i]) == 0) begin
+            first_missing = i;
+          end
+        end
+        report_error($sformatf("retry at port %0d: %0d of %0d retried lines were not requested within %0d cycles after the full set was released, the first of them request %0d, retry_delay %0d",
+                               port, missing, TRACKER_SLOTS, delay + PORT_RETRY_LIMIT, first_missing, delay));
       end else begin
-        note($sformatf("retry at port %0d: %0d retries, line requested %0d cycles after the full set was released", port,
-                       retries_after - retries_before, cycles_between(released, issued)));
+        note($sformatf("retry at port %0d: %0d retries, all %0d lines requested %0d cycles after the full set was released",
+                       port, retries_after - retries_before, TRACKER_SLOTS, cycles_between(released, $realtime)));
       end
       drain(20000.0);
     end
@@ -2215,7 +2238,7 @@ module rap_tb;
       retry_case(delays[i]);
     end
 
-    // one retry at each port
+    // every tracker slot retried at each port
     retry_at_every_port_case(16);
 
     // chosen tracker slots of port 0: order behind withheld credits, two delays ending together, the
@@ -2346,60 +2369,76 @@ module rap_tb;
   endtask
 
   // IDLE AND WAKE
-  // Port 5 is made idle holding an odd number of response credits, none owed back, and its mesh stop
-  // then sends one more credit offset cycles after a lone wake pulse. With one line for every two
-  // credits, the last of the requests leaves only if that credit was taken.
-  task automatic late_credit_case(int offset, bit lost);
+  // The port is made idle holding an odd number of response credits, none owed back, and its mesh
+  // stop then sends one more credit offset cycles after a lone wake pulse. The stop withholds the
+  // credits that the lines use, so with one line for every two credits the last of the requests
+  // leaves only if that credit was taken. Every port has its own gate and hold count, so each port
+  // is tried in turn.
+  task automatic late_credit_case(int port, int offset, bit lost);
     int      held;
     int      requests;
     int      expected;
     int      lines_before;
     int      returns_before;
+    bit      hold_before;
     realtime start;
 
     // idle port, odd credits held
     px_cycles(200);
-    held = stop_rsp_owed[5] | 1;
-    stop_rsp_grant[5] += held;
+    stop_rsp_grant[port] += stop_rsp_owed[port];
+    px_cycles(20);
+    if (stop_rsp_given[port] % 2 == 0) begin
+      stop_rsp_grant[port] += 1;
+    end
     px_cycles(100);
+    held = stop_rsp_given[port];
+    if (held % 2 == 0 || held >= RSP_CREDITS_MAX || stop_rsp_owed[port] != 0) begin
+      report_error($sformatf("idle_wake: port %0d holds %0d response credits with %0d owed, so a late credit cannot be tried",
+                             port, held, stop_rsp_owed[port]));
+      return;
+    end
 
     // late credit
-    stop_rsp_late_lost[5] = lost;
-    stop_rsp_late[5] = offset;
+    stop_rsp_late_lost[port] = lost;
+    stop_rsp_late[port] = offset;
     px_cycles(20);
-    if (stop_rsp_late[5] != 0) begin
-      report_error("idle_wake: port 5's mesh stop found no quiet cycle for its late credit");
+    if (stop_rsp_late[port] != 0) begin
+      report_error($sformatf("idle_wake: port %0d's mesh stop found no quiet cycle for its late credit", port));
     end
 
     // one line per two credits
+    hold_before = stop_rsp_hold[port];
+    stop_rsp_hold[port] = 1;
     requests = (held + 1) / 2;
     expected = lost ? requests - 1 : requests;
-    lines_before = stop_lines[5];
+    lines_before = stop_lines[port];
     returns_before = home_returns;
     for (int i = 0; i < requests; i++) begin
-      push_request(5, random_line(), 0);
+      push_request(port, random_line(), 0);
     end
     start = $realtime;
     while (home_returns < returns_before + requests && $realtime - start < 3000.0) begin
       px_cycles(1);
     end
     px_cycles(50);
-    if (stop_lines[5] - lines_before != expected) begin
-      report_error($sformatf("idle_wake: port 5 sent %0d lines on %0d granted credits and one sent %0d cycles after a lone wake pulse, expected %0d",
-                             stop_lines[5] - lines_before, held, offset, expected));
+    if (stop_lines[port] - lines_before != expected) begin
+      report_error($sformatf("idle_wake: port %0d sent %0d lines on %0d held credits and one sent %0d cycles after a lone wake pulse, expected %0d",
+                             port, stop_lines[port] - lines_before, held, offset, expected));
     end else if (lost) begin
-      note($sformatf("idle_wake: port 5's credit sent %0d cycles after a lone wake pulse was lost at the closed gate",
-                     offset));
+      note($sformatf("idle_wake: port %0d's credit sent %0d cycles after a lone wake pulse was lost at the closed gate",
+                     port, offset));
     end else begin
-      note($sformatf("idle_wake: port 5's credit sent %0d cycles after a lone wake pulse was taken at the last held edge",
-                     offset));
+      note($sformatf("idle_wake: port %0d's credit sent %0d cycles after a lone wake pulse was taken at the last held edge",
+                     port, offset));
     end
 
-    // the missing credit for a line still waiting
-    if (stop_lines[5] - lines_before < requests) begin
-      stop_rsp_grant[5] += 1;
+    // The withheld credits go back, or port 5, which keeps withholding, gets one more for a line still
+    // waiting. A credit granted beside withheld ones would later go back twice.
+    stop_rsp_hold[port] = hold_before;
+    if (hold_before && stop_lines[port] - lines_before < requests) begin
+      stop_rsp_grant[port] += 1;
     end
-    wait_lines(5, lines_before + requests, 2000.0, "a line after a late credit");
+    wait_lines(port, lines_before + requests, 2000.0, "a line after a late credit");
   endtask
 
   task automatic run_idle_wake();
@@ -2412,6 +2451,10 @@ module rap_tb;
 
     for (int p = 0; p < PORTS; p++) begin
       stop_wake[p] = WAKE_RULE;
+    end
+    // Ports other than 5 start with 13 response credits, so that each holds an odd count when idle
+    for (int p = 0; p < PORTS; p++) begin
+      stop_rsp_initial[p] = 13;
     end
     stop_rsp_initial[5] = 0;
     stop_rsp_hold[5] = 1;
@@ -2512,9 +2555,12 @@ module rap_tb;
 
     // The gate stays open for three cycles after the last cycle that the top sampled with wake
     // (*Merula-RAP interface*, section Wake). A credit sent against the wake rule four cycles after a
-    // lone wake pulse meets the last held edge and is taken, one sent five cycles after is lost.
-    late_credit_case(4, 0);
-    late_credit_case(5, 1);
+    // lone wake pulse meets the last held edge and is taken, one sent five cycles after is lost. The
+    // lost credit comes first, since a taken one leaves an even count of credits held.
+    for (int p = 0; p < PORTS; p++) begin
+      late_credit_case(p, 5, 1);
+      late_credit_case(p, 4, 0);
+    end
 
     // port 5 gives its response credits only 50 cycles after the line has returned
     repeat (6) begin
