@@ -81,8 +81,8 @@ and the run was stopped in the finish.
 
 The routed DEF of top-35b shows how. trunk_west_1_clk runs from its buffer at x 188 um to the next
 at x 295 um, within the 1.15 times its pin box that global routing allows it, but between x 230 and
-260 um it steps between M6 and M7 twenty times over 3 um of height, and the router wrote ten of those
-stretches as tapered, at the least width, far from either pin. Each tapered stretch that meets a
+260 um its route is cut into 25 stretches of M6 and M7 within 3.3 um of height, and the router wrote
+11 of them as tapered, at the least width, far from either pin. Each tapered stretch that meets a
 full-width one leaves a shape that is not a rectangle, which the M6 and M7 rules forbid.
 
 What we learned
