@@ -86,7 +86,10 @@ Open, each with its figure in `signoff/pending`, the runs or the design review t
   of up to 57 sinks and 80 to 107 um. Trials with buffer chains and with smaller clusters are in runs
   top-25 to top-29; an evening-out of the routed tree by the place-and-route tool changed 8 cells and
   left the worst pin at 84 ps at SS (a probe on top-32, not kept; see run top-32).
-- The cell count is 51,202 against 51,000.
+- The cell count is 51,202 against 51,000. Synthesis under the free register policy, with every
+  register still held by name, builds the top in 49,120 cells, but neither layout of that netlist
+  closed (runs top-35a and top-35b): the first was left 53 ps short on a lookup path of SLVT cells,
+  and the second left 63 Rect Only markers on the trunk nets.
 - The routed trunk misses its limits (257.9 ps and 65.5 ps): the top gates' branch arrives about
   60 ps before the partitions' gates once routed, although the floorplan's estimate balances it.
 - Flat timing fails in func mode at SS on the mesh stops' request inputs into the partitions, whose
@@ -100,9 +103,20 @@ Open, each with its figure in `signoff/pending`, the runs or the design review t
   to 121 router markers on their M6 and M7 wires, mostly Rect Only where a tapered stretch of the
   double-width wire meets its full width. The fixes for the clock check (port registers on the
   ungated tree, smaller leaf clusters) wait on this, and its cause is not found.
-- The finish's timing ECO round repairs setup by buffering with no bound on what it adds: on a
-  layout 115 ps short it inserted 2,740 buffers and the route after it did not close (run top-33b).
-- The top's mutants check passes with five survivors (7, 10, 14, 93 and 98 in run top-34s).
+- The finish's timing ECO round now repairs setup only for a miss of up to 10 ps, since on layouts
+  115 ps and 53 ps short its buffering left a route that did not close (runs top-33b and top-35a). A
+  larger miss is left in the layout and must be met by the stages before.
+- The top's mutants check passes with three survivors, which no test of the bench catches at the
+  pins. Mutant 14 holds the lookup and fan-out clock gates open, which the interface lets pass unseen
+  (the bench's probes catch it, but sign-off's runs have none bound). Mutant 93 moves the retry
+  round-robin position after a fast pick as the interface says and the RTL does not (design review
+  row 37). Mutant 98 takes one stage from port 6's px reset synchronizer into the ring domain, which
+  shifts an access made during a px reset by one ring cycle, for which the interface gives no
+  latency.
+- idle_wake starts the mesh stops of every port but port 5 with 13 response credits, so that the
+  late credit after a lone wake pulse can be seen at every partition; no port holds the full 15 in
+  that run. The full-set retry run counts each port's retries as a total of at least 32 and cannot
+  show, without the probes, that every slot was retried before the set was freed.
 - The top's power figure rose from 131.5 mW (top-31s) to 201.3 mW (top-34s) on nearly the same
   layout, with the power check passing in both. The reason was not read.
 - A one-bank stream over eight sets runs at 0.760 requests per cycle against the goal of one.
