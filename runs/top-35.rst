@@ -85,6 +85,16 @@ at x 295 um, within the 1.15 times its pin box that global routing allows it, bu
 11 of them as tapered, at the least width, far from either pin. Each tapered stretch that meets a
 full-width one leaves a shape that is not a rectangle, which the M6 and M7 rules forbid.
 
+The route stage of top-35b was run once more on its own global routes with those 40 nets of the
+trunk's rule named as the router's first nets, at four threads. It ended with the same 110 markers
+and the same report, byte for byte: the nets were already routed first, since global routing gives
+them a greatest length, and the router named 14 of them as missing their layers or lengths.
+
+.. code-block:: text
+
+   [WARNING DRT-9860] 14 net(s) miss the layers or lengths of set_net_routing (first: trunk_west_1_clk)
+   [WARNING DRT-9910] 110 violations are left after 4 rounds; this layout does not close.
+
 What we learned
 ---------------
 
@@ -93,7 +103,8 @@ What we learned
 - The margin added in synthesis shortened the paths that missed at the tree (6 ends against 114)
   but not the routed ones, and it moved the trunk's routing off its clean result again. As in runs
   top-33x to top-34m, the trunk and the ring trunk route clean on main's layout only, and any change
-  of netlist or placement in the band can leave Rect Only markers on them. Robust routing of those
-  nets comes before the size fix can land.
+  of netlist or placement in the band can leave Rect Only markers on them. Routing them first does
+  not help, as they are first already. Robust routing of those nets comes before the size fix can
+  land.
 - Not checked: equivalence, gate-level simulation and sign-off's rtl check were not run on either
   netlist.
