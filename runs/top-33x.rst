@@ -94,8 +94,8 @@ ps. The probe was not run on it.
    top-33x  drc: 44 router markers after the timing eco
             (30 Rect Only on M6, 7 Rect Only on M7, 2 Metal Spacing on M6, ... at y 84 to 96 um,
             on trunk_west_1_clk, trunk_west_0_clk, ring_east_low_clk, ring_root_clk and other trunk nets)
-   top-33y  [WARNING DRT-9910] 116 violations are left after 6 rounds; this layout does not close.
-   top-33a  [WARNING DRT-9910] 106 violations are left after 3 rounds; this layout does not close.
+   top-33y  116 router markers left after the route stage
+   top-33a  106 router markers left after the route stage
    top-33a  worst setup at global route: u_top_regs.u_node.address_q[2] to read_data_q[15], -223.9 ps
 
 What we learned

@@ -64,9 +64,9 @@ Results
    top-35a  6_ROUTED clk_px  slow  setup WNS  -54.8 ps  (u_pipeline.u_lookup.u_pair1.l0_bank to u_pair0.l0_clear)
    top-35a  timing eco: worst setup -53.1 ps at SS, worst hold 10.1 ps on the final wires
    top-35a  [INFO RSZ-0040] Inserted 1421 buffers.
-   top-35a  [WARNING DRT-9910] 14602 violations are left after 6 rounds; this call does not close the route.
-   top-35b  Violations left: 45 Rect Only on M6, 18 Rect Only on M7, 6 Lef58EolKeepOut on M2, 5 Metal Spacing on M6, ...
-   top-35b  [WARNING DRT-9910] 110 violations are left after 4 rounds; this layout does not close.
+   top-35a  drc: 14587 router markers after the timing eco
+   top-35b  110 router markers after the route stage: 45 Rect Only on M6, 18 Rect Only on M7, 6 end-of-line
+            keep-out on M2, 5 Metal Spacing on M6, ...
 
 In top-35a the worst routed path runs through 25 cells, all of them SLVT already, with 1,090 ps of
 data delay, so the finish's sizing round had nothing left to swap. The timing ECO round then
@@ -86,14 +86,11 @@ at x 295 um, within the 1.15 times its pin box that global routing allows it, bu
 full-width one leaves a shape that is not a rectangle, which the M6 and M7 rules forbid.
 
 The route stage of top-35b was run once more on its own global routes with those 40 nets of the
-trunk's rule named as the router's first nets, at four threads. It ended with the same 110 markers
+trunk's rule named to the router as the nets to route first, at four threads. It ended with the same 110 markers
 and the same report, byte for byte: the nets were already routed first, since global routing gives
 them a greatest length, and the router named 14 of them as missing their layers or lengths.
 
-.. code-block:: text
-
-   [WARNING DRT-9860] 14 net(s) miss the layers or lengths of set_net_routing (first: trunk_west_1_clk)
-   [WARNING DRT-9910] 110 violations are left after 4 rounds; this layout does not close.
+The router's own lines are in the tools' log excerpts.
 
 What we learned
 ---------------
