@@ -80,5 +80,5 @@ top-34x,rap_top,route,7a1535f,-167.2,,4.2,1825,101,,,trial: top-33x's changes an
 top-34m,rap_top,route,7a1535f,-148.5,,5.0,63,61,,,trial: main's floorplan with half of the band's M6 kept from the global routes; stopped after the route stage; not in main
 top-34,rap_top,routed,7a1535f,4.2,0.0,10.0,,0,,,make signoff of the tree of commit 303a92b from an empty build folder; the same figures as top-32
 top-34s,rap_top,sign-off,7a1535f,2.5,,8.3,,0,,,whole sign-off of top-34: SIGNOFF OPEN with 25 checks passed; size ir clocks goals open; the partition's run SIGNOFF PASS
-top-35a,rap_top,routed,7a1535f,-110.6,-18569.7,10.1,,14587,,,trial: top synthesized under the free register policy (49120 cells against 51375); -121.3 ps at global route; -53.1 ps after the finish's sizing on a lookup path between the bank pairs; the finish's timing ECO inserted 1421 buffers and the route after it did not close; not in main
+top-35a,rap_top,routed,7a1535f,-110.6,-18569.7,10.1,,14587,,,trial: top synthesized with its registers held by name alone (49120 cells against 51375); -121.3 ps at global route; -53.1 ps after the finish's sizing on a lookup path between the bank pairs; the finish's timing ECO inserted 1421 buffers and the route after it did not close; not in main
 top-35b,rap_top,route,7a1535f,-159.7,-3258.1,,,110,,,trial: top-35a and 60 ps more clk_px setup uncertainty in synthesis (48636 cells); 63 Rect Only markers on the trunk nets in the band; stopped in the finish; not in main

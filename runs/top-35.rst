@@ -1,20 +1,20 @@
-top-35a and top-35b: the top synthesized under the free register policy
-=======================================================================
+top-35a and top-35b: the top synthesized with only its registers held
+=====================================================================
 
 Two trials on sign-off's size miss, the top's 51,202 cells (buffers and ties aside) against 51,000.
 Neither was signed off and neither is in main. Both start from main's flow of commit f40fdad and the
 partition of run top-34, at main's thread counts.
 
-The cause: synthesis holds every register of the RTL by name and polarity, and runs under the keep
-register policy. At the top's size that policy also leaves some of the logic's forms out. Built
-under the free policy with the registers still held, the top came to 49,120 cells with the same
-9,659 registers, and the estimate of synthesis saw the same worst slack (2 ps short at a port
+The cause: synthesis holds every register of the RTL by name and polarity, and is also set to pair
+the registers with the RTL's as it builds, which at the top's size leaves some of the logic's forms
+out. Built with the registers held by name and polarity alone (the synthesis script's setting in the
+tools' folder), the top came to 49,120 cells with the same 9,659 registers, and the estimate of synthesis saw the same worst slack (2 ps short at a port
 feedthrough).
 
 What was tried
 --------------
 
-- top-35a: the top synthesized under the free policy, the rest of the flow as in main.
+- top-35a: the top synthesized with its registers held alone, the rest of the flow as in main.
 - top-35b: top-35a, and 60 ps more setup uncertainty on clk_px in the synthesis constraints alone,
   since in top-35a the lookup's paths between the bank pairs came out about 50 ps longer after
   routing than synthesis had estimated. It gave 48,636 cells.
@@ -95,7 +95,7 @@ The router's own lines are in the tools' log excerpts.
 What we learned
 ---------------
 
-- The free register policy meets the size limit with a margin of about 2,000 cells and keeps every
+- Synthesis with the registers held alone meets the size limit with a margin of about 2,000 cells and keeps every
   register, and its layouts were better than main's up to global routing.
 - The margin added in synthesis shortened the paths that missed at the tree (6 ends against 114)
   but not the routed ones, and it moved the trunk's routing off its clean result again. As in runs

@@ -86,8 +86,8 @@ Open, each with its figure in `signoff/pending`, the runs or the design review t
   of up to 57 sinks and 80 to 107 um. Trials with buffer chains and with smaller clusters are in runs
   top-25 to top-29; an evening-out of the routed tree by the place-and-route tool changed 8 cells and
   left the worst pin at 84 ps at SS (a probe on top-32, not kept; see run top-32).
-- The cell count is 51,202 against 51,000. Synthesis under the free register policy, with every
-  register still held by name, builds the top in 49,120 cells, but neither layout of that netlist
+- The cell count is 51,202 against 51,000. Synthesis that holds the registers by name and polarity
+  alone, without pairing them with the RTL's as it builds, builds the top in 49,120 cells, but neither layout of that netlist
   closed (runs top-35a and top-35b): the first was left 53 ps short on a lookup path of SLVT cells,
   and the second left 63 Rect Only markers on the trunk nets.
 - The routed trunk misses its limits (257.9 ps and 65.5 ps): the top gates' branch arrives about
