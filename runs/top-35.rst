@@ -7,8 +7,8 @@ partition of run top-34, at main's thread counts.
 
 The cause: synthesis holds every register of the RTL by name and polarity, and is also set to pair
 the registers with the RTL's as it builds, which at the top's size leaves some of the logic's forms
-out. Built with the registers held by name and polarity alone (the synthesis script's setting in the
-tools' folder), the top came to 49,120 cells with the same 9,659 registers, and the estimate of synthesis saw the same worst slack (2 ps short at a port
+out. Built with the registers held by name and polarity alone (a setting of the synthesis tool, given
+in the trials only), the top came to 49,120 cells with the same 9,659 registers, and the estimate of synthesis saw the same worst slack (2 ps short at a port
 feedthrough).
 
 What was tried
