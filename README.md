@@ -94,6 +94,8 @@ Open, each with its figure in `signoff/pending`, the runs or the design review t
   and the second left 63 Rect Only markers on the trunk nets.
 - The routed trunk misses its limits (257.9 ps and 65.5 ps): the top gates' branch arrives about
   60 ps before the partitions' gates once routed, although the floorplan's estimate balances it.
+  On the clean layout four of the trunk's and the ring trunk's segments run about twice the length
+  of their pins' box, out of the gate band (probe on run top-36), which we take to be part of it.
 - Flat timing fails in func mode at SS on the mesh stops' request inputs into the partitions, whose
   budgets count from the mean clock arrival of every register in the flat netlist where sign-off
   counts from the top's own, and in shift mode inside the partitions, where the ring node's px reset
