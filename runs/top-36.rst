@@ -39,7 +39,8 @@ Sign-off
 
 The partition is signed off again. Of the top's checks, lock, design, structure, bench (17 items),
 coverage, rtl, equivalence, gate-level simulation, placement, mutants, crossings, DRC, grid, LVS,
-electrical, parasitics, slack (45 items), corners, exceptions, constraints, SDC and power pass. Size and
+electrical, parasitics, slack (45 items), corners, exceptions, constraints, SDC, power and macros
+pass. Size and
 clocks are open with the figures of runs top-31s and top-34s. Mutants 7 and 10 of run top-34s are
 now caught, 10 as a hung run: the bench at sign-off's time limit does not reach the full_set_retry
 run's failure, which it reports when run alone.
@@ -48,10 +49,19 @@ The power check counts each of the eight partitions with the 8.725 mW of the par
 which explains the top's figure of 201.3 mW in run top-34s against 131.5 mW in run top-31s, whose
 build held no run of the partition: the difference is 69.8 mW, eight times 8.725.
 
-When this record was written, about four hours after the start, the top's IR drop analysis was
-running, and routing, macros, levels, goals and record had not reported, nor had the project's own
-checks that follow the sign-off runs. The run has no verdict here, and its remaining figures were
-not read.
+The static IR drop is open, a little higher than in run top-31s, since the partitions now draw
+their own run's power beside the register files:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 10.419 % (at most 2), 65.6 mV at u_remote.u_return.g_part[0].u_line.u_macro (396.27, 34.656)
+           fail drop/VSS: 8.5402 % (at most 2), 53.8 mV at u_remote.u_return.g_part[5].u_line.u_macro (396.27, 66.72)
+   PASS  macros       19 of 19 items passed
+
+When this record was written, about four hours and twenty minutes after the start, routing, levels,
+goals and record had not reported, nor had the project's own checks that follow the sign-off runs.
+The run has no verdict here, and those figures were not read.
 
 Trunk detours
 -------------

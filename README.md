@@ -19,8 +19,8 @@ check (the spread of the clk_px port registers and the clock pin slew at TT on t
 the eight-set lookup rate goal. `make signoff` of commit 95bce9d (layout top-36, sign-off runs
 top-36s), with the new bench runs, gave the same layout and again `SIGNOFF PASS` for the partition;
 on the top it read the same size and clock figures and passed every other check that had reported
-when these figures were written (see run top-36). The IR figures are those of run top-31s, whose
-layout differs from top-34's by 30 threshold swaps.
+when these figures were written (see run top-36), the IR drop aside, which is open at 10.42% on VDD and
+8.54% on VSS.
 The table gives each target with the latest figure, the run that made it and the commit of its RTL;
 the runs are in `runs/`, and `signoff/pending` lists every sign-off miss with its figure. Figures from
 the top's own flow rest on typical-only SRAM views derated by 10%, so they are estimates.
@@ -39,7 +39,7 @@ the top's own flow rest on typical-only SRAM views derated by 10%, so they are e
 | clock checks, top | port registers within 5% of the period of the mean arrival; clock pin slew at most 60 ps at TT | port register spread 0.169 ns at SS (25 of 40 over); 74.5 ps at TT on 452 pins of the lookup tree | top-36s (7a1535f) | missed |
 | router faults, DRC, LVS | none | 0 router faults in the flow; drc and lvs pass at both levels; the top's routing check passes all 6 items | top-34s, port-final-06r (7a1535f) | met |
 | crossings | every crossing listed and of its scheme | pass at both levels | top-36s (7a1535f) | met |
-| static IR drop | 1% partition, 2% top | 0.25% partition; top 10.15% on VDD and 8.44% on VSS at SS with the bump feed points, at the return buffer's register files | port-final-06r, top-31s (7a1535f) | partition met, top missed |
+| static IR drop | 1% partition, 2% top | 0.25% partition; top 10.42% on VDD and 8.54% on VSS at SS with the bump feed points, at the return buffer's register files | port-final-06r, top-36s (7a1535f) | partition met, top missed |
 | trunk, root to each regional gate | at most 250 ps, spread at most 25 ps | 257.9 ps and 65.5 ps at SS on the routed wires | top-32 (7a1535f) | missed |
 | clk_px insertion and skew across all partitions | at most 600 ps and 100 ps | 510.5 ps; 24.0 ps between the partitions' registers, 317.3 ps over every clk_px register | top-34 (7a1535f) | insertion met; skew met across partitions, missed over all registers |
 | clk_d2d insertion and skew | at most 350 ps and 80 ps | 197.9 ps and 53.4 ps | top-34 (7a1535f) | met |
@@ -72,7 +72,7 @@ gating share, SLVT share, partition utilization, top channels and clk_d2d insert
 
 Open, each with its figure in `signoff/pending`, the runs or the design review table:
 
-- The top's static IR drop: 10.15% on VDD and 8.44% on VSS at SS with the bump feed points (top-31s;
+- The top's static IR drop: 10.42% on VDD and 8.54% on VSS at SS with the bump feed points (top-36s;
   limit 2%, the top's share of the 3% per rail). The drop gathers in the 64 um bay between
   partitions 3 and 4, where the ten register files draw 6.8 mW each in the analysis: 5.3 mW from
   their Liberty view at the workload, to which sign-off adds the specification's 1.5 mW, while the
