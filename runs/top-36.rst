@@ -59,9 +59,26 @@ their own run's power beside the register files:
            fail drop/VSS: 8.5402 % (at most 2), 53.8 mV at u_remote.u_return.g_part[5].u_line.u_macro (396.27, 66.72)
    PASS  macros       19 of 19 items passed
 
-When this record was written, about four hours and twenty minutes after the start, routing, levels,
-goals and record had not reported, nor had the project's own checks that follow the sign-off runs.
-The run has no verdict here, and those figures were not read.
+Routing (6 of 6 items) and levels pass, goals stays open on the eight-set rate (0.76 against 0.99),
+and the figures written to runs/signoff.csv equal those of run top-34s. The verdict, at 20:58 UTC:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rap_top (not signed off): 25 passed; open: size, ir, clocks, goals
+
+Own checks
+----------
+
+The project's own checks after the sign-off runs read the figures of run top-34, as the layout is
+the same: flat timing fails at func SS setup (-37.7 ps) and shift hold at SS and FF (-17.7 and
+-23.2 ps) and passes the rest; clk_px insertion 510.5 ps passes and its skew over every register,
+317.3 ps, fails; clk_d2d 197.9 ps and 53.4 ps, the gated share 98.94%, SLVT share 5.25%, partition
+utilization 58.8% and top channels 11.88 um pass. The trunk report misses at both corners:
+
+.. code-block:: text
+
+   TRUNK slow longest 257.9 ps (limit 250), spread 65.5 ps (limit 25): MISSED
+   TRUNK fast longest 171.5 ps (limit 250), spread 45.1 ps (limit 25): MISSED
 
 Trunk detours
 -------------
