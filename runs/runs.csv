@@ -83,4 +83,4 @@ top-34s,rap_top,sign-off,7a1535f,2.5,,8.3,,0,,,whole sign-off of top-34: SIGNOFF
 top-35a,rap_top,routed,7a1535f,-110.6,-18569.7,10.1,,14587,,,trial: top synthesized with its registers held by name alone (49120 cells against 51375); -121.3 ps at global route; -53.1 ps after the finish's sizing on a lookup path between the bank pairs; the finish's timing ECO inserted 1421 buffers and the route after it did not close; not in main
 top-35b,rap_top,route,7a1535f,-159.7,-3258.1,,,110,,,trial: top-35a and 60 ps more clk_px setup uncertainty in synthesis (48636 cells); 63 Rect Only markers on the trunk nets in the band; stopped in the finish; not in main
 top-36,rap_top,routed,7a1535f,4.2,0.0,10.0,,0,,,make signoff of commit 95bce9d; only the finish ran again; the same figures as top-32
-top-36s,rap_top,sign-off,7a1535f,2.5,,8.3,,,,,whole sign-off of top-36 with the new bench runs; the partition SIGNOFF PASS; the top's size and clocks open as in top-34s and every other check that reported passing; no verdict when recorded
+top-36s,rap_top,sign-off,7a1535f,2.5,,8.3,,,,,whole sign-off of top-36 with the new bench runs; the partition SIGNOFF PASS; SIGNOFF OPEN with 25 checks passed; size ir clocks goals open; ir 10.42%/8.54%

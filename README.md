@@ -18,9 +18,9 @@ open. These are the cell count, the static IR drop at the return buffer's regist
 check (the spread of the clk_px port registers and the clock pin slew at TT on the lookup tree) and
 the eight-set lookup rate goal. `make signoff` of commit 95bce9d (layout top-36, sign-off runs
 top-36s), with the new bench runs, gave the same layout and again `SIGNOFF PASS` for the partition;
-on the top it read the same size and clock figures and passed every other check that had reported
-when these figures were written (see run top-36), the IR drop aside, which is open at 10.42% on VDD and
-8.54% on VSS.
+on the top it ended in `SIGNOFF OPEN` with the same 25 checks passing and the same four open, with
+the IR drop at 10.42% on VDD and 8.54% on VSS now that the partitions draw their own run's power (see
+run top-36).
 The table gives each target with the latest figure, the run that made it and the commit of its RTL;
 the runs are in `runs/`, and `signoff/pending` lists every sign-off miss with its figure. Figures from
 the top's own flow rest on typical-only SRAM views derated by 10%, so they are estimates.
@@ -30,7 +30,7 @@ the top's own flow rest on typical-only SRAM views derated by 10%, so they are e
 | target | limit | result | run (RTL commit) | state |
 |---|---|---|---|---|
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks passed | top-36s, top-34s (7a1535f) | met |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 25 checks passed; size, ir, clocks and goals open | top-34s (7a1535f) | open |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 25 checks passed; size, ir, clocks and goals open | top-36s, top-34s (7a1535f) | open |
 | partition cells | about 22,000 | 21,831 at sign-off (21,835 after synthesis) | port-final-06r (7a1535f) | met |
 | top cells of its own | at most 51,000 at sign-off (1.5 times the locked 34,000) | 51,202 at sign-off, buffers and ties aside; 51,375 after synthesis | top-36s (7a1535f) | missed |
 | clk_px setup and hold, partition | met at sign-off | +64.6 ps setup (func, SS), +7.5 ps hold (shift, FF) | port-final-06r (7a1535f) | met |
