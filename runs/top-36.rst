@@ -80,6 +80,10 @@ utilization 58.8% and top channels 11.88 um pass. The trunk report misses at bot
    TRUNK slow longest 257.9 ps (limit 250), spread 65.5 ps (limit 25): MISSED
    TRUNK fast longest 171.5 ps (limit 250), spread 45.1 ps (limit 25): MISSED
 
+The scan shift through the final netlists passed (16 chains, 55,051 scan flops and 32 lockup
+latches). `make signoff` ended at 21:09 UTC with exit status 2, since the top is not signed off and
+the flat timing, clock skew and trunk checks miss.
+
 Trunk detours
 -------------
 
