@@ -7,7 +7,7 @@ port partition `rap_port`, hardened once and placed eight times, and the top `ra
 arbiter, the lookup with its pending-line table, the waiter lists, the fan-out, the remote interface and all
 16 SRAMs.
 
-![Routed top of run top-32](doc/images/rap_top.png)
+![Routed top of run top-32, whose layout runs top-34 and top-36 repeat](doc/images/rap_top.png)
 
 The design is **not signed off**. The RTL is **frozen** at commit 7a1535f (see the specification's
 section RTL freeze). The partition is signed off. The latest complete whole run, `make signoff` of the
@@ -40,7 +40,7 @@ the top's own flow rest on typical-only SRAM views derated by 10%, so they are e
 | router faults, DRC, LVS | none | 0 router faults in the flow; drc and lvs pass at both levels; the top's routing check passes all 6 items | top-34s, port-final-06r (7a1535f) | met |
 | crossings | every crossing listed and of its scheme | pass at both levels | top-36s (7a1535f) | met |
 | static IR drop | 1% partition, 2% top | 0.25% partition; top 10.42% on VDD and 8.54% on VSS at SS with the bump feed points, at the return buffer's register files | port-final-06r, top-36s (7a1535f) | partition met, top missed |
-| trunk, root to each regional gate | at most 250 ps, spread at most 25 ps | 257.9 ps and 65.5 ps at SS on the routed wires | top-32 (7a1535f) | missed |
+| trunk, root to each regional gate | at most 250 ps, spread at most 25 ps | 257.9 ps and 65.5 ps at SS on the routed wires (171.5 ps and 45.1 ps at FF) | top-36 (7a1535f) | missed |
 | clk_px insertion and skew across all partitions | at most 600 ps and 100 ps | 510.5 ps; 24.0 ps between the partitions' registers, 317.3 ps over every clk_px register | top-34 (7a1535f) | insertion met; skew met across partitions, missed over all registers |
 | clk_d2d insertion and skew | at most 350 ps and 80 ps | 197.9 ps and 53.4 ps | top-34 (7a1535f) | met |
 | clk_px flops behind a regional gate | at least 95% | 98.94% | top-34 (7a1535f) | met |
