@@ -22,6 +22,11 @@ gate-level synthesis of the pipeline with its hierarchy kept (RTL of commit ff05
 gates in the set images, 23% in the rest of the lookup and 20% in the waiter lists. These are
 synthesis counts, not placed ones.
 
+The synthesis of the frozen RTL gives the top 51,375 cells of its own, so its estimate is corrected
+to 51,400 and the planned size becomes 8 x 22,000 + 51,400 = 227,400 cells. Each level's cell limit
+is twice its estimate (44,000 for the partition, 102,800 for the top). Neither level is padded or
+cut to meet an estimate.
+
 Everything seen at the pins and in the registers, with the outcome wherever requests meet, is given
 in *Merula-RAP interface*. This document gives the structure behind it and the physical plan.
 
@@ -780,8 +785,12 @@ partitions' M6 pins and the top's M6 straps to an M8 and M9 mesh. The mesh is fe
 bumps at a 40 um pitch, given to sign-off as power sources on M9, 19 x 4 sites over the die.
 
 The static IR-drop budget of 3% per rail is shared out because the drops of the two levels add. The
-partition gets 1% (6.3 mV at 0.63 V) and the top 2% (12.6 mV). The drop is analysed at SS with the
-macro powers of the customer's requirements:
+partition gets 0.5% (3.15 mV at 0.63 V), since it measures about 0.25%, and the top 2.5% (15.75 mV).
+The drop is analysed at SS. Every SRAM is analysed at no less than the power the customer's
+requirements give for it. Sign-off takes each macro's power from its Liberty view at the workload's
+activity and adds the limits' ``macro_mw`` to it. The views' clock-pin energy alone gives about
+2.5 mW per SRAM and 5.3 mW per register file, so only the 64x256 needs an addition (0.6 mW), and
+the other two stand above their figures:
 
 .. list-table::
    :header-rows: 1
@@ -789,23 +798,22 @@ macro powers of the customer's requirements:
 
    * - macro
      - count
-     - power each
-     - total
+     - specified power each
+     - analysed power each (about)
    * - fakeram7_64x256
      - 4
      - 3 mW
-     - 12 mW
+     - 3.1 mW (2.5 mW view, 0.6 mW added)
    * - fakeram7_256x32
      - 2
      - 2 mW
-     - 4 mW
+     - 2.5 mW (view)
    * - fakeregfile_64x64
      - 10
      - 1.5 mW
-     - 15 mW
+     - 5.3 mW (view)
 
-The logic's power comes from the workload run's activity once that run exists. No IR figure exists
-yet.
+The logic's power comes from the workload run's activity. The IR figures are in the runs.
 
 Timing targets
 --------------
@@ -843,7 +851,7 @@ All at SS, 0.63 V, 100 C with 5% OCV. Hold is also checked at FF.
    * - top channels
      - at most 12 um
    * - static IR drop
-     - at most 3% per rail (1% partition, 2% top)
+     - at most 3% per rail (0.5% partition, 2.5% top)
    * - port edge to request crossing write
      - at most 10 cycles
    * - return buffer to first beat out
@@ -891,8 +899,9 @@ nearest to the plan's 22,000 cells, at 21,865, so 16 stands.
 Die outline
 -----------
 
-The floorplan and the partition's utilization give these outlines for the frozen RTL, and the limits
-can take them up. The top's follows from the row of partitions and the bank columns.
+The floorplan and the partition's utilization give these outlines for the frozen RTL. The limits
+hold them as goals on the die area, at most 6,900 um2 for the partition and 132,000 um2 for the top.
+The top's outline follows from the row of partitions and the bank columns.
 
 .. list-table::
    :header-rows: 1

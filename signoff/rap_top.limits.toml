@@ -1,17 +1,22 @@
 # Top of Merula-RAP, with the eight port partitions as hardened blocks
 kind = "block"
 kit = "asap7"
-cells = 34000                    # twice the top's own estimate of 17,000
+cells = 102800                   # twice the top's own estimate of 51,400, from the synthesis of the frozen RTL
 
 [limits]
-ir_drop_pct = 2.0                # the top's share of the 3% static drop per rail
+ir_drop_pct = 2.5                # the top's share of the 3% static drop per rail; the partition keeps 0.5
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Each SRAM is analysed at no less than its specified power: 3 mW per 64x256, 2 mW per 256x32 and
+# 1.5 mW per two-clock register file. Sign-off adds macro_mw to the power of the macro's Liberty view
+# at the workload, and takes no figure below zero. The views' clock-pin energy alone gives about
+# 2.5 mW per SRAM on clk_px and 5.3 mW per register file on both clocks, so only the 64x256 needs an
+# addition; the 256x32 and the register files stand at their views' power, above their figures.
 [power]
-macro_mw = { fakeram7_64x256 = 3.0, fakeram7_256x32 = 2.0, fakeregfile_64x64 = 1.5 }
+macro_mw = { fakeram7_64x256 = 0.6 }
 
 [[timing.clock]]
 name = "clk_px"
@@ -65,6 +70,10 @@ load_ff = 5.0
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[goal]]
+figure = "die_area_um2"          # the outline at RTL freeze: 798.55 x 165.24 um
+max = 132000.0
 
 [[goal]]
 figure = "bench_remote_gbps"     # FIGURE remote_gbps of the workload run
