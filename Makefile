@@ -231,16 +231,110 @@ final-top: $(TOP_DIR)/finish.done $(TOP_GDS) $(TOP_VIEWS)
 trunk-report-top: $(TOP_DIR)/trunk_report_6_final.txt
 
 # HAND-OFF
-# The views that chip integration takes, gathered in one folder for each level.
+# The views that chip integration takes, in one folder for each level, and a table of the clock and
+# IR figures beside them. The IR figures are those of the sign-off run folders that `make signoff`
+# writes, which must have judged the layout built now.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_REPORTS := $(HANDOFF)/reports
+HANDOFF_CORNERS := SS TT FF
+SIGNOFF_TOP_REPORT := $(BUILD)/signoff/rap_top/report.json
+SIGNOFF_PORT_REPORT := $(BUILD)/signoff/rap_port/report.json
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
 
-handoff: final-port port-final-views final-top
-	@mkdir -p $(HANDOFF)/rap_port $(HANDOFF)/rap_top
-	@cp $(PORT_GDS) $(PORT_FINAL_VIEWS) $(PORT_DIR)/7_final.v $(PORT_DIR)/7_final.spef \
-	    constraints/rap_port_func.sdc constraints/rap_port_shift.sdc $(HANDOFF)/rap_port/
-	@cp $(TOP_GDS) $(TOP_VIEWS) $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(TOP_DIR)/trunk_report_6_final.txt \
-	    constraints/rap_top_func.sdc constraints/rap_top_shift.sdc $(HANDOFF)/rap_top/
-	@ls $(HANDOFF)/rap_port $(HANDOFF)/rap_top
+# PARTITION VIEWS AGAINST THE PARTITION
+# Each corner's view is compared with the routed partition's own timing at that corner: setup and
+# hold from six inputs and clock to output at six outputs, each arc within 2 ps or 0.5%. The load is
+# an index of every output table of the views, so that only the clock and input slews of zero are
+# looked up between entries.
+VIEW_ARC_INPUTS := mesh_req_valid mesh_rsp_credit arb_req_credit bc_valid bc_data[0] ring_in_valid
+VIEW_ARC_OUTPUTS := mesh_rsp_valid mesh_req_credit arb_req_valid busy ring_out_valid ring_wake
+VIEW_ARC_LOAD := 11.52
+VIEW_ARCS := $(PORT_DIR)/final/view_arcs
+
+view-arcs-%: $(PORT_FINAL_VIEWS)
+	@mkdir -p $(VIEW_ARCS)
+	@echo "view arcs of rap_port_$*"
+	@$(PORT_ENV) CORNER=$* LIBS="$(LIBS_$*)" ARCS=$(VIEW_ARCS)/own_$*.tsv ARC_INPUTS="$(VIEW_ARC_INPUTS)" \
+	    ARC_OUTPUTS="$(VIEW_ARC_OUTPUTS)" ARC_LOAD=$(VIEW_ARC_LOAD) $(PNR) $(PNR_FLAGS) -log $(VIEW_ARCS)/own_$*.log \
+	    flow/port/view_arcs.tcl > /dev/null || { tail -20 $(VIEW_ARCS)/own_$*.log; exit 1; }
+	@$(TARGETS_PYTHON) $(TARGET_SCRIPTS)/liberty_views.py --liberty $(PORT_DIR)/final/rap_port_$*.lib \
+	    --library rap_port_$* --cell rap_port --arcs $(VIEW_ARCS)/own_$*.tsv > $(VIEW_ARCS)/check_$*.txt; \
+	    status=$$?; tail -1 $(VIEW_ARCS)/check_$*.txt; exit $$status
+
+check-port-views: $(foreach corner,$(HANDOFF_CORNERS),view-arcs-$(corner))
+
+# The view check must fail on a fast view that holds the slow corner's delays, and on a cut view.
+test-handoff:
+	@status=0; \
+	for case in slow_in_fast cut; do \
+	    $(EXPECT) tests/cases/liberty_views/$$case.expected $(TARGETS_PYTHON) $(TARGET_SCRIPTS)/liberty_views.py \
+	        --liberty tests/cases/liberty_views/$$case.lib --library rap_port_FF --cell rap_port \
+	        --arcs tests/cases/liberty_views/own_FF.tsv || status=1; \
+	done; \
+	$(EXPECT) tests/cases/handoff_sdc/no_reason.expected $(TARGETS_PYTHON) scripts/handoff/write_sdc.py \
+	    --sdc tests/cases/handoff_sdc/no_reason.sdc --references tests/cases/handoff_sdc/references_SS.tsv \
+	    --corner SS --level rap_port --out $(BUILD)/tests/no_reason_SS.sdc || status=1; \
+	exit $$status
+
+# STAND-ALONE SDC
+# One file for each level, mode and corner. A session at that corner alone reads the project's SDC on
+# the routed level, as sign-off does, and names the register nearest each clock's mean arrival; the
+# SDC is then written without the sign-off helper that finds it.
+HANDOFF_SDCS := $(foreach level,rap_port rap_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
+    $(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
+write_handoff_sdc = $(TARGETS_PYTHON) scripts/handoff/write_sdc.py --sdc constraints/$(1)_$(call handoff_mode,$(2)).sdc \
+    --references $(HANDOFF_REPORTS)/references_$(1)_$(2).tsv --corner $(call handoff_corner,$(2)) --level $(1) --out $(3)
+
+$(HANDOFF)/rap_port/rap_port_%.sdc: $(PORT_DIR)/7_final.odb $(PORT_DIR)/7_final.spef \
+    constraints/rap_port_$$(call handoff_mode,$$*).sdc flow/clock_references.tcl scripts/handoff/write_sdc.py
+	@mkdir -p $(@D) $(HANDOFF_REPORTS)
+	@echo "clock references rap_port $*"
+	@$(PORT_ENV) LEVEL=rap_port CORNER=$(call handoff_corner,$*) LIBS="$(LIBS_$(call handoff_corner,$*))" \
+	    SDC=constraints/rap_port_$(call handoff_mode,$*).sdc REFERENCES=$(HANDOFF_REPORTS)/references_rap_port_$*.tsv \
+	    $(PNR) $(PNR_FLAGS) -log $(HANDOFF_REPORTS)/references_rap_port_$*.log flow/clock_references.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_REPORTS)/references_rap_port_$*.log; exit 1; }
+	@$(call write_handoff_sdc,rap_port,$*,$@)
+
+$(HANDOFF)/rap_top/rap_top_%.sdc: $(TOP_DIR)/finish.done $(PORT_FINAL_VIEWS) \
+    constraints/rap_top_$$(call handoff_mode,$$*).sdc flow/clock_references.tcl scripts/handoff/write_sdc.py
+	@mkdir -p $(@D) $(HANDOFF_REPORTS)
+	@echo "clock references rap_top $*"
+	@$(TOP_ENV) LEVEL=rap_top CORNER=$(call handoff_corner,$*) SDC=constraints/rap_top_$(call handoff_mode,$*).sdc \
+	    REFERENCES=$(HANDOFF_REPORTS)/references_rap_top_$*.tsv $(PNR) $(PNR_FLAGS) \
+	    -log $(HANDOFF_REPORTS)/references_rap_top_$*.log flow/clock_references.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_REPORTS)/references_rap_top_$*.log; exit 1; }
+	@$(call write_handoff_sdc,rap_top,$*,$@)
+
+# VIEWS
+# The extraction rules of the platform hold one RC corner, so one SPEF serves SS, TT and FF. The
+# trunk report is taken as it stands when the trunk misses its limits, which its TRUNK lines say.
+handoff: final-port port-final-views final-top check-port-views $(HANDOFF_SDCS)
+	@mkdir -p $(HANDOFF)/rap_port $(HANDOFF)/rap_top $(HANDOFF_REPORTS)
+	@cp $(PORT_GDS) $(PORT_FINAL_VIEWS) $(HANDOFF)/rap_port/
+	@cp $(PORT_DIR)/7_final.v $(HANDOFF)/rap_port/rap_port.v
+	@cp $(PORT_DIR)/7_final.spef $(HANDOFF)/rap_port/rap_port.spef
+	@cp $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_ARCS)/check_$(corner).txt) $(HANDOFF_REPORTS)/
+	@cp $(TOP_GDS) $(TOP_VIEWS) $(HANDOFF)/rap_top/
+	@cp $(TOP_DIR)/6_final.v $(HANDOFF)/rap_top/rap_top.v
+	@cp $(TOP_DIR)/6_final.spef $(HANDOFF)/rap_top/rap_top.spef
+	@for level in rap_port rap_top; do \
+	    lef=$(HANDOFF)/$$level/$$level.lef; \
+	    $(TARGETS_PYTHON) scripts/handoff/pin_table.py --lef $$lef --macro $$level \
+	        --tsv $(HANDOFF)/$$level/$${level}_pins.tsv || exit 1; \
+	done
+	@$(MAKE) --no-print-directory trunk-report-top || grep -q 'over the limits' $(TOP_DIR)/logs/trunk_report_final.log
+	@cp $(TOP_DIR)/trunk_report_6_final.txt $(HANDOFF)/rap_top/rap_top_trunk.txt
+	@$(MAKE) --no-print-directory gated-share > $(HANDOFF_REPORTS)/gated_share.txt 2>&1 || true
+	@$(MAKE) --no-print-directory clock-insertion > $(HANDOFF_REPORTS)/clock_insertion.txt 2>&1 || true
+	@$(MAKE) --no-print-directory clock-insertion-fast > $(HANDOFF_REPORTS)/clock_insertion_FF.txt 2>&1 || true
+	@$(TARGETS_PYTHON) scripts/handoff/summary.py --gated-share $(HANDOFF_REPORTS)/gated_share.txt \
+	    --insertion $(HANDOFF_REPORTS)/clock_insertion.txt --insertion-fast $(HANDOFF_REPORTS)/clock_insertion_FF.txt \
+	    --references $(HANDOFF_REPORTS)/references_rap_top_func_SS.tsv $(HANDOFF_REPORTS)/references_rap_top_func_FF.tsv \
+	    --trunk $(HANDOFF)/rap_top/rap_top_trunk.txt \
+	    --signoff-top $(SIGNOFF_TOP_REPORT) --signoff-port $(SIGNOFF_PORT_REPORT) --top-def $(TOP_DIR)/6_final.def \
+	    --port-def $(PORT_DIR)/7_final.def --out $(HANDOFF)/summary.txt
+	@ls -l $(HANDOFF)/rap_port $(HANDOFF)/rap_top $(HANDOFF)/summary.txt
 
 # README PICTURE
 # The routed top's picture, scaled down to 64 colours for the README; metadata is stripped so that

@@ -86,7 +86,7 @@ flat-session-%: $(if $(FLAT_NOTE),flat-estimate)
 	    TOP_NETLIST=$(TARGETS_TOP_NETLIST) PORT_NETLIST=$(TARGETS_PORT_NETLIST) TOP_SPEF=$(TOP_WIRES_SPEF) \
 	    PORT_SPEF=$(TARGETS_PORT_SPEF) PORT_INSTANCES="$(TARGETS_PORT_INSTANCES)" \
 	    SDC=$(TARGETS_SDC_$(call session_mode,$*)) \
-	    $(if $(filter func_SS,$*),ARRIVAL_CLOCKS="$(foreach limit,$(CLOCK_LIMITS),$(firstword $(subst :, ,$(limit))))") \
+	    $(if $(filter func_SS func_FF,$*),ARRIVAL_CLOCKS="$(foreach limit,$(CLOCK_LIMITS),$(firstword $(subst :, ,$(limit))))") \
 	    $(PNR) $(PNR_FLAGS) -log $(FLAT_DIR)/$*/session.log $(TARGET_SCRIPTS)/flat_timing.tcl > /dev/null \
 	    || { grep '^FAIL' $(FLAT_DIR)/$*/session.log || tail -5 $(FLAT_DIR)/$*/session.log; exit 1; }
 	@grep -E '^(parasitics|flat timing)' $(FLAT_DIR)/$*/session.log
@@ -99,10 +99,16 @@ flat-timing-%: flat-session-%
 	@$(TARGETS_PYTHON) $(TARGET_SCRIPTS)/flat_timing.py $(FLAT_DIR)/$* $(if $(FLAT_NOTE),--note "$(FLAT_NOTE)")
 
 # CLOCK INSERTION AND SKEW
-# From the arrivals of the flat session in mode func at SS.
+# From the arrivals of the flat session in mode func at SS. The limits are set at SS; the same figures
+# at FF are for chip integration, whose tree must balance the block's clock pins at both corners.
 clock-insertion: flat-session-func_SS
 	@$(if $(FLAT_NOTE),echo "note: $(FLAT_NOTE)";) $(TARGETS_PYTHON) $(TARGET_SCRIPTS)/clock_insertion.py \
 	    --arrivals $(FLAT_DIR)/func_SS/arrivals.tsv --limits $(CLOCK_LIMITS) --instances $(TARGETS_PORT_INSTANCES)
+
+clock-insertion-fast: flat-session-func_FF
+	@$(if $(FLAT_NOTE),echo "note: $(FLAT_NOTE)";) $(TARGETS_PYTHON) $(TARGET_SCRIPTS)/clock_insertion.py \
+	    --arrivals $(FLAT_DIR)/func_FF/arrivals.tsv --limits $(CLOCK_LIMITS) --instances $(TARGETS_PORT_INSTANCES) \
+	    --corner FF
 
 # NETLIST COUNTS
 gated-share:
@@ -192,5 +198,5 @@ test-targets:
 # Each session runs on the thread count alone.
 .NOTPARALLEL: flat-timing check-targets
 
-.PHONY: flat-estimate flat-timing clock-insertion gated-share slvt-share port-utilization top-channels check-targets \
+.PHONY: flat-estimate flat-timing clock-insertion clock-insertion-fast gated-share slvt-share port-utilization top-channels check-targets \
     test-targets

@@ -46,6 +46,7 @@ flow_lane() {
     step "partition clock tree, routing and routed views" make final-port port-final-views
     step "top synthesis on the routed partition views" make synth-top
     step "target checks fail on their bad cases" make test-targets
+    step "hand-off checks fail on their bad cases" make test-handoff
     step "early sign-off: rap_port on its placed DEF" \
         signoff run signoff/rap_port.toml --early build/port/4_place.def -j 4
     step "early sign-off: rap_top on its synthesized netlist" \
