@@ -264,8 +264,17 @@ view-arcs-%: $(PORT_FINAL_VIEWS)
 
 check-port-views: $(foreach corner,$(HANDOFF_CORNERS),view-arcs-$(corner))
 
-# The view check must fail on a fast view that holds the slow corner's delays, and on a cut view.
+# The view check must fail on a fast view that holds the slow corner's delays, and on a cut view; the
+# SDC writer on an exception without its reason; the table on a missing report and on a sign-off run
+# of another layout.
+SUMMARY_CASES := tests/cases/handoff_summary
+summary_case = $(TARGETS_PYTHON) scripts/handoff/summary.py --gated-share $(strip $(1)) \
+    --insertion $(SUMMARY_CASES)/insertion_SS.txt --insertion-fast $(SUMMARY_CASES)/insertion_FF.txt \
+    --references $(SUMMARY_CASES)/references_SS.tsv --trunk $(SUMMARY_CASES)/trunk.txt --signoff-top $(strip $(2)) \
+    --signoff-port $(strip $(2)) --top-def $(SUMMARY_CASES)/layout.def --port-def $(SUMMARY_CASES)/layout.def \
+    --out $(BUILD)/tests/summary.txt
 test-handoff:
+	@mkdir -p $(BUILD)/tests
 	@status=0; \
 	for case in slow_in_fast cut; do \
 	    $(EXPECT) tests/cases/liberty_views/$$case.expected $(TARGETS_PYTHON) $(TARGET_SCRIPTS)/liberty_views.py \
@@ -275,6 +284,10 @@ test-handoff:
 	$(EXPECT) tests/cases/handoff_sdc/no_reason.expected $(TARGETS_PYTHON) scripts/handoff/write_sdc.py \
 	    --sdc tests/cases/handoff_sdc/no_reason.sdc --references tests/cases/handoff_sdc/references_SS.tsv \
 	    --corner SS --level rap_port --out $(BUILD)/tests/no_reason_SS.sdc || status=1; \
+	$(EXPECT) $(SUMMARY_CASES)/missing_report.expected $(call summary_case,$(SUMMARY_CASES)/missing.txt,\
+	    $(SUMMARY_CASES)/other_layout.json) || status=1; \
+	$(EXPECT) $(SUMMARY_CASES)/other_layout.expected $(call summary_case,$(SUMMARY_CASES)/gated_share.txt,\
+	    $(SUMMARY_CASES)/other_layout.json) || status=1; \
 	exit $$status
 
 # STAND-ALONE SDC
