@@ -2,209 +2,384 @@ Merula-RAP integration notes
 ============================
 
 Merula-RAP is a hard block of the node-controller chiplet, one per socket link. It is delivered as
-the top ``rap_top`` with eight placed instances of the hardened partition ``rap_port``. The block's
-function, ports and registers are given in *Merula-RAP interface*. These notes give what chip
-integration must provide and what it receives.
+the top ``rap_top`` (798.552 x 165.240 um) with eight placed instances ``u_port0`` to ``u_port7`` of
+the hardened partition ``rap_port`` (87.264 x 78.840 um). Its function, ports and registers are given
+in *Merula-RAP interface*. These notes give what chip integration receives and what it must
+provide.
+
+The block is not signed off. The partition passes its sign-off, and the top ends ``SIGNOFF OPEN`` in
+sign-off run top-36s, with the items under `Open items`_ unmet. Every view below comes from layout
+top-36, the best routed database. Figures marked *make handoff* were computed by ``make handoff`` on
+that layout. Every other figure names the run that made it.
+
+Views
+-----
+
+``make handoff`` rebuilds the whole set from the routed databases into ``build/handoff/rap_top`` and
+``build/handoff/rap_port``. None of these files is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - view
+     - files (``<level>`` is ``rap_top`` or ``rap_port``)
+     - notes
+   * - GDS
+     - ``<level>.gds``
+     - The top's GDS holds the partition's layout merged as a block. The SRAMs stand as their LEF
+       abstracts, since the kit ships no layout for them.
+   * - LEF
+     - ``<level>.lef``
+     - Abstracts with pins and obstructions. The partition's is the one the top was built with.
+   * - Liberty
+     - ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Each written in a session with its own corner's libraries alone, from a copy of the SDC
+       without ``set_driving_cell``. The delay arcs carry no OCV derate, which the reader's own
+       derate adds. The check arcs carry the partition's 5%.
+   * - netlist
+     - ``<level>.v``
+     - Final Verilog with the scan chains stitched. The top instantiates ``rap_port`` as a cell.
+   * - SPEF
+     - ``<level>.spef``
+     - One file for all three corners, because the platform's extraction rules hold one RC corner.
+   * - SDC
+     - ``<level>_func_<corner>.sdc``, ``<level>_shift_<corner>.sdc``
+     - One per mode and corner, see `Port timing`_.
+   * - pins
+     - ``<level>_pins.tsv``
+     - Every signal pin with its edge, layer and centre, written from the LEF by
+       ``scripts/handoff/pin_table.py``.
+   * - trunk report
+     - ``rap_top_trunk.txt``
+     - Root to each regional gate at SS and FF on the extracted wires, stage by stage.
+   * - summary
+     - ``build/handoff/summary.txt``
+     - Gating share, clock insertion and skew, mean clock arrivals, trunk and IR figures, written by
+       ``scripts/handoff/summary.py`` from the reports it names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - corner
+     - process, voltage, temperature
+     - use
+   * - SS
+     - slow, 0.63 V, 100 C
+     - setup and hold, IR drop, every limit of the specification
+   * - TT
+     - typical, 0.70 V, 25 C
+     - setup and hold, clock pin slew
+   * - FF
+     - fast, 0.77 V, 0 C
+     - setup and hold
+
+Every corner is timed with 5% OCV. The SRAM views are typical only and are derated by 10% each way,
+so every figure that rests on them is an estimate. ``make check-port-views`` compares each partition
+view with the routed partition's own timing at its corner (setup and hold from six inputs, clock to
+output at six outputs, each arc within 2 ps or 0.5%). It passed at all three corners with the worst
+arc 0.90 ps off at SS, 0.57 ps at TT and 0.39 ps at FF (*make handoff*).
+
+Pins
+----
+
+Signal pins stand on the die edge, and M8 and M9 carry only power. The south edge holds, west to
+east, ports 0 to 3, the remote group, the clocks and resets, and ports 4 to 7. Each port follows the
+mesh stop's order, so that the mesh row connects straight across:
+
+#. ``port<i>_wake``
+#. ``port<i>_req_valid``
+#. ``port<i>_req_data[0]`` to ``port<i>_req_data[95]``
+#. ``port<i>_req_credit``
+#. ``port<i>_rsp_credit``
+#. ``port<i>_rsp_valid``
+#. ``port<i>_rsp_data[0]`` to ``port<i>_rsp_data[271]``
+
+Each port pin stands straight below its partition pin, on the partition pin's track. The remote
+group is ordered ``rmt_req_*``, ``rmt_rsp_*``, ``rmt_inv_*`` and ``rmt_ack_*``, each as valid, data bits
+from 0 up and credit, and alternates between M5 and M7. The table was generated from the top's LEF
+of layout top-36 by ``scripts/handoff/pin_table.py --lef build/handoff/rap_top/rap_top.lef --macro
+rap_top --edges south west east --rst FILE``. Positions are pin centres along the edge, from the die's
+lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 8 14 28
+
+   * - edge
+     - pins, in order
+     - count
+     - layers
+     - position along the edge (um)
+   * - south
+     - ``port0_wake`` to ``port0_rsp_data[271]``
+     - 373
+     - M5
+     - 7.980 to 91.212
+   * - south
+     - ``port1_wake`` to ``port1_rsp_data[271]``
+     - 373
+     - M5
+     - 99.324 to 182.556
+   * - south
+     - ``port2_wake`` to ``port2_rsp_data[271]``
+     - 373
+     - M5
+     - 190.620 to 273.852
+   * - south
+     - ``port3_wake`` to ``port3_rsp_data[271]``
+     - 373
+     - M5
+     - 281.964 to 365.196
+   * - south
+     - ``rmt_req_valid`` to ``rmt_req_credit``
+     - 98
+     - M5, M7
+     - 366.204 to 373.008
+   * - south
+     - ``rmt_rsp_valid`` to ``rmt_rsp_credit``
+     - 274
+     - M5, M7
+     - 373.116 to 392.336
+   * - south
+     - ``rmt_inv_valid`` to ``rmt_inv_credit``
+     - 66
+     - M5, M7
+     - 392.412 to 397.008
+   * - south
+     - ``rmt_ack_valid`` to ``rmt_ack_credit``
+     - 18
+     - M5, M7
+     - 397.068 to 398.288
+   * - south
+     - ``clk_px``
+     - 1
+     - M7
+     - 399.248
+   * - south
+     - ``clk_d2d``
+     - 1
+     - M7
+     - 400.272
+   * - south
+     - ``scan_clk``
+     - 1
+     - M7
+     - 401.296
+   * - south
+     - ``rst_px_n``
+     - 1
+     - M7
+     - 402.256
+   * - south
+     - ``rst_d2d_n``
+     - 1
+     - M7
+     - 403.280
+   * - south
+     - ``rst_ring_n``
+     - 1
+     - M7
+     - 404.304
+   * - south
+     - ``port4_wake`` to ``port4_rsp_data[271]``
+     - 373
+     - M5
+     - 433.260 to 516.492
+   * - south
+     - ``port5_wake`` to ``port5_rsp_data[271]``
+     - 373
+     - M5
+     - 524.556 to 607.788
+   * - south
+     - ``port6_wake`` to ``port6_rsp_data[271]``
+     - 373
+     - M5
+     - 615.900 to 699.132
+   * - south
+     - ``port7_wake`` to ``port7_rsp_data[271]``
+     - 373
+     - M5
+     - 707.196 to 790.428
+   * - west
+     - ``ring_in_data[0]`` to ``ring_in_frame``
+     - 10
+     - M4
+     - 9.804 to 77.196
+   * - west
+     - ``clk_ring``
+     - 1
+     - M6
+     - 88.848
+   * - east
+     - ``ring_out_data[0]`` to ``ring_out_frame``
+     - 10
+     - M4
+     - 9.804 to 77.196
+
+The ring pins face partition 0's ``ring_in_*`` and partition 7's ``ring_out_*`` at the same height,
+in the order ``data[0]`` to ``data[7]``, ``valid``, ``frame`` from south to north. The north edge
+carries the scan pins on M5: ``scan_in[2k+j]`` and ``scan_out[2k+j]`` stand above partition ``k``'s
+own scan pins (x 52.284 to 52.716 um for partition 0, then every 91.3 um or so), and ``scan_mode``
+and ``scan_en`` at x 398.268 and 400.284 um.
 
 Clocks
 ------
 
+The three functional clocks are asynchronous to each other, and the block synchronizes every
+crossing itself. Each clock pin feeds a root mux (``u_px_root_mux``, ``u_d2d_root_mux`` and
+``u_ring_root_mux``) that selects ``scan_clk`` while ``scan_mode`` is 1. From the ``clk_px`` root a
+planned trunk reaches eleven regional gates, one above each partition and one each for lookup,
+fan-out and remote issue. ``clk_ring`` runs from the west edge to the center and then beside the
+``clk_px`` trunk to every partition.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 38 38
+   :widths: 12 10 18 20 20 20
 
-   * - pin
-     - frequency
-     - source
-     - entry
+   * - clock
+     - period
+     - insertion, pin to latest register, SS / FF
+     - skew over every register, SS / FF
+     - mean arrival at the top's own registers, SS / FF
+     - limits (SS)
    * - ``clk_px``
-     - 900 MHz
-     - chiplet clock generator
-     - south edge, center
+     - 1.111 ns
+     - 510.5 / 346.6 ps
+     - 317.3 / 219.6 ps (partitions' registers 24.0 / 21.4 ps)
+     - 400.5 / 265.8 ps
+     - insertion 600 ps, skew 100 ps
    * - ``clk_d2d``
-     - 1.0 GHz
-     - die-to-die adapter of the socket link
-     - south edge, center
+     - 1.000 ns
+     - 197.9 / 139.3 ps
+     - 53.4 / 54.3 ps
+     - 151.3 / 95.2 ps
+     - insertion 350 ps, skew 80 ps
    * - ``clk_ring``
-     - 200 MHz
-     - configuration controller
-     - near the west edge
+     - 5.000 ns
+     - not measured
+     - not measured
+     - 558.8 / 385.1 ps
+     - none
    * - ``scan_clk``
-     - 100 MHz
-     - tester
-     - south edge, center
+     - 10.0 ns
+     - not measured
+     - not measured
+     - 416.1 / 274.0 ps in mode ``shift``
+     - none
 
-The three functional clocks are asynchronous to each other, and the block synchronizes every
-crossing itself. No clock is divided inside the block, and every port is timed to the root clock of
-its own domain. Each clock has a root mux that selects ``scan_clk`` while ``scan_mode`` is 1. The
-block's ``clk_px`` tree is a planned trunk to eleven regional gates, and its insertion from the pin is
-at most 600 ps, so the chiplet's clock tree should balance to the block's pin with that latency. In
-run top-20 the latest ``clk_px`` register sits 548.2 ps from the pin (510.3 ps in run top-21, whose
-trunk routes are held to M6 and M7) and ``clk_d2d`` reaches its registers in 143.9 to 196.5 ps at SS. The delivered trunk report gives the figure per regional gate.
-``clk_ring`` enters at the west edge and is repeated every 100 um to the center's root mux, then
-runs beside the ``clk_px`` trunk to every partition, so its insertion is long (a few hundred ps more
-than ``clk_px``) but its 5 ns period and 2.5 ns port budgets leave room for it. In ``shift`` mode
-``scan_clk`` drives the ``clk_px`` and ``clk_ring`` roots from the south edge's center through one port
-buffer, and the ``clk_d2d`` root takes it from the ``clk_px`` trunk's center branch, beside the tap of
-the ungated ``clk_px`` registers, so that both sides of every crossing are clocked from one point of
-the trunk in that mode.
+All figures are late arrivals from the pin on the flow's extracted wires (*make handoff*, layout
+top-36). The partitions' ``clk_px`` registers sit 486.5 to 510.5 ps from the pin at SS and the top's
+own from 193.2 to 493.0 ps. The root-to-gate latency of the trunk is 192.4 to 257.9 ps at SS and
+126.4 to 171.5 ps at FF, gate by gate and segment by segment in ``rap_top_trunk.txt``.
+
+Every port budget counts from the mean arrival of its clock at the top's own registers, the
+partitions' aside. The chip's tree must therefore balance each clock pin as a sink whose insertion
+is that mean, at SS and at FF, so that the mesh stops, the remote link and the ring see their edge
+where the block's budgets assume it. The block's own spread between SS and FF (134.7 ps on
+``clk_px``) must be matched by the chip's tree, or else be taken from the port budgets.
+
+Port timing
+-----------
+
+Every input is taken to be driven by ``BUFx4_ASAP7_75t_R`` and every output to drive 5 fF. The
+budgets below are the delays outside the block. Each is a maximum, and every minimum is 0 ns, both
+counted from the mean clock arrival above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - pins
+     - clock
+     - budget outside
+   * - ``port<i>_*``, ``scan_in``, ``scan_out``
+     - ``clk_px``
+     - 445 ps
+   * - ``rmt_*``
+     - ``clk_d2d``
+     - 500 ps
+   * - ``ring_*``
+     - ``clk_ring``
+     - 2.5 ns
+   * - every data pin in mode ``shift``
+     - ``scan_clk``
+     - 2.0 ns
+
+The hand-off SDC writes each budget against the register nearest the mean arrival at that corner
+(``-reference_pin``), with the mean itself in the comment above. It sources nothing, so it reads in
+any timer that takes ``-reference_pin``. Read on the routed partition in place of the project's SDC,
+the ``func`` SDC at SS gave the same slacks within 0.3 ps on six ports (a probe on layout top-36,
+not a make target). A timer that does not can use the mean as a number: a
+``clk_px`` input at SS must arrive within 445 ps after 400.5 ps past the pin's edge.
+
+The partition's budgets are the top's wires: 480 ps on ``mesh_*``, 700 ps on ``arb_*``, ``bc_*``,
+``busy``, ``rst_px_n`` and the scan pins, and 2.5 ns on the ring, each from the partition's own mean
+arrival (179.5 ps at SS for ``clk_px``, *make handoff*).
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - exception
+     - reason
+   * - top, ``func``: ``set_max_delay 1000`` from ``rst_px_n``, ``rst_d2d_n``, ``rst_ring_n``, and no hold
+       check from them
+     - The reset pins assert asynchronously into the reset synchronizers. Their wires are bounded to
+       one d2d period, and hold has no meaning for them.
+   * - top, ``func``: ``set_max_delay 1000`` between ``clk_px`` and ``clk_d2d`` both ways, no hold check
+     - Only Gray pointers, synchronized levels and FIFO words held until their pointer has crossed.
+   * - top, ``func``: ``set_max_delay 1111`` between ``clk_ring`` and ``clk_px`` both ways, no hold check
+     - Toggle handshakes with held data, and ``ring_wake`` synchronized in px.
+   * - partition, ``func``: ``set_max_delay 1111`` between ``clk_ring`` and ``clk_px`` both ways, no hold
+       check
+     - The ring node's toggle handshake, and each side's reset into the other side's synchronizer.
+   * - partition, ``func``: ``set_max_delay 3611`` from ``rst_ring_n`` to ``clk_px``
+     - The pin's 2.5 ns outside budget plus one px period, into the px reset synchronizer.
+   * - both levels: ``scan_en`` (and at the top ``scan_mode``) held at 0 in ``func`` and at 1 in
+       ``shift``
+     - The mode's case analysis.
+
+Every path between the clocks must settle within the bound, and the maximum delays ignore clock
+latency. Mode ``shift`` has no exception.
 
 Resets
 ------
 
-Each domain has an active-low reset pin: ``rst_px_n``, ``rst_d2d_n`` and ``rst_ring_n``. Assertion is
-asynchronous and release is synchronized inside the block, so the pins need no timing to the clocks.
+Each domain has an active-low reset pin. Assertion is asynchronous and release is synchronized in
+two flops of the domain's clock, so the pins need no timing to the clocks beyond the bound above.
 The clocks must run while a reset is asserted, and each reset must be held for at least 4 cycles of
-its own clock. The block passes each reset to its other domains through its own synchronizers.
-
-At power-up all three are asserted together and may be released in any order. Afterwards each can
-be asserted alone:
-
-* ``rst_px_n`` resets the px domain, and the mesh stops must be reset with it. The block then clears
-  its table and waits until every line that was outstanding on the link has come back and been
-  dropped, which can take as long as the remote side takes to answer. Only then do the ports give
-  their first request credits. The top's ``STATUS.px_ready`` shows the end, and the top's registers
-  can be read while the block waits. The link keeps running through a px reset. The block returns
-  every return credit itself and acknowledges every invalidation, those that arrive during the
-  reset at once and later ones once the table is clear.
-* ``rst_d2d_n`` resets the link, and the far end of the link must be reset with it. Messages in
-  flight are lost on both sides, and the far end must not wait for the acknowledges that were lost.
-  The block keeps its pending lines and requests each of them again once the link is up. Its ports
-  keep accepting requests meanwhile, but no new request reaches the link until every pending line has
-  been requested again, at least 1,024 ``clk_px`` cycles after the link is up. The far end must
-  answer no read across two link resets, because the block tells link generations apart with one
-  bit.
-* ``rst_ring_n`` resets the ring and the configuration controller's side of it. Configuration keeps
-  its value.
-
-Power
------
-
-The block has one supply pair, VDD and VSS, on an M8 and M9 mesh with M7 strap pairs about every
-10 um. The chiplet feeds it from bumps at a 40 um pitch that land on M9 over the whole block, 19 x 4
-sites on the 798.552 x 165.240 um die, VDD and VSS alternating as on a checkerboard, centered on the
-die. The block's sign-off takes three points 6 um apart on the M9 strap under each site as its power
-sources (``flow/top/power_sources.toml``), so the chiplet's bump plan must place VDD and VSS bumps at
-them. Timing is signed off at SS,
-0.63 V, 100 C with 5% OCV, and hold also at FF, 0.77 V, 0 C.
-
-The static IR drop inside the block is budgeted at 3% (1% in the partitions and 2% in the top),
-measured from the bumps. The macros draw 31 mW in all for the analysis (4 x 3 mW, 2 x 2 mW,
-10 x 1.5 mW). The logic's power will come from the workload run's activity, and no power or IR figure
-has been measured yet.
-
-Footprint and pins
-------------------
-
-The plan's first estimate of the die is 740 x 148 um. The partition has since been resized from its
-synthesis to 87.264 x 78.840 um (run port-place-05), which makes the die wider and taller. The pin
-positions below are the plan's estimate and move with the resize. The block uses metal up to M9, with
-M8 and M9 for power only. Signal pins are on the die edge.
+its own clock. At power-up all three are asserted together and may be released in any order. The
+mesh stops belong to the px domain and must be reset with ``rst_px_n``, and the remote side of the
+link with ``rst_d2d_n``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 15 15
+   :widths: 14 86
 
-   * - edge
-     - pins, west to east
-     - count
-     - x (um, plan estimate)
-   * - south
-     - port 0
-     - 373
-     - 6 to 86
-   * - south
-     - port 1
-     - 373
-     - 90 to 170
-   * - south
-     - port 2
-     - 373
-     - 174 to 254
-   * - south
-     - port 3
-     - 373
-     - 258 to 338
-   * - south
-     - ``rmt_req_*``, ``rmt_rsp_*``, ``rmt_inv_*``, ``rmt_ack_*``, ``clk_px``, ``clk_d2d``, ``scan_clk``,
-       ``rst_px_n``, ``rst_d2d_n``, ``rst_ring_n``
-     - 462
-     - 338 to 402
-   * - south
-     - port 4
-     - 373
-     - 402 to 482
-   * - south
-     - port 5
-     - 373
-     - 486 to 566
-   * - south
-     - port 6
-     - 373
-     - 570 to 650
-   * - south
-     - port 7
-     - 373
-     - 654 to 734
-   * - west
-     - ``ring_in_data[7:0]``, ``ring_in_valid``, ``ring_in_frame``, with ``clk_ring`` near them
-     - 11
-     - 
-   * - east
-     - ``ring_out_data[7:0]``, ``ring_out_valid``, ``ring_out_frame``
-     - 10
-     - 
-   * - north
-     - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_mode``, ``scan_en``
-     - 34
-     - 
-
-Each port's pins follow the mesh stop's order (``wake``, ``req_valid``, ``req_data[0]`` to ``[95]``,
-``req_credit``, ``rsp_credit``, ``rsp_valid``, ``rsp_data[0]`` to ``[271]``), so the mesh row connects
-straight across. The full order is in *Merula-RAP interface*, section Pin order.
-
-Port timing for the chiplet: every input is taken to be driven by ``BUFx4_ASAP7_75t_R`` and every
-output to drive 5 fF. The block leaves 445 ps outside on the mesh-stop ports, 500 ps on the remote
-ports and 2.5 ns on the ring, counted from the mean clock arrival at the block's port registers, with
-minimum delays of 0 ns.
-
-Hand-off views
---------------
-
-A clean checkout builds every view with make (``make handoff`` gathers them in ``build/handoff``). Each
-is delivered for both levels.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - view
-     - ``rap_top``
-     - ``rap_port``
-   * - GDS
-     - whole block, partitions merged
-     - one partition
-   * - LEF
-     - abstract with pins, obstructions and the M9 supply
-     - abstract used in the top
-   * - Liberty
-     - one per corner, SS, TT and FF, each written in a session with that corner alone
-     - one per corner, SS, TT and FF, from the routed and extracted layout, used in the top's timing
-   * - netlist
-     - Verilog, scan chains stitched
-     - Verilog, scan chains stitched
-   * - SPEF
-     - one, from the platform's extraction rules
-     - one, from the platform's extraction rules
-   * - SDC
-     - one per mode, ``func`` and ``shift``
-     - one per mode, ``func`` and ``shift``
-   * - trunk report
-     - root to each of the eleven regional gates, from the routed database and its extracted wires
-     - 
-
-The macros' Liberty is a single typical view derated by 10%, so timing that rests on the macros is an
-estimate. The block's own sign-off figures and any open item are listed in the repository's README.
+   * - reset alone
+     - what the pins show
+   * - ``rst_px_n``
+     - The ports give no credit and take no transfer. The link keeps running: every return of a
+       request sent before the reset is dropped and its credit returned, and every invalidation is
+       acknowledged in arrival order. The partitions leave reset one ``clk_px`` cycle after
+       ``px_ready`` rises (top ``STATUS.px_ready``), when the table is clear and no line is
+       outstanding on the link, which can take as long as the remote side takes to answer. Each
+       port then sends 16 request credits and 3 broadcast credits.
+   * - ``rst_d2d_n``
+     - Messages in flight both ways are lost, and the far end must not wait for the acknowledges
+       that were lost. The block keeps its pending lines and requests each again once the link is
+       up. The ports keep taking requests, but no new request reaches the link until the sweep of
+       1,024 entries ends, at least 1,024 ``clk_px`` cycles after the link is up. Credits are
+       counted from the third ``clk_d2d`` edge after the pin rises. The far end must answer no read
+       across two link resets, since one bit tells link generations apart.
+   * - ``rst_ring_n``
+     - Ring bytes in flight are lost and configuration keeps its value. A packet whose first byte
+       is sampled at the third ``clk_ring`` edge after the pin rises is taken.
 
 Scan
 ----
@@ -216,21 +391,118 @@ Scan
    * - pin
      - use
    * - ``scan_mode``
-     - static 1 in test. Selects ``scan_clk`` at the three clock roots and drives the internal resets
-       straight from the reset pins.
+     - static 1 in test. The root muxes select ``scan_clk`` at all three roots, and the internal
+       resets come straight from the reset pins.
    * - ``scan_en``
      - 1 to shift. It also opens every regional clock gate.
    * - ``scan_clk``
-     - 100 MHz shift clock
+     - shift clock, 10 ns. It reaches the ``clk_px`` and ``clk_ring`` roots through the muxes, and
+       the ``clk_d2d`` root takes it from the ``clk_px`` trunk's center branch, so that both sides of
+       every crossing are clocked from one point in mode ``shift``.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - 16 chains
 
-The modes are ``func`` and ``shift``. Chain ``2k+j`` of the top passes through chain ``j`` of partition
-``k``, and the top's own flops are stitched into the same 16 chains. The reset synchronizer flops keep
-their asynchronous reset and are left out of the chains. In the stitched netlists each partition
-chain holds 2,838 flops and each top chain 3,437 or 3,438 (599 or 600 of the top's own and one
-partition chain), so a chain takes about 34.4 us to load at 100 MHz (run top-scan-03). Lockup latches
-stand where a chain passes from one clock tree to another, 29 in all. The partition has no ``scan_mode`` pin, so the
-reset synchronizers between the ring and px halves of every ring node, the top's included, do not
-pass their input reset straight through in test. Those resets are then driven by the synchronizer
-flops, not by the tester.
+Chain ``2k+j`` of the top passes through chain ``j`` of partition ``k``, and the top's own flops are
+stitched into the same 16 chains. The final netlists hold 55,051 scan flops and 32 lockup latches
+on the 16 chains, each of which shifts a pattern from pin to pin (``make scan-sim-top`` on layout
+top-36), so a chain is about 3,441 flops and loads in about 34.4 us. A lockup latch stands wherever
+a chain passes from one clock tree to another and before each partition's scan input. The reset
+synchronizer flops keep their asynchronous reset and are left out of the chains. The partition has
+no ``scan_mode`` pin, so the reset synchronizers between the ring and px halves of every ring node
+are driven by their flops in test, not by the tester.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. The partitions carry M1 and M2 rails and M5 and M6
+straps with their supply pins on M6. The top repeats that grid in its own rows, straps the SRAMs'
+M4 pins with M5 and M6, joins everything with M7 strap pairs every 10.24 um, and closes it with an
+M8 and M9 mesh of 1.6 um straps in pairs every 20 um that reaches the die edge.
+
+The chiplet's bumps must stand on a 40 um grid of 19 columns and 4 rows centred on the die: the
+first site at x 39.276 um, y 22.620 um, VDD where column and row add up to an even number and VSS
+elsewhere. Each pair of M9 straps is centred on a bump column or midway between two. Sign-off feeds
+each net at three points 6 um apart on the M9 strap under each of its sites, 114 points a net
+(``flow/top/power_sources.toml``). The top's LEF gives VDD and VSS only as M9 pins where the straps
+meet the die edge and obstructs M9 over the whole block, so the bumps must follow this plan, not
+the LEF.
+
+The static IR drop is analysed at SS on the workload run's activity. In sign-off run top-36s the
+top reached 10.42% (65.6 mV) on VDD and 8.54% (53.8 mV) on VSS at the return buffer's register
+files, and the partition 0.22% and 0.25%, against the specification's 3% per rail (0.5% partition,
+2.5% top). That run added the specified macro powers to each view's own, as the limits then did:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 22 22 20
+
+   * - macro
+     - count
+     - analysed in run top-36s, each
+     - under the present limits, each (about)
+     - specified
+   * - ``fakeram7_64x256``
+     - 4
+     - 5.64 mW
+     - 3.2 mW (view 2.6 mW, 0.6 mW added)
+     - 3 mW
+   * - ``fakeram7_256x32``
+     - 2
+     - 4.52 mW
+     - 2.5 mW (view)
+     - 2 mW
+   * - ``fakeregfile_64x64``
+     - 10
+     - 6.79 mW
+     - 5.3 mW (view)
+     - 1.5 mW
+   * - ``rap_port``
+     - 8
+     - 8.73 mW
+     - from the partition's own run
+     - 
+
+The analysed powers were read from the inputs of that run's IR analysis. No IR run has been made
+under the present limits yet. The whole block drew 201.3 mW at SS on the workload in run top-36s.
+
+Open items
+----------
+
+These stand open in sign-off run top-36s or in the project's own checks of layout top-36, which
+repeats the layouts of runs top-32 and top-34.
+
+- Static IR drop of the top, 10.42% on VDD and 8.54% on VSS at SS (top-36s), with the macro powers
+  above. Outside the center bay the drop reached 3.8% (run top-20i).
+- Port register spread of ``clk_px``, 0.169 ns at SS against 0.056 ns (25 of 40 port registers
+  over, 0.128 ns at TT and 0.106 ns at FF, top-36s). The clock control's registers of the ports'
+  wake, request and credit inputs are clocked at the regional gates' pins, about 170 ps before the
+  mean.
+- Clock pin slew at TT, 74.5 ps against 60 ps on 452 pins of the lookup tree (top-36s).
+- The top's own cell count, 51,202 at sign-off (top-36s), which that run judged against 51,000. The
+  limits now allow 102,800, which no run has judged yet.
+- The lookup rate over eight sets of one bank, 0.76 requests a cycle against 0.99 (top-36s).
+- The trunk, 257.9 ps and 65.5 ps spread at SS and 171.5 ps and 45.1 ps at FF against 250 ps and
+  25 ps (*make handoff*, as in run top-36). The top gates' branch arrives about 60 ps before the
+  partitions', and four trunk segments run about twice the length of their pins' box.
+- ``clk_px`` skew over every register, 317.3 ps at SS against 100 ps (*make handoff*). Across the
+  partitions' registers alone it is 24.0 ps.
+- Flat timing across the hierarchy: func setup at SS -37.7 ps on the mesh stops' request inputs into
+  the partitions, and shift hold -17.7 ps at SS and -23.2 ps at FF at the ring node's px reset echo
+  (runs top-32 and top-36).
+- Every trial that changed the clock tree below the regional gates or the band's contents left 44 to
+  121 router markers on the trunk's M6 and M7 wires (runs top-33x to top-34m), so the fixes of the
+  clock items above wait on it.
+- The finish's timing repair takes a setup miss of up to 10 ps only (runs top-33b and top-35a).
+- The top's mutants check passes with three survivors (14, 93 and 98, top-36s), and the partition's
+  mutant 4 survives. In the bench, ``idle_wake`` starts no port with its full 15 response credits,
+  and the full-set retry run counts retries in total, not slot by slot.
+- Retried requests have no bound on their wait, and the pipeline's progress proof runs only at the
+  two smallest sizes of its protocol model.
+
+Known limits of the views:
+
+- The SPEF is the flow's own extraction. Sign-off extracts again, and its mean ``clk_px`` arrival at
+  the top's registers is 414.3 ps at SS against 400.5 ps here (``clk_ring`` 607.5 against 558.8 ps,
+  run top-36s against *make handoff*), so timing on the handed-off SPEF is slightly optimistic.
+- The SRAMs have typical views only, and their layout is not in the GDS.
+- The top's LEF shows no supply pin over the block (see `Power`_).

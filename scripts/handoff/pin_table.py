@@ -110,6 +110,7 @@ def main():
     parser.add_argument("--macro", required=True)
     parser.add_argument("--tsv", help="every signal pin, one a line")
     parser.add_argument("--rst", help="a list-table of the pin groups, for the integration notes")
+    parser.add_argument("--edges", nargs="+", default=["south", "north", "west", "east"], help="edges of the table")
     args = parser.parse_args()
     try:
         size, rows = signal_pins(args.lef, args.macro)
@@ -125,7 +126,7 @@ def main():
         lines = [".. list-table::", "   :header-rows: 1", "   :widths: 10 40 8 14 28", "",
                  "   * - edge", "     - pins, in order", "     - count", "     - layers",
                  "     - position along the edge (um)"]
-        for group in ranges(rows):
+        for group in ranges([row for row in rows if row[0] in args.edges]):
             edge = group["key"][0]
             names = f"``{group['first']}``" if group["count"] == 1 else f"``{group['first']}`` to ``{group['last']}``"
             where = f"{group['low']:.3f}" if group["count"] == 1 else f"{group['low']:.3f} to {group['high']:.3f}"
