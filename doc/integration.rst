@@ -309,9 +309,9 @@ counted from the mean clock arrival above.
 
 The hand-off SDC writes each budget against the register nearest the mean arrival at that corner
 (``-reference_pin``), with the mean itself in the comment above. It sources nothing, so it reads in
-any timer that takes ``-reference_pin``. Read on the routed partition in place of the project's SDC,
-the ``func`` SDC at SS gave the same slacks within 0.3 ps on six ports (a probe on layout top-36,
-not a make target). A timer that does not can use the mean as a number: a
+any timer that takes ``-reference_pin``. Read on the routed top after its SPEF, in place of the
+project's SDC, the ``func`` SDC at SS gave the same slacks on seven ports and the same worst path (a
+probe on layout top-36, not a make target). A timer that does not can use the mean as a number: a
 ``clk_px`` input at SS must arrive within 445 ps after 400.5 ps past the pin's edge.
 
 The partition's budgets are the top's wires: 480 ps on ``mesh_*``, 700 ps on ``arb_*``, ``bc_*``,
@@ -501,8 +501,11 @@ repeats the layouts of runs top-32 and top-34.
 
 Known limits of the views:
 
-- The SPEF is the flow's own extraction. Sign-off extracts again, and its mean ``clk_px`` arrival at
-  the top's registers is 414.3 ps at SS against 400.5 ps here (``clk_ring`` 607.5 against 558.8 ps,
-  run top-36s against *make handoff*), so timing on the handed-off SPEF is slightly optimistic.
+- The SPEF is the flow's own extraction, and sign-off extracts again. Sign-off's mean arrivals at
+  the top's registers at SS are 414.3 ps on ``clk_px``, 149.8 ps on ``clk_d2d`` and 607.5 ps on
+  ``clk_ring`` (top-36s), against 400.5, 151.3 and 558.8 ps on the handed-off SPEF (*make
+  handoff*). On the handed-off SPEF the SS ``func`` SDC leaves the d2d input ``rmt_rsp_data[270]``
+  into ``u_remote.u_return.owed[6]`` 0.6 ps short of setup (a probe on layout top-36), where sign-off
+  passes it with 2.5 ps (top-36s).
 - The SRAMs have typical views only, and their layout is not in the GDS.
 - The top's LEF shows no supply pin over the block (see `Power`_).

@@ -24,11 +24,13 @@ if {$::env(LEVEL) eq "rap_port"} {
 }
 
 # CONSTRAINTS OF THE MODE
-# Read whole, drivers included, with the tree built, as the layout's sign-off reads them.
+# Read whole, drivers included, with the tree built and after the wires, as the layout's sign-off
+# reads them. Read before the wires, the SDC's own reference pins come from unloaded arrivals: on the
+# top that moved the d2d inputs' slack by 17 ps.
+read_spef $spef
 set clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $spef
 
 # MEAN ARRIVALS
 # Every clock whose arrival the SDC counts from: the mean over its registers, the register nearest
