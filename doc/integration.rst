@@ -403,13 +403,87 @@ Scan
      - 16 chains
 
 Chain ``2k+j`` of the top passes through chain ``j`` of partition ``k``, and the top's own flops are
-stitched into the same 16 chains. The final netlists hold 55,051 scan flops and 32 lockup latches
-on the 16 chains, each of which shifts a pattern from pin to pin (``make scan-sim-top`` on layout
-top-36), so a chain is about 3,441 flops and loads in about 34.4 us. A lockup latch stands wherever
-a chain passes from one clock tree to another and before each partition's scan input. The reset
-synchronizer flops keep their asynchronous reset and are left out of the chains. The partition has
-no ``scan_mode`` pin, so the reset synchronizers between the ring and px halves of every ring node
-are driven by their flops in test, not by the tester.
+stitched into the same 16 chains. A lockup latch stands wherever a chain passes from one clock tree
+to another and before each partition's scan input. The final netlists hold 55,051 scan flops and 32
+lockup latches, and every chain shifted a pattern from pin to pin in ``make scan-sim-top`` on layout
+top-36, which gave the lengths below. The longest chain loads in 34.42 us at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - chain
+     - scan flops
+     - lockup latches
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - 3,441
+     - 1
+     - inverting
+   * - 1
+     - 3,440
+     - 2
+     - non-inverting
+   * - 2
+     - 3,441
+     - 1
+     - inverting
+   * - 3
+     - 3,441
+     - 4
+     - inverting
+   * - 4
+     - 3,440
+     - 3
+     - non-inverting
+   * - 5
+     - 3,440
+     - 2
+     - non-inverting
+   * - 6
+     - 3,440
+     - 1
+     - non-inverting
+   * - 7
+     - 3,442
+     - 3
+     - non-inverting
+   * - 8
+     - 3,440
+     - 2
+     - non-inverting
+   * - 9
+     - 3,442
+     - 3
+     - non-inverting
+   * - 10
+     - 3,441
+     - 1
+     - inverting
+   * - 11
+     - 3,440
+     - 3
+     - non-inverting
+   * - 12
+     - 3,440
+     - 1
+     - non-inverting
+   * - 13
+     - 3,441
+     - 2
+     - inverting
+   * - 14
+     - 3,441
+     - 1
+     - inverting
+   * - 15
+     - 3,441
+     - 2
+     - inverting
+
+The reset synchronizer flops keep their asynchronous reset and are left out of the chains. The
+partition has no ``scan_mode`` pin, so the reset synchronizers between the ring and px halves of
+every ring node are driven by their flops in test, not by the tester.
 
 Power
 -----
@@ -423,9 +497,8 @@ The chiplet's bumps must stand on a 40 um grid of 19 columns and 4 rows centred 
 first site at x 39.276 um, y 22.620 um, VDD where column and row add up to an even number and VSS
 elsewhere. Each pair of M9 straps is centred on a bump column or midway between two. Sign-off feeds
 each net at three points 6 um apart on the M9 strap under each of its sites, 114 points a net
-(``flow/top/power_sources.toml``). The top's LEF gives VDD and VSS only as M9 pins where the straps
-meet the die edge and obstructs M9 over the whole block, so the bumps must follow this plan, not
-the LEF.
+(``flow/top/power_sources.toml``). The top's LEF gives every M9 strap as a shape of its net's pin,
+39 for each net, the full height of the die.
 
 The static IR drop is analysed at SS on the workload run's activity. In sign-off run top-36s the
 top reached 10.42% (65.6 mV) on VDD and 8.54% (53.8 mV) on VSS at the return buffer's register
@@ -508,4 +581,6 @@ Known limits of the views:
   into ``u_remote.u_return.owed[6]`` 0.6 ps short of setup (a probe on layout top-36), where sign-off
   passes it with 2.5 ps (top-36s).
 - The SRAMs have typical views only, and their layout is not in the GDS.
-- The top's LEF shows no supply pin over the block (see `Power`_).
+- The top's LEF obstructs M9 over the whole block, the supply straps included, which it also gives
+  as pin shapes (see `Power`_). A chip-level tool that lets the obstruction win over the pins finds
+  no supply pin over the block.

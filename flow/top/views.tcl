@@ -36,6 +36,24 @@ read_spef $::build_dir/6_final.spef
 
 # VIEWS
 write_timing_model -library_name rap_top_$corner -cell_name rap_top $::build_dir/views/rap_top_$corner.lib
+# SUPPLY PINS
+# The chiplet's bumps land on the M9 straps, so every strap becomes a shape of its net's pin in the
+# abstract. The database keeps only the pins where the straps meet the die edge, which left the
+# abstract without a supply pin over the block.
 if {$corner eq "SS"} {
+  foreach name {VDD VSS} {
+    set net [[ord::get_db_block] findNet $name]
+    set bterm [lindex [$net getBTerms] 0]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+          continue
+        }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $pin setPlacementStatus FIRM
+      }
+    }
+  }
   write_abstract_lef -bloat_occupied_layers $::build_dir/views/rap_top.lef
 }
