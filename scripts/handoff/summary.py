@@ -59,7 +59,8 @@ def signoff_ir(path, layout):
             raise SummaryError(f"{path}: IR item drop/{rail} reads '{found[0].get('text')}'")
         percent, limit, millivolts, where = match.groups()
         state = "met" if found[0].get("status") == "pass" else "missed"
-        rows.append((rail, f"{float(percent):.2f}% ({millivolts} mV) at {where}", f"<= {limit}%", state))
+        rows.append((rail, f"{float(percent):.2f}% ({millivolts} mV) at {where}", f"<= {limit}% in that run",
+                     state))
     return rows
 
 
