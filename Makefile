@@ -236,6 +236,7 @@ trunk-report-top: $(TOP_DIR)/trunk_report_6_final.txt
 # writes, which must have judged the layout built now.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_REPORTS := $(HANDOFF)/reports
+HANDOFF_LOGS := $(BUILD)/logs/handoff
 HANDOFF_CORNERS := SS TT FF
 SIGNOFF_TOP_REPORT := $(BUILD)/signoff/rap_top/report.json
 SIGNOFF_PORT_REPORT := $(BUILD)/signoff/rap_port/report.json
@@ -301,22 +302,22 @@ write_handoff_sdc = $(TARGETS_PYTHON) scripts/handoff/write_sdc.py --sdc constra
 
 $(HANDOFF)/rap_port/rap_port_%.sdc: $(PORT_DIR)/7_final.odb $(PORT_DIR)/7_final.spef \
     constraints/rap_port_$$(call handoff_mode,$$*).sdc flow/clock_references.tcl scripts/handoff/write_sdc.py
-	@mkdir -p $(@D) $(HANDOFF_REPORTS)
+	@mkdir -p $(@D) $(HANDOFF_REPORTS) $(HANDOFF_LOGS)
 	@echo "clock references rap_port $*"
 	@$(PORT_ENV) LEVEL=rap_port CORNER=$(call handoff_corner,$*) LIBS="$(LIBS_$(call handoff_corner,$*))" \
 	    SDC=constraints/rap_port_$(call handoff_mode,$*).sdc REFERENCES=$(HANDOFF_REPORTS)/references_rap_port_$*.tsv \
-	    $(PNR) $(PNR_FLAGS) -log $(HANDOFF_REPORTS)/references_rap_port_$*.log flow/clock_references.tcl > /dev/null \
-	    || { tail -20 $(HANDOFF_REPORTS)/references_rap_port_$*.log; exit 1; }
+	    $(PNR) $(PNR_FLAGS) -log $(HANDOFF_LOGS)/references_rap_port_$*.log flow/clock_references.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_LOGS)/references_rap_port_$*.log; exit 1; }
 	@$(call write_handoff_sdc,rap_port,$*,$@)
 
 $(HANDOFF)/rap_top/rap_top_%.sdc: $(TOP_DIR)/finish.done $(PORT_FINAL_VIEWS) \
     constraints/rap_top_$$(call handoff_mode,$$*).sdc flow/clock_references.tcl scripts/handoff/write_sdc.py
-	@mkdir -p $(@D) $(HANDOFF_REPORTS)
+	@mkdir -p $(@D) $(HANDOFF_REPORTS) $(HANDOFF_LOGS)
 	@echo "clock references rap_top $*"
 	@$(TOP_ENV) LEVEL=rap_top CORNER=$(call handoff_corner,$*) SDC=constraints/rap_top_$(call handoff_mode,$*).sdc \
 	    REFERENCES=$(HANDOFF_REPORTS)/references_rap_top_$*.tsv $(PNR) $(PNR_FLAGS) \
-	    -log $(HANDOFF_REPORTS)/references_rap_top_$*.log flow/clock_references.tcl > /dev/null \
-	    || { tail -20 $(HANDOFF_REPORTS)/references_rap_top_$*.log; exit 1; }
+	    -log $(HANDOFF_LOGS)/references_rap_top_$*.log flow/clock_references.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_LOGS)/references_rap_top_$*.log; exit 1; }
 	@$(call write_handoff_sdc,rap_top,$*,$@)
 
 # VIEWS
