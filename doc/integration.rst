@@ -556,7 +556,9 @@ repeats the layouts of runs top-32 and top-34.
 - The lookup rate over eight sets of one bank, 0.76 requests a cycle against 0.99 (top-36s).
 - The trunk, 257.9 ps and 65.5 ps spread at SS and 171.5 ps and 45.1 ps at FF against 250 ps and
   25 ps (*make handoff*, as in run top-36). The top gates' branch arrives about 60 ps before the
-  partitions', and four trunk segments run about twice the length of their pins' box.
+  partitions'. The segments from ``trunk_west_1`` to ``trunk_west`` and from ``trunk_east_1`` to
+  ``trunk_east``, whose nets run about twice the length of their pins' box, take 65.6 and 63.6 ps at
+  SS against 25 to 52 ps for every other buffer stage of the trunk (*make handoff*).
 - ``clk_px`` skew over every register, 317.3 ps at SS against 100 ps (*make handoff*). Across the
   partitions' registers alone it is 24.0 ps.
 - Flat timing across the hierarchy: func setup at SS -37.7 ps on the mesh stops' request inputs into
