@@ -996,8 +996,10 @@ selected with ``+test=NAME``.
        after a single read, an invalidation into an idle block, 13 initial response credits from
        every mesh stop but port 5's, and at each partition in turn a lone wake pulse followed by one
        response credit against the wake rule
-     - no lost transfer, gates close in idle, egress credits counted with the fan-out gate closed,
-       a response credit sent to an idle partition against the wake rule lost at its closed gate,
+     - no lost transfer, all eleven gates closed in idle (checked at the gate cells, also in the
+       sign-off's mutant and coverage runs through a second bench), egress credits counted with the
+       fan-out gate closed, a response credit sent to an idle partition against the wake rule lost at
+       its closed gate,
        at every partition the credit sent five cycles after a lone wake pulse lost and the one sent
        four cycles after taken at the last held edge (seen to fail when one partition's gate hold
        ends a cycle early or late)

@@ -2443,6 +2443,7 @@ module rap_tb;
 
   task automatic run_idle_wake();
     int          port;
+    int          gate_cells;
     int          lines_before;
     int          acks_before;
     int          returns_before;
@@ -2503,7 +2504,19 @@ module rap_tb;
       note("latency budgets not counted in cycles: the design has no request crossing or return buffer module to probe");
     end
     if (!gate_probe_bound) begin
-      note("clock gates not checked: the design has no clock control module to probe");
+      note("partition gates not checked for opening: the design has no clock control module to probe");
+    end
+    gate_cells = 0;
+    foreach (gate_cell_bound[g]) begin
+      gate_cells += gate_cell_bound[g];
+    end
+    if ($test$plusargs("gate_cells") && gate_cells != PORTS + 3) begin
+      report_error($sformatf("idle_wake: %0d of the %0d clock gate cells found, so the gates were not all checked in idle",
+                             gate_cells, PORTS + 3));
+    end else if (gate_cells == 0) begin
+      note("clock gates not checked in idle: no gate cell is probed in this build");
+    end else begin
+      note($sformatf("clock gates: %0d gate cells closed in %0d idle windows", gate_cells, gate_idle_windows));
     end
 
     // invalidations into an idle block
@@ -3456,10 +3469,6 @@ module rap_gate_probe
         report_error($sformatf("%s did not pass the edge at %0.3f ns, within three cycles after the top sampled wake, request valid, response credit or busy",
                                gate_name(g), $realtime - period_px / 2.0));
       end
-      if (gates_closed_expected && passed) begin
-        report_error($sformatf("%s passed an edge at %0.3f ns while the block is idle", gate_name(g),
-                               $realtime - period_px / 2.0));
-      end
     end
     for (int k = 4; k > 1; k--) begin
       history[k] = history[k - 1];
@@ -3469,6 +3478,59 @@ module rap_gate_probe
       history[0] = '0;
     end else begin
       history[0] = port_wake | port_req_valid | port_rsp_credit | port_busy;
+    end
+  end
+
+endmodule
+
+// Bound into the clock gate cell, whose type and instance names stay the same in the RTL, in a
+// flattened design and in the netlists, so the idle check also runs where the design has no clock
+// control module. The gate comes from the instance name.
+module rap_gate_cell_probe
+  import rap_tb_pkg::*;
+(
+  input logic gated_clk
+);
+  timeunit 1ns;
+  timeprecision 100fs;
+
+  int    gate = -1;
+  string name = "";
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 13 < path.len(); i++) begin
+      if (path.substr(i, i + 11) == "g_port_gate[" && path.getc(i + 12) >= "0" && path.getc(i + 12) <= "7"
+          && path.getc(i + 13) == "]") begin
+        gate = path.getc(i + 12) - "0";
+        name = $sformatf("clk_port[%0d]", gate);
+      end
+    end
+    for (int i = 0; i + 12 < path.len(); i++) begin
+      if (path.substr(i, i + 12) == "u_lookup_gate") begin
+        gate = PORTS;
+        name = "clk_lookup";
+      end else if (path.substr(i, i + 12) == "u_fanout_gate") begin
+        gate = PORTS + 1;
+        name = "clk_fanout";
+      end
+    end
+    for (int i = 0; i + 11 < path.len(); i++) begin
+      if (path.substr(i, i + 11) == "u_issue_gate") begin
+        gate = PORTS + 2;
+        name = "clk_issue";
+      end
+    end
+    if (gate >= 0) begin
+      gate_cell_bound[gate] = 1;
+    end
+  end
+
+  // GATES CLOSED IN IDLE
+  always @(posedge gated_clk) begin
+    if (gate >= 0 && gates_closed_expected && !gate_checks_off) begin
+      report_error($sformatf("%s passed an edge while the block is idle", name));
     end
   end
 

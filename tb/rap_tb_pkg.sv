@@ -229,6 +229,7 @@ package rap_tb_pkg;
   realtime       return_write_time [int];              // by the serial number in the line data
   bit            gate_checks_off = 0;                  // scan mode, where the trunk is scan_clk
   bit            gates_closed_expected = 0;            // idle window, no gate may pass an edge
+  bit            gate_cell_bound [PORTS + 3] = '{default: 0};  // the eleven gate cells, then lookup, fan-out, issue
   int            gate_idle_windows = 0;
 
   // Retry broadcasts that a partition's input register captured, and requests that its arbiter
