@@ -173,8 +173,13 @@ says whether a record in ``runs/`` exists.
        slot shortage (row 24).
      - medium
      - None yet. The fixed delay removes the hang of row 14, and reserving the next free way for the
-       oldest retried request was not adopted. Listed as an open weakness.
-     - ``+test=full_set_retry`` reports the largest retry count, no limit checked
+       oldest retried request was not adopted. The wait is unbounded, and it is listed as an open
+       weakness.
+     - With the probes bound, every run reports the longest retry wait, from a request's first retry
+       to its latest presentation, as ``FIGURE retry_wait_cycles``. The longest was 376 cycles in
+       ``+test=merge_claim``, and 194 cycles over the five lines of one set in
+       ``+test=full_set_retry``, whose cases with sets held full on purpose reach 5,860 (make bench,
+       seed 1, RTL of commit 7a1535f). No limit is checked.
    * - 21
      - With the macros' pins on their west edge in R0, an east bank pair placed as outer MY and inner
        R0 turns both pin edges away from their shared logic column.
@@ -298,8 +303,11 @@ says whether a record in ``runs/`` exists.
        does not move the round-robin position, so the next pick from the due set starts above the
        last slot taken from that set. Found by reading the RTL, not simulated.
      - low
-     - None yet. Listed as an open weakness.
-     - none
+     - None in the RTL, which is frozen. *Merula-RAP interface*, section Request, response and retry,
+       states the RTL's rule, so the position is not an open weakness.
+     - the fresh-pick case of ``+test=full_set_retry`` at every partition, where the order of two
+       remote requests shows the pick at the block's pins, seen to fail when every pick moves the
+       position
    * - 38
      - Synthesis built the reset synchronizer's scan-mode bypass as one gate with a redundant term, a
        path from the reset pin to the synchronized reset that ``scan_mode`` at 0 does not block in the

@@ -725,9 +725,16 @@ waits for no other event, so a retried request reaches the lookup again even whe
 pending. After the delay it needs an arbiter credit like any request. Retried requests are presented
 at most every other cycle, so one whose delay ends in the cycle after another's presentation comes
 one cycle later. When a retried request and a new request are both ready in the same cycle, the
-partition alternates between them, and several due retried requests are taken round-robin by slot:
-the next is the lowest waiting slot above the last one presented, wrapping round to slot 0. A request can be retried again when the set is still full,
-and no bound is given on the number of retries.
+partition alternates between them.
+
+A retried request whose delay has ended joins the partition's due retries, which are taken
+round-robin by slot: the next is the lowest due slot above the last slot taken from the due retries,
+wrapping round to slot 0, and after a px reset the lowest due slot. Under a ``retry_delay`` of 0, 1
+or 2, a retry captured while no other retried request of the partition is due or waiting to be
+presented goes straight to presentation without joining the due retries, and the round-robin
+position stays where it was (*Merula-RAP design review*, row 37). A request can be retried again
+when the set is still full, so no bound is given on the number of retries or on a retried request's
+wait.
 
 Outcomes where requests meet
 ----------------------------

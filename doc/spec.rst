@@ -977,7 +977,9 @@ selected with ``+test=NAME``.
      - four pending lines fill a set, their returns held and then released together, a fifth line in
        that set, ``retry_delay`` 0, 1, 16 and 255, and at 16 all 32 tracker slots of each port in
        turn filled with lines of the full set; retried slots due together behind withheld arbiter
-       credits, and groups of three and eight slots kept retrying
+       credits, groups of three and eight slots kept retrying, and at every port a retry captured
+       under ``retry_delay`` 2 with nothing due, timed to hold the pick register while two slots
+       become due
      - the fifth line is retried and then allocated with nothing else pending, at every port at
        least 32 retries counted and all 32 lines on the remote link after the set is freed (seen to
        fail when one slot of one port never becomes due), retry counters, the largest retry count
@@ -986,7 +988,9 @@ selected with ``+test=NAME``.
        the remote link within its delay and 120 cycles of its set being freed, a retry 55 cycles
        later under ``retry_delay`` 255 than under 200, the retry period one cycle longer for each
        step of ``retry_delay`` from 1 to 3, and no retried slot passed over twice (with the probes
-       bound)
+       bound); the due slot taken after that retry follows the last slot taken from the due retries
+       (the order of two remote requests); the longest retry wait as ``FIGURE retry_wait_cycles``
+       (with the probes bound, in every run, and here over the five lines of one set only)
    * - credits_zero
      - each credit held at zero in turn for a long time, at both levels
      - nothing lost or reordered, ``issue_ready`` backpressure, walk and acknowledge stalls, every

@@ -182,6 +182,24 @@ module rap_ref_model
            && !half_line;
   endfunction
 
+  // RETRY ROUND ROBIN
+  // The lowest due slot above the last slot taken from the due retries, wrapping round to slot 0. A
+  // retry presented straight from its capture is not taken from them and leaves the position, so
+  // the caller passes the last slot that was (-1 after a px reset).
+  function automatic int next_due_retry(int last_taken, logic [31:0] due);
+    for (int slot = last_taken + 1; slot < 32; slot++) begin
+      if (due[slot]) begin
+        return slot;
+      end
+    end
+    for (int slot = 0; slot < 32; slot++) begin
+      if (due[slot]) begin
+        return slot;
+      end
+    end
+    return -1;
+  endfunction
+
   function automatic void start_window();
     window_open = 1;
     window_beats = 0;

@@ -1915,6 +1915,140 @@ module rap_tb;
     slot_log_enable = 0;
   endtask
 
+  // A retry presented straight from its capture does not move the round robin (*Merula-RAP interface*,
+  // section Request, response and retry). Under a retry_delay of 255 slot 20 of the port is retried,
+  // presented again from the due slots, and allocates. Slots 4 and 21 are then retried one cycle apart,
+  // and slot 22's new request is timed so that its retry, captured under a retry_delay of 2 with
+  // nothing due, holds the pick register in the cycle in which slot 4 becomes due. Both are due when
+  // the register is free again, and the position left by slot 20 gives 21 first. A position moved by
+  // slot 22 would give 4 first. The set of slots 20, 4 and 21 is freed before they come back, so the
+  // order of their remote requests shows the pick at the block's pins, and slot 22's line stays in a
+  // set that the remote side keeps full.
+  localparam int FRESH_DELAY = 255;
+  localparam int FRESH_GAP = FRESH_DELAY - 5;           // idle cycles from slot 21's request to slot 22's
+
+  task automatic fill_set_for(int port, logic [5:0] set, logic [1:0] bank, output logic [39:0] lines [4]);
+    int requests_before;
+    requests_before = u_model.remote_requests;
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = make_line(random32(), set, bank);
+      home_line_hold[lines[i]] = 1;
+      push_request((port + 1 + i) % PORTS, lines[i], 0);
+    end
+    for (int wait_cycles = 0; wait_cycles < 400 && u_model.remote_requests < requests_before + 4; wait_cycles++) begin
+      px_cycles(1);
+    end
+    if (u_model.remote_requests != requests_before + 4) begin
+      report_error($sformatf("fresh pick at port %0d: %0d remote requests for the four lines of a full set", port,
+                             u_model.remote_requests - requests_before));
+    end
+  endtask
+
+  task automatic retry_fresh_pick_case(int port);
+    logic [5:0]  set;
+    logic [5:0]  fresh_set;
+    logic [1:0]  bank;
+    logic [39:0] set_lines [4];
+    logic [39:0] fresh_set_lines [4];
+    logic [39:0] line [32];
+    logic [31:0] retries_before;
+    logic [31:0] retries_after;
+    realtime     issued [2];
+    realtime     capture [3];
+    int          lines_before;
+    int          first;
+    int          slots [2];
+
+    slots = '{21, 4};
+    ring_write(port_hops(port), 8'h04, 32'(FRESH_DELAY));
+    set = 6'(random32());
+    bank = 2'(random32());
+    fresh_set = set + 6'd32;
+    fill_set_for(port, set, bank, set_lines);
+    fill_set_for(port, fresh_set, bank, fresh_set_lines);
+    start_slot_log();
+    ring_read(port_hops(port), 8'h10, retries_before);
+
+    // slots 0 to 19 held by the remote side, slot 20 in the full set
+    for (int slot = 0; slot <= 20; slot++) begin
+      if (slot == 20) begin
+        line[slot] = make_line(random32(), set, bank);
+      end else begin
+        line[slot] = make_line(random32(), set + 6'(slot + 1), bank);
+      end
+      home_line_hold[line[slot]] = 1;
+      push_request(port, line[slot], 0);
+    end
+    wait_queue_empty(port, "fresh pick");
+
+    // slot 4 freed and taken again, then slots 21 and 22
+    lines_before = stop_lines[port];
+    home_line_hold[line[4]] = 0;
+    wait_lines(port, lines_before + 1, 1000.0, "the line of slot 4");
+    line[4] = make_line(random32(), set, bank);
+    line[21] = make_line(random32(), set, bank);
+    line[22] = make_line(random32(), fresh_set, bank);
+    foreach (slots[i]) begin
+      home_line_hold[line[slots[i]]] = 1;
+    end
+    push_request(port, line[4], 0);
+    push_request(port, line[21], 0);
+    push_request(port, line[22], FRESH_GAP);
+
+    // the set of slots 20, 4 and 21 freed, and the short delay for slot 22's retry
+    px_cycles(40);
+    foreach (set_lines[i]) begin
+      home_line_hold[set_lines[i]] = 0;
+    end
+    ring_write(port_hops(port), 8'h04, 32'd2);
+    start_log();
+    foreach (issued[i]) begin
+      issued[i] = -1.0;
+    end
+    for (int wait_cycles = 0; wait_cycles < FRESH_DELAY + 300 && (issued[0] < 0 || issued[1] < 0); wait_cycles++) begin
+      px_cycles(1);
+      foreach (slots[i]) begin
+        foreach (u_model.request_log_line[j]) begin
+          if (issued[i] < 0 && u_model.request_log_line[j] == line[slots[i]]) begin
+            issued[i] = u_model.request_log_time[j];
+          end
+        end
+      end
+    end
+    u_model.request_log_enable = 0;
+    first = u_model.next_due_retry(20, (32'd1 << 4) | (32'd1 << 21));
+    if (issued[0] < 0 || issued[1] < 0) begin
+      report_error($sformatf("fresh pick at port %0d: no remote request for the line of slot %0d", port,
+                             issued[0] < 0 ? 21 : 4));
+    end else if ((issued[0] < issued[1] ? 21 : 4) != first) begin
+      report_error($sformatf("fresh pick at port %0d: slot %0d was presented first after the retry of slot 22 went straight to presentation, the reference model takes slot %0d",
+                             port, issued[0] < issued[1] ? 21 : 4, first));
+    end else begin
+      note($sformatf("fresh pick at port %0d: slot %0d was presented first, the round robin stayed at slot 20", port, first));
+    end
+
+    // the timing that the case needs, with the partition probed
+    if (port_probe_bound[port]) begin
+      capture[0] = capture_time(port, 4, 0);
+      capture[1] = capture_time(port, 21, 0);
+      capture[2] = capture_time(port, 22, 0);
+      if (captures_of(port, 20) < 1 || capture_time(port, 20, 0) > capture[0] || capture[0] < 0 || capture[1] < 0
+          || capture[2] < 0 || cycles_between(capture[0], capture[1]) != 1
+          || cycles_between(capture[0], capture[2]) != FRESH_DELAY - 3) begin
+        report_error($sformatf("fresh pick at port %0d: retries of slots 4, 21 and 22 captured at %0.3f, %0.3f and %0.3f ns, expected 1 and %0d cycles after the first",
+                               port, capture[0], capture[1], capture[2], FRESH_DELAY - 3));
+      end
+    end
+    ring_read(port_hops(port), 8'h10, retries_after);
+    if (retries_after - retries_before < 4) begin
+      report_error($sformatf("fresh pick at port %0d: %0d retries counted, expected at least 4", port,
+                             retries_after - retries_before));
+    end
+    ring_write(port_hops(port), 8'h04, 32'd16);
+    drain(20000.0);
+    slot_log_enable = 0;
+  endtask
+
   // The slots of the group hold lines of a full set under a retry_delay of 1, so each is retried at
   // every presentation and due again at once. Between a slot's retry and its next presentation,
   // round robin presents every other retried slot of the group at most once. A slot's first request
@@ -2260,8 +2394,17 @@ module rap_tb;
     retry_period_case();
     retry_wrap_case();
     retry_top_wrap_case();
+    for (int p = 0; p < PORTS; p++) begin
+      retry_fresh_pick_case(p);
+    end
 
-    // five lines of one set from every port, with returns coming and going
+    // Five lines of one set from every port, with returns coming and going. The run's retry wait
+    // counts from here, since the cases above hold their sets full on purpose.
+    if (port_probe_bound[0]) begin
+      note($sformatf("longest retry wait %0d cycles in the cases with held sets", retry_wait_worst));
+    end
+    retry_wait_worst = 0;
+    retry_wait_port = -1;
     set_retry_delay(3);
     line = random_line();
     line_pool.delete();
@@ -3169,6 +3312,13 @@ module rap_tb;
                    u_model.accepted_requests, u_model.responses, u_model.remote_requests, u_model.remote_returns,
                    u_model.acks, u_ring.accesses));
     $display("FIGURE cycles %0d", longint'($realtime / period_px));
+    if (port_probe_bound[0]) begin
+      if (retry_wait_port >= 0) begin
+        note($sformatf("longest retry wait %0d cycles, slot %0d of port %0d", retry_wait_worst, retry_wait_slot,
+                       retry_wait_port));
+      end
+      $display("FIGURE retry_wait_cycles %0d", retry_wait_worst);
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -3567,9 +3717,24 @@ module rap_port_probe
     end
   end
 
+  // RETRY WAIT
+  // A slot's wait starts at its first retry. A presentation after a retry is the same request again,
+  // and one with no retry since is a new request, which ends the wait.
+  realtime wait_start [32];
+  bit      retried [32];
+
+  initial begin
+    foreach (wait_start[s]) begin
+      wait_start[s] = -1.0;
+      retried[s] = 0;
+    end
+  end
+
   // Inputs are read as the edge samples them. The output register was loaded at the previous edge.
   always @(posedge clk_px) begin
     realtime now;
+    int      slot;
+    int      waited;
     now = $realtime;
     if (port >= 0 && slot_log_enable && rst_px_n === 1'b1) begin
       if (bc_valid === 1'b1 && bc_data[520] === 1'b1) begin
@@ -3577,6 +3742,34 @@ module rap_port_probe
       end
       if (arb_req_valid === 1'b1 && last_edge >= 0.0) begin
         present_log[port].push_back('{last_edge, arb_req_data[44:40], arb_req_data[39:0]});
+      end
+    end
+    if (port >= 0 && rst_px_n !== 1'b1) begin
+      foreach (wait_start[s]) begin
+        wait_start[s] = -1.0;
+        retried[s] = 0;
+      end
+    end else if (port >= 0) begin
+      if (arb_req_valid === 1'b1 && last_edge >= 0.0) begin
+        slot = int'(arb_req_data[44:40]);
+        if (retried[slot] && wait_start[slot] >= 0.0) begin
+          waited = int'((last_edge - wait_start[slot]) / period_px + 0.5);
+          if (waited > retry_wait_worst) begin
+            retry_wait_worst = waited;
+            retry_wait_port = port;
+            retry_wait_slot = slot;
+          end
+        end else begin
+          wait_start[slot] = -1.0;
+        end
+        retried[slot] = 0;
+      end
+      if (bc_valid === 1'b1 && bc_data[520] === 1'b1) begin
+        slot = int'(bc_data[516:512]);
+        if (wait_start[slot] < 0.0) begin
+          wait_start[slot] = now;
+        end
+        retried[slot] = 1;
       end
     end
     last_edge = now;

@@ -245,4 +245,9 @@ package rap_tb_pkg;
   slot_event_t   retry_log [PORTS][$];
   slot_event_t   present_log [PORTS][$];
 
+  // Longest wait of a retried request, from its first retry to its latest presentation
+  int            retry_wait_worst = 0;                 // clk_px cycles
+  int            retry_wait_port = -1;
+  int            retry_wait_slot = -1;
+
 endpackage
