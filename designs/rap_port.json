@@ -96,7 +96,7 @@
       "+test=reset_px +seed=1",
       "+test=reset_d2d +seed=1",
       "+test=reset_ring +seed=1",
-      "+test=ring_access +seed=1"
+      "+test=ring_access +seed=1 +request_carry"
     ],
     "instance": "dut.u_port0"
   },

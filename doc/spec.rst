@@ -1023,8 +1023,10 @@ selected with ``+test=NAME``.
      - configuration keeps its value or takes the written one, packet at the third edge answered
    * - ring_access
      - every register of every node, unmapped addresses, hops above 8, an access during a px reset,
-       an access while the partition's gate is closed
-     - register values and counters against the reference model, responses on time
+       an access while the partition's gate is closed; in the partition's run (``+request_carry``)
+       then 65,536 requests at port 0, the last two one at a time with the port idle around each
+     - register values and counters against the reference model, responses on time, port 0's
+       ``REQUESTS`` at 0xFFFE, 0xFFFF and 0x10000 across the carry into its upper half
 
 Each reset is tested alone, in mid-traffic, with an access in the first cycle after it ends.
 The project's own scripts measure latency (both paths against the budget tables), trunk delay and

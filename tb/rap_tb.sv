@@ -3249,6 +3249,49 @@ module rap_tb;
     px_cycles(800);
     drain(20000.0);
     check_port_counters();
+    if ($test$plusargs("request_carry")) begin
+      request_carry_phase(0);
+    end
+  endtask
+
+  // REQUESTS CARRY
+  // A counter's upper half steps on the request that takes the lower half from all ones to zero. The
+  // port's count is brought to 0xFFFE, and the next two requests are made one at a time with the port
+  // idle around each, as the counter must hold its state between events. At two lines per request at
+  // the response port, the 65,536 requests take about 131,000 cycles.
+  task automatic request_carry_phase(int port);
+    logic [31:0] value;
+    int          sent;
+    realtime     start;
+
+    home_latency_min = 4;
+    home_latency_max = 8;
+    home_error_per_mille = 0;
+    stop_configure(port, 1000, WAKE_HIGH);
+    start = $realtime;
+    while (stop_sent_since_reset[port] < 32'hFFFE - 40 && $realtime - start < 250000.0) begin
+      px_cycles(100);
+    end
+    stop_configure(port, 0, WAKE_HIGH);
+    px_cycles(20);
+    sent = stop_sent_since_reset[port];
+    note($sformatf("requests carry: port %0d sent %0d requests in %0d cycles", port, sent,
+                   cycles_between(start, $realtime)));
+    for (int i = sent; i < 32'hFFFE; i++) begin
+      push_request(port, random_line(), 0);
+    end
+    drain(20000.0);
+    ring_expect(port_hops(port), 8'h08, 32'h0000_FFFE, $sformatf("port %0d REQUESTS below the carry", port));
+    push_request(port, random_line(), 0);
+    drain(20000.0);
+    ring_expect(port_hops(port), 8'h08, 32'h0000_FFFF, $sformatf("port %0d REQUESTS with the lower half full", port));
+    push_request(port, random_line(), 0);
+    drain(20000.0);
+    ring_expect(port_hops(port), 8'h08, 32'h0001_0000, $sformatf("port %0d REQUESTS after the carry", port));
+    if (stop_sent_since_reset[port] != 32'h1_0000) begin
+      report_error($sformatf("requests carry: port %0d sent %0d requests, expected 65536", port,
+                             stop_sent_since_reset[port]));
+    end
   endtask
 
   // KNOWN CONTROL OUTPUTS
