@@ -975,15 +975,15 @@ selected with ``+test=NAME``.
      - oldest waiter only, one merged re-issue in arrival order, one live request per entry
    * - full_set_retry
      - four pending lines fill a set, their returns held and then released together, a fifth line in
-       that set, ``retry_delay`` 0, 1, 16 and 255, and at 16 all 32 tracker slots of each port in
-       turn filled with lines of the full set; retried slots due together behind withheld arbiter
+       that set, ``retry_delay`` 0, 1, 16 and 255, and all 32 tracker slots of each port in turn
+       filled with lines of the full set under 255, then 16; retried slots due together behind withheld arbiter
        credits, groups of three and eight slots kept retrying, and at every port a retry captured
        under ``retry_delay`` 2 with nothing due, timed to hold the pick register while two slots
        become due
-     - the fifth line is retried and then allocated with nothing else pending, at every port at
-       least 32 retries counted and all 32 lines on the remote link after the set is freed (seen to
-       fail when one slot of one port never becomes due), retry counters, the largest retry count
-       reported, each retry presented after exactly its delay, the round-robin order of due retries
+     - the fifth line is retried and then allocated with nothing else pending, at every port
+       exactly 32 retries counted before any slot can come back, so every slot was retried once
+       before the set is freed, and all 32 lines on the remote link after it is freed (seen to fail
+       when one slot of one port never becomes due), retry counters, each retry presented after exactly its delay, the round-robin order of due retries
        (16, 24, 8 and, across the wrap, 31, 2, 30 at the block's pins), each retried slot's line on
        the remote link within its delay and 120 cycles of its set being freed, a retry 55 cycles
        later under ``retry_delay`` 255 than under 200, the retry period one cycle longer for each
@@ -999,14 +999,15 @@ selected with ``+test=NAME``.
      - wakes low through reset, single requests with idle gaps, response credits withheld 50 cycles
        after a single read, an invalidation into an idle block, 13 initial response credits from
        every mesh stop but port 5's, and at each partition in turn a lone wake pulse followed by one
-       response credit against the wake rule
+       response credit against the wake rule; then a px reset, all 15 initial response credits
+       from every mesh stop, and at each partition eight reads with the beats' credits withheld
      - no lost transfer, all eleven gates closed in idle (checked at the gate cells, also in the
        sign-off's mutant and coverage runs through a second bench), egress credits counted with the
        fan-out gate closed, a response credit sent to an idle partition against the wake rule lost at
-       its closed gate,
-       at every partition the credit sent five cycles after a lone wake pulse lost and the one sent
-       four cycles after taken at the last held edge (seen to fail when one partition's gate hold
-       ends a cycle early or late)
+       its closed gate, at every partition the credit sent five cycles after a lone wake pulse lost
+       and the one sent four cycles after taken at the last held edge (seen to fail when one
+       partition's gate hold ends a cycle early or late), and at every partition exactly seven lines
+       on the 15 credits and the eighth after one more
    * - reset_px
      - px reset in mid-traffic with lines outstanding, invalidations in the crossing and sequencer,
        lines in the return buffer, a drain longer than the table clear

@@ -2277,6 +2277,7 @@ module rap_tb;
     int          requests_before;
     int          missing;
     int          first_missing;
+    realtime     sent;
     realtime     released;
 
     for (int port = 0; port < PORTS; port++) begin
@@ -2301,10 +2302,14 @@ module rap_tb;
                                u_model.remote_requests - requests_before));
       end
 
-      // every tracker slot retried
+      // Every tracker slot retried once. Under a retry_delay of 255 no slot comes back before that
+      // many cycles after the first request was sent, so a count read back before then is exactly
+      // one retry for each slot.
+      ring_write(port_hops(port), 8'h04, 32'd255);
       ring_read(port_hops(port), 8'h10, retries_before);
       start_log();
       slot_lines.delete();
+      sent = $realtime;
       while (slot_lines.size() < TRACKER_SLOTS) begin
         line = make_line(random32(), set, bank);
         if (!(line inside {slot_lines}) && !(line inside {lines})) begin
@@ -2315,12 +2320,17 @@ module rap_tb;
       while (stop_program[port].size() > 0) begin
         px_cycles(1);
       end
-      px_cycles(60);
+      px_cycles(40);
       ring_read(port_hops(port), 8'h10, retries_after);
-      if (retries_after - retries_before < TRACKER_SLOTS) begin
-        report_error($sformatf("retry at port %0d: the port counts %0d retries for %0d lines of a full set",
+      if (cycles_between(sent, $realtime) >= 255) begin
+        report_error($sformatf("retry at port %0d: RETRIES read %0d cycles after the first request, too late to count each slot once",
+                               port, cycles_between(sent, $realtime)));
+      end
+      if (retries_after - retries_before != TRACKER_SLOTS) begin
+        report_error($sformatf("retry at port %0d: the port counts %0d retries for %0d lines of a full set, expected one for each tracker slot",
                                port, retries_after - retries_before, TRACKER_SLOTS));
       end
+      ring_write(port_hops(port), 8'h04, 32'(delay));
 
       // set freed, every line on the link
       for (int i = 0; i < 4; i++) begin
@@ -2328,7 +2338,7 @@ module rap_tb;
       end
       released = $realtime;
       missing = TRACKER_SLOTS;
-      for (int wait_cycles = 0; wait_cycles < delay + PORT_RETRY_LIMIT && missing > 0; wait_cycles++) begin
+      for (int wait_cycles = 0; wait_cycles < 255 + delay + PORT_RETRY_LIMIT && missing > 0; wait_cycles++) begin
         px_cycles(1);
         missing = 0;
         foreach (slot_lines[i]) begin
@@ -2347,7 +2357,7 @@ module rap_tb;
           end
         end
         report_error($sformatf("retry at port %0d: %0d of %0d retried lines were not requested within %0d cycles after the full set was released, the first of them request %0d, retry_delay %0d",
-                               port, missing, TRACKER_SLOTS, delay + PORT_RETRY_LIMIT, first_missing, delay));
+                               port, missing, TRACKER_SLOTS, 255 + delay + PORT_RETRY_LIMIT, first_missing, delay));
       end else begin
         note($sformatf("retry at port %0d: %0d retries, all %0d lines requested %0d cycles after the full set was released",
                        port, retries_after - retries_before, TRACKER_SLOTS, cycles_between(released, $realtime)));
@@ -2764,6 +2774,54 @@ module rap_tb;
       end
     end
     drain(20000.0);
+
+    // A partition's credits held plus beats owed never fall below its initial credits, so a port
+    // that started with all 15 could not hold 13 with none owed for the late credit. The full count
+    // is tried after a px reset instead, with every mesh stop sending all 15 under the wake rule.
+    for (int p = 0; p < PORTS; p++) begin
+      stop_rsp_initial[p] = RSP_CREDITS_MAX;
+      stop_rsp_hold[p] = 0;
+      stop_rsp_grant[p] = 0;
+    end
+    pulse_px_reset(12);
+    wait_ready(20000.0, "after the px reset");
+    px_cycles(200);
+    for (int p = 0; p < PORTS; p++) begin
+      full_credits_case(p);
+    end
+    drain(20000.0);
+  endtask
+
+  // With the credits of its beats withheld, a port holding all 15 response credits sends seven of
+  // eight lines, and the eighth once one more credit comes.
+  task automatic full_credits_case(int port);
+    int      lines_before;
+    int      returns_before;
+    realtime start;
+
+    if (stop_rsp_given[port] != RSP_CREDITS_MAX || stop_rsp_owed[port] != 0) begin
+      report_error($sformatf("idle_wake: port %0d holds %0d response credits with %0d owed, expected all %0d",
+                             port, stop_rsp_given[port], stop_rsp_owed[port], RSP_CREDITS_MAX));
+    end
+    stop_rsp_hold[port] = 1;
+    lines_before = stop_lines[port];
+    returns_before = home_returns;
+    for (int i = 0; i < 8; i++) begin
+      push_request(port, random_line(), 0);
+    end
+    start = $realtime;
+    while (home_returns < returns_before + 8 && $realtime - start < 3000.0) begin
+      px_cycles(1);
+    end
+    px_cycles(50);
+    if (stop_lines[port] - lines_before != 7) begin
+      report_error($sformatf("idle_wake: port %0d sent %0d lines on its %0d initial response credits, expected 7",
+                             port, stop_lines[port] - lines_before, RSP_CREDITS_MAX));
+    end
+    stop_rsp_grant[port] += 1;
+    wait_lines(port, lines_before + 8, 2000.0, "the eighth line after one more credit");
+    stop_rsp_hold[port] = 0;
+    px_cycles(50);
   endtask
 
   // PX RESET ALONE
