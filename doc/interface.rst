@@ -771,6 +771,8 @@ the operation in L3 and before the operation in L2 of the same cycle.
        re-issued request's return.
    * - stream on one line, or one-bank stream over at most four sets
      - One request per cycle. L2 takes a set held in L3 or in a set image without a bank read.
+   * - new lines spread over the four banks, each a miss
+     - One request per cycle.
    * - one-bank stream over more than four sets
      - A bank pair holds four set images, so the bank is read and written for most requests and L0
        waits while the pair has no free image. The rate falls below one request per cycle, as
@@ -1173,8 +1175,9 @@ pins the return path is at most 11.0 ns from the edge that samples the second be
 Throughput targets:
 
 * The lookup accepts one request per ``clk_px`` cycle. The burst run loads 32 requests into each of
-  the eight ports behind the top's hold bit and releases them, first to one line and then as a
-  one-bank stream over four sets. It checks that the 256 requests are admitted in 255 ``clk_px``
+  the eight ports behind the top's hold bit and releases them, first to one line, then as a
+  one-bank stream over four sets, and then as 256 new lines, each in a bank drawn at random, so that
+  every request misses as in common traffic. It checks that the 256 requests are admitted in 255 ``clk_px``
   cycles, measured at the pins from the first to the last remote request that they cause with one
   ``clk_d2d`` period of slack at each end, and that REQUESTS read over the ring before and after the
   burst agrees with the requests sent.

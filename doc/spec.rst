@@ -397,7 +397,9 @@ The RTL sets these further limits:
 
 * A one-bank stream over more than four sets falls to 0.67 to 0.76 requests per cycle (section
   Set images and the write-back buffer). The burst run checks one request per cycle over four sets of
-  one bank and prints the rate over eight sets, which the sign-off goal of 0.99 holds as a listed miss.
+  one bank and for new lines over the four banks (1.001 at seed 1, make bench on the RTL of commit
+  7a1535f), and prints the rate over eight sets, which the sign-off goal of 0.99 holds as a listed
+  miss.
 * L0 takes at most one probe every two cycles.
 * The sweep after a d2d reset takes one L0 cycle per entry, so ``d2d_hold`` lasts at least 1,024
   ``clk_px`` cycles after ``sweep_start``.
@@ -958,8 +960,10 @@ selected with ``+test=NAME``.
      - every response, ``FIGURE remote_gbps`` over at least 16,384 ``clk_d2d`` cycles after warm-up,
        activity for power
    * - burst
-     - eight ports on one line, a one-bank stream over four sets, then over eight and 64 sets
-     - one request admitted per cycle for at least 256 cycles, bubbles only for a condition of the
+     - eight ports on one line, a one-bank stream over four sets, 256 new lines over the four banks,
+       then a one-bank stream over eight and 64 sets
+     - one request admitted per cycle for at least 256 cycles on one line, over four sets and over
+       the four banks (``FIGURE burst_four_banks_rate``), bubbles only for a condition of the
        stall table, nothing lost
    * - merge_claim
      - same-line requests in every cycle from four before to four after a return's claim, unmarked and

@@ -668,6 +668,8 @@ module rap_tb;
     logic [39:0] markers [PORTS];
     logic [39:0] stream [$];
     logic [39:0] line;
+    logic [5:0]  next_set [4];
+    logic [1:0]  bank;
 
     power_up();
     home_latency_min = 10;
@@ -696,6 +698,25 @@ module rap_tb;
       markers[p] = make_line(random32(), 6'(16 + p % 4), 2'd0);
     end
     burst_phase("four_sets", first_line, stream, 1, markers, 16, 1);
+
+    // 256 new lines, each bank drawn at random and each line in a set of its own bank, as in common
+    // traffic. Every request misses.
+    stream.delete();
+    foreach (next_set[b]) begin
+      next_set[b] = '0;
+    end
+    for (int i = 0; i < 256; i++) begin
+      bank = 2'(random32());
+      stream.push_back(make_line(random32(), next_set[bank], bank));
+      next_set[bank]++;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      first_line[p] = stream.pop_front();
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      markers[p] = stream.pop_front();
+    end
+    burst_phase("four_banks", first_line, stream, 30, markers, 256, 1);
 
     // One bank, eight sets, three lines a set, and each port's own line in its set. The rate is printed
     // and not checked, because a bank pair holds only four set images.
