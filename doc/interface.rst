@@ -967,7 +967,10 @@ First access after each reset:
        is taken and answered.
 
 A register access that reaches a partition while its px side is in reset (including the wait for
-``px_ready``) waits and is made after the reset ends. The top node waits only for the top's px reset,
+``px_ready``) waits and is made after the reset ends. The node's output register loads the first byte
+of its response at the eighth ``clk_ring`` edge after the edge that ends the partition's reset: the px
+reset reaches the ring half through two synchronizer flops and a hold register, the access is
+launched at the next edge, and its acknowledge returns through two flops. The top node waits only for the top's px reset,
 so its STATUS can be read while ``px_ready`` is 0. An access in progress when a px reset starts is
 made again after it ends. A read then returns the value after reset, and a write takes effect.
 

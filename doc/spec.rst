@@ -1028,9 +1028,12 @@ selected with ``+test=NAME``.
      - configuration keeps its value or takes the written one, packet at the third edge answered
    * - ring_access
      - every register of every node, unmapped addresses, hops above 8, an access during a px reset,
-       an access while the partition's gate is closed; in the partition's run (``+request_carry``)
+       an access while the partition's gate is closed, a read of each partition held through a px
+       reset of its own; in the partition's run (``+request_carry``)
        then 65,536 requests at port 0, the last two one at a time with the port idle around each
-     - register values and counters against the reference model, responses on time, port 0's
+     - register values and counters against the reference model, responses on time, each held
+       read answered at the eighth ``clk_ring`` edge after the partition's reset ends (counted from
+       the mesh stop's first request credit), port 0's
        ``REQUESTS`` at 0xFFFE, 0xFFFF and 0x10000 across the carry into its upper half
 
 Each reset is tested alone, in mid-traffic, with an access in the first cycle after it ends.

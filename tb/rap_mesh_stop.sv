@@ -136,6 +136,7 @@ module rap_mesh_stop
         if (!ready) begin
           ready = 1;
           initial_due = stop_rsp_initial[PORT];
+          stop_ready_time[PORT] = $realtime;
         end
       end
       if (rsp_valid) begin

@@ -21,6 +21,7 @@ module rap_ring_ctrl
   packet_t    received [$];
   int         accesses = 0;
   realtime    longest_access = 0;
+  realtime    frame_time = 0;      // falling edge that sampled the last packet's first byte
   bit         scan_owned = 0;      // the sequencer drives the ring on scan_clk, the monitor rests
 
   task automatic drive_byte(logic valid, logic frame, logic [7:0] data);
@@ -65,6 +66,7 @@ module rap_ring_ctrl
           end
           collecting = 1;
           collected.delete();
+          frame_time = $realtime;
         end else if (!collecting) begin
           report_error("ring: byte without a frame");
         end

@@ -239,9 +239,12 @@ module rap_tb;
     end
   end
 
+  realtime first_ring_edge;
+
   initial begin
     wait (clocks_go);
     #(phase_ring);
+    first_ring_edge = $realtime;
     forever begin
       clk_ring = 1'b1;
       #(high_time(period_ring));
@@ -3328,8 +3331,66 @@ module rap_tb;
     px_cycles(800);
     drain(20000.0);
     check_port_counters();
+    for (int p = 0; p < PORTS; p++) begin
+      held_access_case(p);
+    end
     if ($test$plusargs("request_carry")) begin
       request_carry_phase(0);
+    end
+  endtask
+
+  // ACCESS HELD THROUGH A PX RESET
+  // A read reaches the partition's ring node while the px reset holds it, and the node launches it
+  // after the partition's reset ends (E0). The px reset reaches the ring half through the two flops
+  // of its synchronizer and the hold register, and the launch takes one more edge, so the request
+  // toggles at the fourth clk_ring edge after E0. The acknowledge comes back through two flops, the
+  // response starts at the next edge and the node's output register loads its first byte at the
+  // eighth. Each node after it adds one edge. E0 is not at the pins. The partition's first request
+  // credit is registered after it, so the mesh stop samples it two clk_px edges after E0.
+  localparam int HELD_ACCESS_EDGES = 8;
+
+  function automatic longint ring_edges_until(realtime time_ns);
+    return longint'($floor((time_ns - first_ring_edge) / period_ring + 1.0e-6)) + 1;
+  endfunction
+
+  logic [31:0] held_value;
+  bit          held_done;
+
+  task automatic held_read(int port);
+    ring_read(port_hops(port), 8'h04, held_value);
+    held_done = 1;
+  endtask
+
+  task automatic held_access_case(int port);
+    realtime reset_end;
+    longint  edges;
+
+    drain(20000.0);
+    @(negedge clk_px);
+    #(STEP);
+    rst_px_n = 1'b0;
+    held_done = 0;
+    fork
+      held_read(port);
+    join_none
+    px_cycles(120);
+    rst_px_n = 1'b1;
+    while (!held_done) begin
+      px_cycles(1);
+    end
+    wait_ready(20000.0, "after a px reset with a held ring access");
+    if (held_value !== 32'h10) begin
+      report_error($sformatf("held access: port %0d CONTROL read 0x%08h through a px reset, expected 0x10", port,
+                             held_value));
+    end
+    reset_end = stop_ready_time[port] - 2.0 * period_px;
+    edges = ring_edges_until(u_ring.frame_time) - ring_edges_until(reset_end) - longint'(8 - port_hops(port));
+    if (edges != HELD_ACCESS_EDGES) begin
+      report_error($sformatf("held access: port %0d's node loaded its response to a read held through a px reset %0d clk_ring edges after the partition's reset ended, expected %0d",
+                             port, edges, HELD_ACCESS_EDGES));
+    end else begin
+      note($sformatf("held access: port %0d's node loaded its response %0d clk_ring edges after the partition's reset ended",
+                     port, edges));
     end
   endtask
 

@@ -157,6 +157,7 @@ package rap_tb_pkg;
   int            stop_rsp_given [PORTS];       // response credits that the partition holds
   int            stop_outstanding [PORTS];
   bit            stop_ready [PORTS];
+  realtime       stop_ready_time [PORTS];      // edge that sampled the first request credit
   int            stop_sent_since_reset [PORTS];
   int            stop_lines_since_reset [PORTS];
   int            stop_stray_sent [PORTS] = '{default: 0};  // stray credits driven, read by the reference model
