@@ -970,9 +970,10 @@ A register access that reaches a partition while its px side is in reset (includ
 ``px_ready``) waits and is made after the reset ends. The node's output register loads the first byte
 of its response at the eighth ``clk_ring`` edge after the edge that ends the partition's reset: the px
 reset reaches the ring half through two synchronizer flops and a hold register, the access is
-launched at the next edge, and its acknowledge returns through two flops. The top node waits only for the top's px reset,
-so its STATUS can be read while ``px_ready`` is 0. An access in progress when a px reset starts is
-made again after it ends. A read then returns the value after reset, and a write takes effect.
+launched at the next edge, and its acknowledge returns through two flops. The top node waits only
+for the top's px reset, so its STATUS can be read while ``px_ready`` is 0. An access in progress when
+a px reset starts is made again after it ends. A read then returns the value after reset, and a
+write takes effect.
 
 Register ring
 -------------
@@ -1180,10 +1181,10 @@ Throughput targets:
 * The lookup accepts one request per ``clk_px`` cycle. The burst run loads 32 requests into each of
   the eight ports behind the top's hold bit and releases them, first to one line, then as a
   one-bank stream over four sets, and then as 256 new lines, each in a bank drawn at random, so that
-  every request misses as in common traffic. It checks that the 256 requests are admitted in 255 ``clk_px``
-  cycles, measured at the pins from the first to the last remote request that they cause with one
-  ``clk_d2d`` period of slack at each end, and that REQUESTS read over the ring before and after the
-  burst agrees with the requests sent.
+  every request misses as in common traffic. It checks that the 256 requests are admitted in 255
+  ``clk_px`` cycles, measured at the pins from the first to the last remote request that they cause
+  with one ``clk_d2d`` period of slack at each end, and that REQUESTS read over the ring before and
+  after the burst agrees with the requests sent.
 * The same stream over eight sets of one bank has the goal of one request per cycle, which the run
   prints as ``FIGURE burst_eight_sets_rate`` and does not check. The RTL misses it at 0.758 to 0.760
   requests per cycle (burst run, seeds 1 to 3, RTL of commit f84b5b0), because a bank pair holds only

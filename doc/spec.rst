@@ -980,14 +980,15 @@ selected with ``+test=NAME``.
    * - full_set_retry
      - four pending lines fill a set, their returns held and then released together, a fifth line in
        that set, ``retry_delay`` 0, 1, 16 and 255, and all 32 tracker slots of each port in turn
-       filled with lines of the full set under 255, then 16; retried slots due together behind withheld arbiter
-       credits, groups of three and eight slots kept retrying, and at every port a retry captured
-       under ``retry_delay`` 2 with nothing due, timed to hold the pick register while two slots
-       become due
+       filled with lines of the full set under 255, then 16; retried slots due together behind
+       withheld arbiter credits, groups of three and eight slots kept retrying, and at every port a
+       retry captured under ``retry_delay`` 2 with nothing due, timed to hold the pick register while
+       two slots become due
      - the fifth line is retried and then allocated with nothing else pending, at every port
        exactly 32 retries counted before any slot can come back, so every slot was retried once
        before the set is freed, and all 32 lines on the remote link after it is freed (seen to fail
-       when one slot of one port never becomes due), retry counters, each retry presented after exactly its delay, the round-robin order of due retries
+       when one slot of one port never becomes due, and when one slot is retried twice), retry
+       counters, each retry presented after exactly its delay, the round-robin order of due retries
        (16, 24, 8 and, across the wrap, 31, 2, 30 at the block's pins), each retried slot's line on
        the remote link within its delay and 120 cycles of its set being freed, a retry 55 cycles
        later under ``retry_delay`` 255 than under 200, the retry period one cycle longer for each
@@ -1029,12 +1030,12 @@ selected with ``+test=NAME``.
    * - ring_access
      - every register of every node, unmapped addresses, hops above 8, an access during a px reset,
        an access while the partition's gate is closed, a read of each partition held through a px
-       reset of its own; in the partition's run (``+request_carry``)
-       then 65,536 requests at port 0, the last two one at a time with the port idle around each
+       reset of its own; in the partition's run (``+request_carry``) then 65,536 requests at port 0,
+       the last two one at a time with the port idle around each
      - register values and counters against the reference model, responses on time, each held
        read answered at the eighth ``clk_ring`` edge after the partition's reset ends (counted from
-       the mesh stop's first request credit), port 0's
-       ``REQUESTS`` at 0xFFFE, 0xFFFF and 0x10000 across the carry into its upper half
+       the mesh stop's first request credit), port 0's ``REQUESTS`` at 0xFFFE, 0xFFFF and 0x10000
+       across the carry into its upper half
 
 Each reset is tested alone, in mid-traffic, with an access in the first cycle after it ends.
 The project's own scripts measure latency (both paths against the budget tables), trunk delay and
