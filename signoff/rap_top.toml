@@ -190,12 +190,11 @@ reason = "chain ends of the partitions, used only in mode shift"
 figure = "bench_burst_eight_sets_rate"   # FIGURE burst_eight_sets_rate of the burst run
 min = 0.99
 
-
 # GATES IN IDLE
 # The main bench may not reach inside the design, and the mutants' flattened copy of it has no clock
-# control module to bind to. This bench adds the idle check of the regional clock gates, bound into
-# the gate cell, whose type and instance names stay the same in every form of the design, so a gate
-# held open fails a run here.
+# control module to bind to, though it keeps the gate cells with their instance names. This bench
+# adds the idle check of the regional clock gates, bound into the gate cell, so a gate held open fails
+# a run here.
 [[extra_bench]]
 top = "rap_tb"
 files = ["tb/rap_tb_pkg.sv", "tb/rap_mesh_stop.sv", "tb/rap_remote_home.sv", "tb/rap_ring_ctrl.sv",

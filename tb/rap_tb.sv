@@ -3816,9 +3816,10 @@ module rap_gate_probe
 
 endmodule
 
-// Bound into the clock gate cell, whose type and instance names stay the same in the RTL, in a
-// flattened design and in the netlists, so the idle check also runs where the design has no clock
-// control module. The gate comes from the instance name.
+// Bound into the clock gate cell, which keeps its type and instance name in the RTL and in a design
+// flattened down to cells, so the idle check also runs where the design has no clock control module.
+// The gate comes from the instance name. A netlist flattened into primitives has no cell to bind to,
+// and +gate_cells then fails the run.
 module rap_gate_cell_probe
   import rap_tb_pkg::*;
 (
