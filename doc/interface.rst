@@ -725,9 +725,16 @@ waits for no other event, so a retried request reaches the lookup again even whe
 pending. After the delay it needs an arbiter credit like any request. Retried requests are presented
 at most every other cycle, so one whose delay ends in the cycle after another's presentation comes
 one cycle later. When a retried request and a new request are both ready in the same cycle, the
-partition alternates between them, and several due retried requests are taken round-robin by slot:
-the next is the lowest waiting slot above the last one presented, wrapping round to slot 0. A request can be retried again when the set is still full,
-and no bound is given on the number of retries.
+partition alternates between them.
+
+A retried request whose delay has ended joins the partition's due retries, which are taken
+round-robin by slot: the next is the lowest due slot above the last slot taken from the due retries,
+wrapping round to slot 0, and after a px reset the lowest due slot. Under a ``retry_delay`` of 0, 1
+or 2, a retry captured while no other retried request of the partition is due or waiting to be
+presented goes straight to presentation without joining the due retries, and the round-robin
+position stays where it was (*Merula-RAP design review*, row 37). A request can be retried again
+when the set is still full, so no bound is given on the number of retries or on a retried request's
+wait.
 
 Outcomes where requests meet
 ----------------------------
@@ -764,6 +771,8 @@ the operation in L3 and before the operation in L2 of the same cycle.
        re-issued request's return.
    * - stream on one line, or one-bank stream over at most four sets
      - One request per cycle. L2 takes a set held in L3 or in a set image without a bank read.
+   * - new lines spread over the four banks, each a miss
+     - One request per cycle.
    * - one-bank stream over more than four sets
      - A bank pair holds four set images, so the bank is read and written for most requests and L0
        waits while the pair has no free image. The rate falls below one request per cycle, as
@@ -958,9 +967,13 @@ First access after each reset:
        is taken and answered.
 
 A register access that reaches a partition while its px side is in reset (including the wait for
-``px_ready``) waits and is made after the reset ends. The top node waits only for the top's px reset,
-so its STATUS can be read while ``px_ready`` is 0. An access in progress when a px reset starts is
-made again after it ends. A read then returns the value after reset, and a write takes effect.
+``px_ready``) waits and is made after the reset ends. The node's output register loads the first byte
+of its response at the eighth ``clk_ring`` edge after the edge that ends the partition's reset: the px
+reset reaches the ring half through two synchronizer flops and a hold register, the access is
+launched at the next edge, and its acknowledge returns through two flops. The top node waits only
+for the top's px reset, so its STATUS can be read while ``px_ready`` is 0. An access in progress when
+a px reset starts is made again after it ends. A read then returns the value after reset, and a
+write takes effect.
 
 Register ring
 -------------
@@ -1166,11 +1179,12 @@ pins the return path is at most 11.0 ns from the edge that samples the second be
 Throughput targets:
 
 * The lookup accepts one request per ``clk_px`` cycle. The burst run loads 32 requests into each of
-  the eight ports behind the top's hold bit and releases them, first to one line and then as a
-  one-bank stream over four sets. It checks that the 256 requests are admitted in 255 ``clk_px``
-  cycles, measured at the pins from the first to the last remote request that they cause with one
-  ``clk_d2d`` period of slack at each end, and that REQUESTS read over the ring before and after the
-  burst agrees with the requests sent.
+  the eight ports behind the top's hold bit and releases them, first to one line, then as a
+  one-bank stream over four sets, and then as 256 new lines, each in a bank drawn at random, so that
+  every request misses as in common traffic. It checks that the 256 requests are admitted in 255
+  ``clk_px`` cycles, measured at the pins from the first to the last remote request that they cause
+  with one ``clk_d2d`` period of slack at each end, and that REQUESTS read over the ring before and
+  after the burst agrees with the requests sent.
 * The same stream over eight sets of one bank has the goal of one request per cycle, which the run
   prints as ``FIGURE burst_eight_sets_rate`` and does not check. The RTL misses it at 0.758 to 0.760
   requests per cycle (burst run, seeds 1 to 3, RTL of commit f84b5b0), because a bank pair holds only

@@ -397,7 +397,9 @@ The RTL sets these further limits:
 
 * A one-bank stream over more than four sets falls to 0.67 to 0.76 requests per cycle (section
   Set images and the write-back buffer). The burst run checks one request per cycle over four sets of
-  one bank and prints the rate over eight sets, which the sign-off goal of 0.99 holds as a listed miss.
+  one bank and for new lines over the four banks (1.001 at seed 1, make bench on the RTL of commit
+  7a1535f), and prints the rate over eight sets, which the sign-off goal of 0.99 holds as a listed
+  miss.
 * L0 takes at most one probe every two cycles.
 * The sweep after a d2d reset takes one L0 cycle per entry, so ``d2d_hold`` lasts at least 1,024
   ``clk_px`` cycles after ``sweep_start``.
@@ -958,8 +960,10 @@ selected with ``+test=NAME``.
      - every response, ``FIGURE remote_gbps`` over at least 16,384 ``clk_d2d`` cycles after warm-up,
        activity for power
    * - burst
-     - eight ports on one line, a one-bank stream over four sets, then over eight and 64 sets
-     - one request admitted per cycle for at least 256 cycles, bubbles only for a condition of the
+     - eight ports on one line, a one-bank stream over four sets, 256 new lines over the four banks,
+       then a one-bank stream over eight and 64 sets
+     - one request admitted per cycle for at least 256 cycles on one line, over four sets and over
+       the four banks (``FIGURE burst_four_banks_rate``), bubbles only for a condition of the
        stall table, nothing lost
    * - merge_claim
      - same-line requests in every cycle from four before to four after a return's claim, unmarked and
@@ -975,18 +979,23 @@ selected with ``+test=NAME``.
      - oldest waiter only, one merged re-issue in arrival order, one live request per entry
    * - full_set_retry
      - four pending lines fill a set, their returns held and then released together, a fifth line in
-       that set, ``retry_delay`` 0, 1, 16 and 255, and at 16 all 32 tracker slots of each port in
-       turn filled with lines of the full set; retried slots due together behind withheld arbiter
-       credits, and groups of three and eight slots kept retrying
-     - the fifth line is retried and then allocated with nothing else pending, at every port at
-       least 32 retries counted and all 32 lines on the remote link after the set is freed (seen to
-       fail when one slot of one port never becomes due), retry counters, the largest retry count
-       reported, each retry presented after exactly its delay, the round-robin order of due retries
+       that set, ``retry_delay`` 0, 1, 16 and 255, and all 32 tracker slots of each port in turn
+       filled with lines of the full set under 255, then 16; retried slots due together behind
+       withheld arbiter credits, groups of three and eight slots kept retrying, and at every port a
+       retry captured under ``retry_delay`` 2 with nothing due, timed to hold the pick register while
+       two slots become due
+     - the fifth line is retried and then allocated with nothing else pending, at every port
+       exactly 32 retries counted before any slot can come back, so every slot was retried once
+       before the set is freed, and all 32 lines on the remote link after it is freed (seen to fail
+       when one slot of one port never becomes due, and when one slot is retried twice), retry
+       counters, each retry presented after exactly its delay, the round-robin order of due retries
        (16, 24, 8 and, across the wrap, 31, 2, 30 at the block's pins), each retried slot's line on
        the remote link within its delay and 120 cycles of its set being freed, a retry 55 cycles
        later under ``retry_delay`` 255 than under 200, the retry period one cycle longer for each
        step of ``retry_delay`` from 1 to 3, and no retried slot passed over twice (with the probes
-       bound)
+       bound); the due slot taken after that retry follows the last slot taken from the due retries
+       (the order of two remote requests); the longest retry wait as ``FIGURE retry_wait_cycles``
+       (with the probes bound, in every run, and here over the five lines of one set only)
    * - credits_zero
      - each credit held at zero in turn for a long time, at both levels
      - nothing lost or reordered, ``issue_ready`` backpressure, walk and acknowledge stalls, every
@@ -995,12 +1004,15 @@ selected with ``+test=NAME``.
      - wakes low through reset, single requests with idle gaps, response credits withheld 50 cycles
        after a single read, an invalidation into an idle block, 13 initial response credits from
        every mesh stop but port 5's, and at each partition in turn a lone wake pulse followed by one
-       response credit against the wake rule
-     - no lost transfer, gates close in idle, egress credits counted with the fan-out gate closed,
-       a response credit sent to an idle partition against the wake rule lost at its closed gate,
-       at every partition the credit sent five cycles after a lone wake pulse lost and the one sent
-       four cycles after taken at the last held edge (seen to fail when one partition's gate hold
-       ends a cycle early or late)
+       response credit against the wake rule; then a px reset, all 15 initial response credits
+       from every mesh stop, and at each partition eight reads with the beats' credits withheld
+     - no lost transfer, all eleven gates closed in idle (checked at the gate cells, also in the
+       sign-off's mutant and coverage runs through a second bench), egress credits counted with the
+       fan-out gate closed, a response credit sent to an idle partition against the wake rule lost at
+       its closed gate, at every partition the credit sent five cycles after a lone wake pulse lost
+       and the one sent four cycles after taken at the last held edge (seen to fail when one
+       partition's gate hold ends a cycle early or late), and at every partition exactly seven lines
+       on the 15 credits and the eighth after one more
    * - reset_px
      - px reset in mid-traffic with lines outstanding, invalidations in the crossing and sequencer,
        lines in the return buffer, a drain longer than the table clear
@@ -1017,8 +1029,13 @@ selected with ``+test=NAME``.
      - configuration keeps its value or takes the written one, packet at the third edge answered
    * - ring_access
      - every register of every node, unmapped addresses, hops above 8, an access during a px reset,
-       an access while the partition's gate is closed
-     - register values and counters against the reference model, responses on time
+       an access while the partition's gate is closed, a read of each partition held through a px
+       reset of its own; in the partition's run (``+request_carry``) then 65,536 requests at port 0,
+       the last two one at a time with the port idle around each
+     - register values and counters against the reference model, responses on time, each held
+       read answered at the eighth ``clk_ring`` edge after the partition's reset ends (counted from
+       the mesh stop's first request credit), port 0's ``REQUESTS`` at 0xFFFE, 0xFFFF and 0x10000
+       across the carry into its upper half
 
 Each reset is tested alone, in mid-traffic, with an access in the first cycle after it ends.
 The project's own scripts measure latency (both paths against the budget tables), trunk delay and

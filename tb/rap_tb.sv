@@ -239,9 +239,12 @@ module rap_tb;
     end
   end
 
+  realtime first_ring_edge;
+
   initial begin
     wait (clocks_go);
     #(phase_ring);
+    first_ring_edge = $realtime;
     forever begin
       clk_ring = 1'b1;
       #(high_time(period_ring));
@@ -668,6 +671,8 @@ module rap_tb;
     logic [39:0] markers [PORTS];
     logic [39:0] stream [$];
     logic [39:0] line;
+    logic [5:0]  next_set [4];
+    logic [1:0]  bank;
 
     power_up();
     home_latency_min = 10;
@@ -696,6 +701,25 @@ module rap_tb;
       markers[p] = make_line(random32(), 6'(16 + p % 4), 2'd0);
     end
     burst_phase("four_sets", first_line, stream, 1, markers, 16, 1);
+
+    // 256 new lines, each bank drawn at random and each line in a set of its own bank, as in common
+    // traffic. Every request misses.
+    stream.delete();
+    foreach (next_set[b]) begin
+      next_set[b] = '0;
+    end
+    for (int i = 0; i < 256; i++) begin
+      bank = 2'(random32());
+      stream.push_back(make_line(random32(), next_set[bank], bank));
+      next_set[bank]++;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      first_line[p] = stream.pop_front();
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      markers[p] = stream.pop_front();
+    end
+    burst_phase("four_banks", first_line, stream, 30, markers, 256, 1);
 
     // One bank, eight sets, three lines a set, and each port's own line in its set. The rate is printed
     // and not checked, because a bank pair holds only four set images.
@@ -1915,6 +1939,140 @@ module rap_tb;
     slot_log_enable = 0;
   endtask
 
+  // A retry presented straight from its capture does not move the round robin (*Merula-RAP interface*,
+  // section Request, response and retry). Under a retry_delay of 255 slot 20 of the port is retried,
+  // presented again from the due slots, and allocates. Slots 4 and 21 are then retried one cycle apart,
+  // and slot 22's new request is timed so that its retry, captured under a retry_delay of 2 with
+  // nothing due, holds the pick register in the cycle in which slot 4 becomes due. Both are due when
+  // the register is free again, and the position left by slot 20 gives 21 first. A position moved by
+  // slot 22 would give 4 first. The set of slots 20, 4 and 21 is freed before they come back, so the
+  // order of their remote requests shows the pick at the block's pins, and slot 22's line stays in a
+  // set that the remote side keeps full.
+  localparam int FRESH_DELAY = 255;
+  localparam int FRESH_GAP = FRESH_DELAY - 5;           // idle cycles from slot 21's request to slot 22's
+
+  task automatic fill_set_for(int port, logic [5:0] set, logic [1:0] bank, output logic [39:0] lines [4]);
+    int requests_before;
+    requests_before = u_model.remote_requests;
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = make_line(random32(), set, bank);
+      home_line_hold[lines[i]] = 1;
+      push_request((port + 1 + i) % PORTS, lines[i], 0);
+    end
+    for (int wait_cycles = 0; wait_cycles < 400 && u_model.remote_requests < requests_before + 4; wait_cycles++) begin
+      px_cycles(1);
+    end
+    if (u_model.remote_requests != requests_before + 4) begin
+      report_error($sformatf("fresh pick at port %0d: %0d remote requests for the four lines of a full set", port,
+                             u_model.remote_requests - requests_before));
+    end
+  endtask
+
+  task automatic retry_fresh_pick_case(int port);
+    logic [5:0]  set;
+    logic [5:0]  fresh_set;
+    logic [1:0]  bank;
+    logic [39:0] set_lines [4];
+    logic [39:0] fresh_set_lines [4];
+    logic [39:0] line [32];
+    logic [31:0] retries_before;
+    logic [31:0] retries_after;
+    realtime     issued [2];
+    realtime     capture [3];
+    int          lines_before;
+    int          first;
+    int          slots [2];
+
+    slots = '{21, 4};
+    ring_write(port_hops(port), 8'h04, 32'(FRESH_DELAY));
+    set = 6'(random32());
+    bank = 2'(random32());
+    fresh_set = set + 6'd32;
+    fill_set_for(port, set, bank, set_lines);
+    fill_set_for(port, fresh_set, bank, fresh_set_lines);
+    start_slot_log();
+    ring_read(port_hops(port), 8'h10, retries_before);
+
+    // slots 0 to 19 held by the remote side, slot 20 in the full set
+    for (int slot = 0; slot <= 20; slot++) begin
+      if (slot == 20) begin
+        line[slot] = make_line(random32(), set, bank);
+      end else begin
+        line[slot] = make_line(random32(), set + 6'(slot + 1), bank);
+      end
+      home_line_hold[line[slot]] = 1;
+      push_request(port, line[slot], 0);
+    end
+    wait_queue_empty(port, "fresh pick");
+
+    // slot 4 freed and taken again, then slots 21 and 22
+    lines_before = stop_lines[port];
+    home_line_hold[line[4]] = 0;
+    wait_lines(port, lines_before + 1, 1000.0, "the line of slot 4");
+    line[4] = make_line(random32(), set, bank);
+    line[21] = make_line(random32(), set, bank);
+    line[22] = make_line(random32(), fresh_set, bank);
+    foreach (slots[i]) begin
+      home_line_hold[line[slots[i]]] = 1;
+    end
+    push_request(port, line[4], 0);
+    push_request(port, line[21], 0);
+    push_request(port, line[22], FRESH_GAP);
+
+    // the set of slots 20, 4 and 21 freed, and the short delay for slot 22's retry
+    px_cycles(40);
+    foreach (set_lines[i]) begin
+      home_line_hold[set_lines[i]] = 0;
+    end
+    ring_write(port_hops(port), 8'h04, 32'd2);
+    start_log();
+    foreach (issued[i]) begin
+      issued[i] = -1.0;
+    end
+    for (int wait_cycles = 0; wait_cycles < FRESH_DELAY + 300 && (issued[0] < 0 || issued[1] < 0); wait_cycles++) begin
+      px_cycles(1);
+      foreach (slots[i]) begin
+        foreach (u_model.request_log_line[j]) begin
+          if (issued[i] < 0 && u_model.request_log_line[j] == line[slots[i]]) begin
+            issued[i] = u_model.request_log_time[j];
+          end
+        end
+      end
+    end
+    u_model.request_log_enable = 0;
+    first = u_model.next_due_retry(20, (32'd1 << 4) | (32'd1 << 21));
+    if (issued[0] < 0 || issued[1] < 0) begin
+      report_error($sformatf("fresh pick at port %0d: no remote request for the line of slot %0d", port,
+                             issued[0] < 0 ? 21 : 4));
+    end else if ((issued[0] < issued[1] ? 21 : 4) != first) begin
+      report_error($sformatf("fresh pick at port %0d: slot %0d was presented first after the retry of slot 22 went straight to presentation, the reference model takes slot %0d",
+                             port, issued[0] < issued[1] ? 21 : 4, first));
+    end else begin
+      note($sformatf("fresh pick at port %0d: slot %0d was presented first, the round robin stayed at slot 20", port, first));
+    end
+
+    // the timing that the case needs, with the partition probed
+    if (port_probe_bound[port]) begin
+      capture[0] = capture_time(port, 4, 0);
+      capture[1] = capture_time(port, 21, 0);
+      capture[2] = capture_time(port, 22, 0);
+      if (captures_of(port, 20) < 1 || capture_time(port, 20, 0) > capture[0] || capture[0] < 0 || capture[1] < 0
+          || capture[2] < 0 || cycles_between(capture[0], capture[1]) != 1
+          || cycles_between(capture[0], capture[2]) != FRESH_DELAY - 3) begin
+        report_error($sformatf("fresh pick at port %0d: retries of slots 4, 21 and 22 captured at %0.3f, %0.3f and %0.3f ns, expected 1 and %0d cycles after the first",
+                               port, capture[0], capture[1], capture[2], FRESH_DELAY - 3));
+      end
+    end
+    ring_read(port_hops(port), 8'h10, retries_after);
+    if (retries_after - retries_before < 4) begin
+      report_error($sformatf("fresh pick at port %0d: %0d retries counted, expected at least 4", port,
+                             retries_after - retries_before));
+    end
+    ring_write(port_hops(port), 8'h04, 32'd16);
+    drain(20000.0);
+    slot_log_enable = 0;
+  endtask
+
   // The slots of the group hold lines of a full set under a retry_delay of 1, so each is retried at
   // every presentation and due again at once. Between a slot's retry and its next presentation,
   // round robin presents every other retried slot of the group at most once. A slot's first request
@@ -2143,6 +2301,7 @@ module rap_tb;
     int          requests_before;
     int          missing;
     int          first_missing;
+    realtime     sent;
     realtime     released;
 
     for (int port = 0; port < PORTS; port++) begin
@@ -2167,10 +2326,14 @@ module rap_tb;
                                u_model.remote_requests - requests_before));
       end
 
-      // every tracker slot retried
+      // Every tracker slot retried once. Under a retry_delay of 255 no slot comes back before that
+      // many cycles after the first request was sent, so a count read back before then is exactly
+      // one retry for each slot.
+      ring_write(port_hops(port), 8'h04, 32'd255);
       ring_read(port_hops(port), 8'h10, retries_before);
       start_log();
       slot_lines.delete();
+      sent = $realtime;
       while (slot_lines.size() < TRACKER_SLOTS) begin
         line = make_line(random32(), set, bank);
         if (!(line inside {slot_lines}) && !(line inside {lines})) begin
@@ -2181,12 +2344,17 @@ module rap_tb;
       while (stop_program[port].size() > 0) begin
         px_cycles(1);
       end
-      px_cycles(60);
+      px_cycles(40);
       ring_read(port_hops(port), 8'h10, retries_after);
-      if (retries_after - retries_before < TRACKER_SLOTS) begin
-        report_error($sformatf("retry at port %0d: the port counts %0d retries for %0d lines of a full set",
+      if (cycles_between(sent, $realtime) >= 255) begin
+        report_error($sformatf("retry at port %0d: RETRIES read %0d cycles after the first request, too late to count each slot once",
+                               port, cycles_between(sent, $realtime)));
+      end
+      if (retries_after - retries_before != TRACKER_SLOTS) begin
+        report_error($sformatf("retry at port %0d: the port counts %0d retries for %0d lines of a full set, expected one for each tracker slot",
                                port, retries_after - retries_before, TRACKER_SLOTS));
       end
+      ring_write(port_hops(port), 8'h04, 32'(delay));
 
       // set freed, every line on the link
       for (int i = 0; i < 4; i++) begin
@@ -2194,7 +2362,7 @@ module rap_tb;
       end
       released = $realtime;
       missing = TRACKER_SLOTS;
-      for (int wait_cycles = 0; wait_cycles < delay + PORT_RETRY_LIMIT && missing > 0; wait_cycles++) begin
+      for (int wait_cycles = 0; wait_cycles < 255 + delay + PORT_RETRY_LIMIT && missing > 0; wait_cycles++) begin
         px_cycles(1);
         missing = 0;
         foreach (slot_lines[i]) begin
@@ -2213,7 +2381,7 @@ module rap_tb;
           end
         end
         report_error($sformatf("retry at port %0d: %0d of %0d retried lines were not requested within %0d cycles after the full set was released, the first of them request %0d, retry_delay %0d",
-                               port, missing, TRACKER_SLOTS, delay + PORT_RETRY_LIMIT, first_missing, delay));
+                               port, missing, TRACKER_SLOTS, 255 + delay + PORT_RETRY_LIMIT, first_missing, delay));
       end else begin
         note($sformatf("retry at port %0d: %0d retries, all %0d lines requested %0d cycles after the full set was released",
                        port, retries_after - retries_before, TRACKER_SLOTS, cycles_between(released, $realtime)));
@@ -2260,8 +2428,17 @@ module rap_tb;
     retry_period_case();
     retry_wrap_case();
     retry_top_wrap_case();
+    for (int p = 0; p < PORTS; p++) begin
+      retry_fresh_pick_case(p);
+    end
 
-    // five lines of one set from every port, with returns coming and going
+    // Five lines of one set from every port, with returns coming and going. The run's retry wait
+    // counts from here, since the cases above hold their sets full on purpose.
+    if (port_probe_bound[0]) begin
+      note($sformatf("longest retry wait %0d cycles in the cases with held sets", retry_wait_worst));
+    end
+    retry_wait_worst = 0;
+    retry_wait_port = -1;
     set_retry_delay(3);
     line = random_line();
     line_pool.delete();
@@ -2443,6 +2620,7 @@ module rap_tb;
 
   task automatic run_idle_wake();
     int          port;
+    int          gate_cells;
     int          lines_before;
     int          acks_before;
     int          returns_before;
@@ -2503,7 +2681,19 @@ module rap_tb;
       note("latency budgets not counted in cycles: the design has no request crossing or return buffer module to probe");
     end
     if (!gate_probe_bound) begin
-      note("clock gates not checked: the design has no clock control module to probe");
+      note("partition gates not checked for opening: the design has no clock control module to probe");
+    end
+    gate_cells = 0;
+    foreach (gate_cell_bound[g]) begin
+      gate_cells += gate_cell_bound[g];
+    end
+    if ($test$plusargs("gate_cells") && gate_cells != PORTS + 3) begin
+      report_error($sformatf("idle_wake: %0d of the %0d clock gate cells found, so the gates were not all checked in idle",
+                             gate_cells, PORTS + 3));
+    end else if (gate_cells == 0) begin
+      note("clock gates not checked in idle: no gate cell is probed in this build");
+    end else begin
+      note($sformatf("clock gates: %0d gate cells closed in %0d idle windows", gate_cells, gate_idle_windows));
     end
 
     // invalidations into an idle block
@@ -2608,6 +2798,54 @@ module rap_tb;
       end
     end
     drain(20000.0);
+
+    // A partition's credits held plus beats owed never fall below its initial credits, so a port
+    // that started with all 15 could not hold 13 with none owed for the late credit. The full count
+    // is tried after a px reset instead, with every mesh stop sending all 15 under the wake rule.
+    for (int p = 0; p < PORTS; p++) begin
+      stop_rsp_initial[p] = RSP_CREDITS_MAX;
+      stop_rsp_hold[p] = 0;
+      stop_rsp_grant[p] = 0;
+    end
+    pulse_px_reset(12);
+    wait_ready(20000.0, "after the px reset");
+    px_cycles(200);
+    for (int p = 0; p < PORTS; p++) begin
+      full_credits_case(p);
+    end
+    drain(20000.0);
+  endtask
+
+  // With the credits of its beats withheld, a port holding all 15 response credits sends seven of
+  // eight lines, and the eighth once one more credit comes.
+  task automatic full_credits_case(int port);
+    int      lines_before;
+    int      returns_before;
+    realtime start;
+
+    if (stop_rsp_given[port] != RSP_CREDITS_MAX || stop_rsp_owed[port] != 0) begin
+      report_error($sformatf("idle_wake: port %0d holds %0d response credits with %0d owed, expected all %0d",
+                             port, stop_rsp_given[port], stop_rsp_owed[port], RSP_CREDITS_MAX));
+    end
+    stop_rsp_hold[port] = 1;
+    lines_before = stop_lines[port];
+    returns_before = home_returns;
+    for (int i = 0; i < 8; i++) begin
+      push_request(port, random_line(), 0);
+    end
+    start = $realtime;
+    while (home_returns < returns_before + 8 && $realtime - start < 3000.0) begin
+      px_cycles(1);
+    end
+    px_cycles(50);
+    if (stop_lines[port] - lines_before != 7) begin
+      report_error($sformatf("idle_wake: port %0d sent %0d lines on its %0d initial response credits, expected 7",
+                             port, stop_lines[port] - lines_before, RSP_CREDITS_MAX));
+    end
+    stop_rsp_grant[port] += 1;
+    wait_lines(port, lines_before + 8, 2000.0, "the eighth line after one more credit");
+    stop_rsp_hold[port] = 0;
+    px_cycles(50);
   endtask
 
   // PX RESET ALONE
@@ -3093,6 +3331,107 @@ module rap_tb;
     px_cycles(800);
     drain(20000.0);
     check_port_counters();
+    for (int p = 0; p < PORTS; p++) begin
+      held_access_case(p);
+    end
+    if ($test$plusargs("request_carry")) begin
+      request_carry_phase(0);
+    end
+  endtask
+
+  // ACCESS HELD THROUGH A PX RESET
+  // A read reaches the partition's ring node while the px reset holds it, and the node launches it
+  // after the partition's reset ends (E0). The px reset reaches the ring half through the two flops
+  // of its synchronizer and the hold register, and the launch takes one more edge, so the request
+  // toggles at the fourth clk_ring edge after E0. The acknowledge comes back through two flops, the
+  // response starts at the next edge and the node's output register loads its first byte at the
+  // eighth. Each node after it adds one edge. E0 is not at the pins. The partition's first request
+  // credit is registered after it, so the mesh stop samples it two clk_px edges after E0.
+  localparam int HELD_ACCESS_EDGES = 8;
+
+  function automatic longint ring_edges_until(realtime time_ns);
+    return longint'($floor((time_ns - first_ring_edge) / period_ring + 1.0e-6)) + 1;
+  endfunction
+
+  logic [31:0] held_value;
+  bit          held_done;
+
+  task automatic held_read(int port);
+    ring_read(port_hops(port), 8'h04, held_value);
+    held_done = 1;
+  endtask
+
+  task automatic held_access_case(int port);
+    realtime reset_end;
+    longint  edges;
+
+    drain(20000.0);
+    @(negedge clk_px);
+    #(STEP);
+    rst_px_n = 1'b0;
+    held_done = 0;
+    fork
+      held_read(port);
+    join_none
+    px_cycles(120);
+    rst_px_n = 1'b1;
+    while (!held_done) begin
+      px_cycles(1);
+    end
+    wait_ready(20000.0, "after a px reset with a held ring access");
+    if (held_value !== 32'h10) begin
+      report_error($sformatf("held access: port %0d CONTROL read 0x%08h through a px reset, expected 0x10", port,
+                             held_value));
+    end
+    reset_end = stop_ready_time[port] - 2.0 * period_px;
+    edges = ring_edges_until(u_ring.frame_time) - ring_edges_until(reset_end) - longint'(8 - port_hops(port));
+    if (edges != HELD_ACCESS_EDGES) begin
+      report_error($sformatf("held access: port %0d's node loaded its response to a read held through a px reset %0d clk_ring edges after the partition's reset ended, expected %0d",
+                             port, edges, HELD_ACCESS_EDGES));
+    end else begin
+      note($sformatf("held access: port %0d's node loaded its response %0d clk_ring edges after the partition's reset ended",
+                     port, edges));
+    end
+  endtask
+
+  // REQUESTS CARRY
+  // A counter's upper half steps on the request that takes the lower half from all ones to zero. The
+  // port's count is brought to 0xFFFE, and the next two requests are made one at a time with the port
+  // idle around each, as the counter must hold its state between events. At two lines per request at
+  // the response port, the 65,536 requests take about 131,000 cycles.
+  task automatic request_carry_phase(int port);
+    logic [31:0] value;
+    int          sent;
+    realtime     start;
+
+    home_latency_min = 4;
+    home_latency_max = 8;
+    home_error_per_mille = 0;
+    stop_configure(port, 1000, WAKE_HIGH);
+    start = $realtime;
+    while (stop_sent_since_reset[port] < 32'hFFFE - 40 && $realtime - start < 250000.0) begin
+      px_cycles(100);
+    end
+    stop_configure(port, 0, WAKE_HIGH);
+    px_cycles(20);
+    sent = stop_sent_since_reset[port];
+    note($sformatf("requests carry: port %0d sent %0d requests in %0d cycles", port, sent,
+                   cycles_between(start, $realtime)));
+    for (int i = sent; i < 32'hFFFE; i++) begin
+      push_request(port, random_line(), 0);
+    end
+    drain(20000.0);
+    ring_expect(port_hops(port), 8'h08, 32'h0000_FFFE, $sformatf("port %0d REQUESTS below the carry", port));
+    push_request(port, random_line(), 0);
+    drain(20000.0);
+    ring_expect(port_hops(port), 8'h08, 32'h0000_FFFF, $sformatf("port %0d REQUESTS with the lower half full", port));
+    push_request(port, random_line(), 0);
+    drain(20000.0);
+    ring_expect(port_hops(port), 8'h08, 32'h0001_0000, $sformatf("port %0d REQUESTS after the carry", port));
+    if (stop_sent_since_reset[port] != 32'h1_0000) begin
+      report_error($sformatf("requests carry: port %0d sent %0d requests, expected 65536", port,
+                             stop_sent_since_reset[port]));
+    end
   endtask
 
   // KNOWN CONTROL OUTPUTS
@@ -3156,6 +3495,13 @@ module rap_tb;
                    u_model.accepted_requests, u_model.responses, u_model.remote_requests, u_model.remote_returns,
                    u_model.acks, u_ring.accesses));
     $display("FIGURE cycles %0d", longint'($realtime / period_px));
+    if (port_probe_bound[0]) begin
+      if (retry_wait_port >= 0) begin
+        note($sformatf("longest retry wait %0d cycles, slot %0d of port %0d", retry_wait_worst, retry_wait_slot,
+                       retry_wait_port));
+      end
+      $display("FIGURE retry_wait_cycles %0d", retry_wait_worst);
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -3456,10 +3802,6 @@ module rap_gate_probe
         report_error($sformatf("%s did not pass the edge at %0.3f ns, within three cycles after the top sampled wake, request valid, response credit or busy",
                                gate_name(g), $realtime - period_px / 2.0));
       end
-      if (gates_closed_expected && passed) begin
-        report_error($sformatf("%s passed an edge at %0.3f ns while the block is idle", gate_name(g),
-                               $realtime - period_px / 2.0));
-      end
     end
     for (int k = 4; k > 1; k--) begin
       history[k] = history[k - 1];
@@ -3469,6 +3811,60 @@ module rap_gate_probe
       history[0] = '0;
     end else begin
       history[0] = port_wake | port_req_valid | port_rsp_credit | port_busy;
+    end
+  end
+
+endmodule
+
+// Bound into the clock gate cell, which keeps its type and instance name in the RTL and in a design
+// flattened down to cells, so the idle check also runs where the design has no clock control module.
+// The gate comes from the instance name. A netlist flattened into primitives has no cell to bind to,
+// and +gate_cells then fails the run.
+module rap_gate_cell_probe
+  import rap_tb_pkg::*;
+(
+  input logic gated_clk
+);
+  timeunit 1ns;
+  timeprecision 100fs;
+
+  int    gate = -1;
+  string name = "";
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 13 < path.len(); i++) begin
+      if (path.substr(i, i + 11) == "g_port_gate[" && path.getc(i + 12) >= "0" && path.getc(i + 12) <= "7"
+          && path.getc(i + 13) == "]") begin
+        gate = path.getc(i + 12) - "0";
+        name = $sformatf("clk_port[%0d]", gate);
+      end
+    end
+    for (int i = 0; i + 12 < path.len(); i++) begin
+      if (path.substr(i, i + 12) == "u_lookup_gate") begin
+        gate = PORTS;
+        name = "clk_lookup";
+      end else if (path.substr(i, i + 12) == "u_fanout_gate") begin
+        gate = PORTS + 1;
+        name = "clk_fanout";
+      end
+    end
+    for (int i = 0; i + 11 < path.len(); i++) begin
+      if (path.substr(i, i + 11) == "u_issue_gate") begin
+        gate = PORTS + 2;
+        name = "clk_issue";
+      end
+    end
+    if (gate >= 0) begin
+      gate_cell_bound[gate] = 1;
+    end
+  end
+
+  // GATES CLOSED IN IDLE
+  always @(posedge gated_clk) begin
+    if (gate >= 0 && gates_closed_expected && !gate_checks_off) begin
+      report_error($sformatf("%s passed an edge while the block is idle", name));
     end
   end
 
@@ -3505,9 +3901,24 @@ module rap_port_probe
     end
   end
 
+  // RETRY WAIT
+  // A slot's wait starts at its first retry. A presentation after a retry is the same request again,
+  // and one with no retry since is a new request, which ends the wait.
+  realtime wait_start [32];
+  bit      retried [32];
+
+  initial begin
+    foreach (wait_start[s]) begin
+      wait_start[s] = -1.0;
+      retried[s] = 0;
+    end
+  end
+
   // Inputs are read as the edge samples them. The output register was loaded at the previous edge.
   always @(posedge clk_px) begin
     realtime now;
+    int      slot;
+    int      waited;
     now = $realtime;
     if (port >= 0 && slot_log_enable && rst_px_n === 1'b1) begin
       if (bc_valid === 1'b1 && bc_data[520] === 1'b1) begin
@@ -3515,6 +3926,34 @@ module rap_port_probe
       end
       if (arb_req_valid === 1'b1 && last_edge >= 0.0) begin
         present_log[port].push_back('{last_edge, arb_req_data[44:40], arb_req_data[39:0]});
+      end
+    end
+    if (port >= 0 && rst_px_n !== 1'b1) begin
+      foreach (wait_start[s]) begin
+        wait_start[s] = -1.0;
+        retried[s] = 0;
+      end
+    end else if (port >= 0) begin
+      if (arb_req_valid === 1'b1 && last_edge >= 0.0) begin
+        slot = int'(arb_req_data[44:40]);
+        if (retried[slot] && wait_start[slot] >= 0.0) begin
+          waited = int'((last_edge - wait_start[slot]) / period_px + 0.5);
+          if (waited > retry_wait_worst) begin
+            retry_wait_worst = waited;
+            retry_wait_port = port;
+            retry_wait_slot = slot;
+          end
+        end else begin
+          wait_start[slot] = -1.0;
+        end
+        retried[slot] = 0;
+      end
+      if (bc_valid === 1'b1 && bc_data[520] === 1'b1) begin
+        slot = int'(bc_data[516:512]);
+        if (wait_start[slot] < 0.0) begin
+          wait_start[slot] = now;
+        end
+        retried[slot] = 1;
       end
     end
     last_edge = now;

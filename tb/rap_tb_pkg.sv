@@ -157,6 +157,7 @@ package rap_tb_pkg;
   int            stop_rsp_given [PORTS];       // response credits that the partition holds
   int            stop_outstanding [PORTS];
   bit            stop_ready [PORTS];
+  realtime       stop_ready_time [PORTS];      // edge that sampled the first request credit
   int            stop_sent_since_reset [PORTS];
   int            stop_lines_since_reset [PORTS];
   int            stop_stray_sent [PORTS] = '{default: 0};  // stray credits driven, read by the reference model
@@ -229,6 +230,7 @@ package rap_tb_pkg;
   realtime       return_write_time [int];              // by the serial number in the line data
   bit            gate_checks_off = 0;                  // scan mode, where the trunk is scan_clk
   bit            gates_closed_expected = 0;            // idle window, no gate may pass an edge
+  bit            gate_cell_bound [PORTS + 3] = '{default: 0};  // the eleven gate cells, then lookup, fan-out, issue
   int            gate_idle_windows = 0;
 
   // Retry broadcasts that a partition's input register captured, and requests that its arbiter
@@ -243,5 +245,10 @@ package rap_tb_pkg;
   bit            slot_log_enable = 0;
   slot_event_t   retry_log [PORTS][$];
   slot_event_t   present_log [PORTS][$];
+
+  // Longest wait of a retried request, from its first retry to its latest presentation
+  int            retry_wait_worst = 0;                 // clk_px cycles
+  int            retry_wait_port = -1;
+  int            retry_wait_slot = -1;
 
 endpackage
