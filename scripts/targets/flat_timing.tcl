@@ -76,10 +76,51 @@ foreach line [split $annotation \n] {
 puts "parasitics: $floating floating drivers and $constant tie cells without wires"
 if {[llength $missing]} { stop "[llength $missing] drivers with loads have no parasitics, first [lrange $missing 0 4]" }
 
+# REFERENCE OF THE PORT BUDGETS
+# The top's port budgets count from the clock arrival that the top's sign-off counts from, where the
+# partitions are blocks: the mean over the top's own registers, the partitions' registers and the
+# macros left out. As in the constraints' helper, each register's arrival is midway between early
+# and late, and the register nearest the mean is the reference pin.
+proc top_mean_arrival {clock} {
+    foreach other [all_clocks] { set_propagated_clock $other }
+    set head "($clock ^) r "
+    set found {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[lsearch -exact $::instances [lindex [split $name /] 0]] >= 0} continue
+        set cell [get_property $pin instance]
+        if {[get_property $cell ref_name] in $::env(MACRO_NAMES)} continue
+        if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+        with_output_to_variable text { report_arrival -digits 6 $pin }
+        set at [string first $head $text]
+        if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+            lappend found [list $name $pin [expr {($early + $late) / 2}] $early $late]
+        }
+    }
+    if {![llength $found]} { stop "no register of the top takes $clock" }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $found { lindex $entry 2 }]] / [llength $found]}]
+    set ranked [lsort -real -index 0 [lmap entry [lsort -index 0 $found] {
+        list [expr {abs([lindex $entry 2] - $mean)}] {*}$entry
+    }]]
+    lassign [lindex $ranked 0] -> name pin -> early late
+    puts $::references [join [list $clock $name [ps $early] [ps $late] [ps $mean] [llength $found]] \t]
+    puts "reference: $clock at $name, [ps $early] to [ps $late] ps, mean of [llength $found] top registers [ps $mean] ps"
+    list -clock $clock -reference_pin $pin
+}
+
 # CONSTRAINTS
-# Port budgets count from the mean arrival of the built tree.
+# The top's constraints are read from a copy whose budgets take that reference.
+set source [open $::env(SDC)]
+set text [read $source]
+close $source
+set copy [open $out/constraints.sdc w]
+puts $copy [regsub -all {\mat_mean_arrival\M} $text top_mean_arrival]
+close $copy
+set references [open $out/reference.tsv w]
+puts $references "clock\tpin\tearly_ps\tlate_ps\tmean_ps\tregisters"
 set ::clock_tree_built 1
-if {[catch { read_sdc $::env(SDC) } message]} { stop "constraints: $message" }
+if {[catch { read_sdc $out/constraints.sdc } message]} { stop "constraints: $message" }
+close $references
 set_propagated_clock [all_clocks]
 
 # SLACK BY CAPTURE CLOCK
