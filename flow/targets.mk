@@ -148,7 +148,8 @@ check-targets:
 
 # BAD CASES
 # Each check must fail on its bad input in tests/cases/targets with the line its .expected file holds.
-# The small flat design runs a clean session first; its judge must then fail on the setup miss.
+# The small flat design runs a clean session first; its judge must then fail on the setup miss. A
+# second one with a register of the top's own must take that register as the budgets' reference.
 CASES := tests/cases/targets
 CASES_OUT := $(TARGETS_DIR)/tests
 SMALL_SESSION = TOP=rap_top MODE=func CORNER=SS LIBS="$(LIBS_SS) $(MACRO_LIBS)" MACRO_NAMES="$(MACRO_NAMES)" \
@@ -164,6 +165,12 @@ test-targets:
 	    || { echo "FAIL the small flat design did not run: $(CASES_OUT)/small_session.log"; status=1; }; \
 	$(EXPECT) $(CASES)/flat_setup.expected $(TARGETS_PYTHON) $(TARGET_SCRIPTS)/flat_timing.py $(CASES_OUT)/small/func_SS \
 	    || status=1; \
+	$(SMALL_SESSION) TOP_NETLIST=$(CASES)/mean_top.v TOP_SPEF=$(CASES)/mean_top.spef SDC=$(CASES)/mean_func.sdc \
+	    OUT=$(CASES_OUT)/mean/func_SS $(PNR) $(PNR_FLAGS) -log $(CASES_OUT)/mean_session.log \
+	    $(TARGET_SCRIPTS)/flat_timing.tcl > /dev/null \
+	    || { echo "FAIL the small flat design with a top register did not run: $(CASES_OUT)/mean_session.log"; status=1; }; \
+	$(EXPECT) $(CASES)/flat_reference.expected $(TARGETS_PYTHON) $(TARGET_SCRIPTS)/flat_timing.py \
+	    $(CASES_OUT)/mean/func_SS || status=1; \
 	$(EXPECT) $(CASES)/flat_spef.expected env $(SMALL_SESSION) TOP_SPEF=$(CASES)/missing.spef \
 	    OUT=$(CASES_OUT)/missing/func_SS $(PNR) $(PNR_FLAGS) $(TARGET_SCRIPTS)/flat_timing.tcl || status=1; \
 	$(EXPECT) $(CASES)/flat_empty.expected $(TARGETS_PYTHON) $(TARGET_SCRIPTS)/flat_timing.py $(CASES)/empty_session \

@@ -6,6 +6,7 @@ from readers import InputError, read_text, verdict
 
 SUMMARY_HEADER = ["mode", "corner", "clock", "check", "worst_ps", "tns_ps", "failing"]
 WORST_HEADER = ["check", "slack_ps", "start", "end", "start_clock", "end_clock"]
+REFERENCE_HEADER = ["clock", "pin", "early_ps", "late_ps", "mean_ps", "registers"]
 
 
 def read_table(path, header):
@@ -57,6 +58,13 @@ def judge(folder, limit):
             total = number(row, "tns_ps", summary_path)
             cells += [f"{figures[(clock, check)]:.1f} ps", f"{total:.1f} ps", row["failing"]]
         print(f"  {clock:10} {cells[0]:>12} {cells[1]:>14} {cells[2]:>6} {cells[3]:>12} {cells[4]:>14} {cells[5]:>6}")
+
+    # REFERENCE OF THE PORT BUDGETS
+    reference_path = os.path.join(folder, "reference.tsv")
+    for row in read_table(reference_path, REFERENCE_HEADER):
+        mean = number(row, "mean_ps", reference_path)
+        print(f"  reference {row['clock']}: {row['pin']}, nearest the mean of {row['registers']} top registers "
+              f"({mean:.1f} ps)")
 
     # WORST ENDPOINTS
     for check in ("setup", "hold"):
