@@ -84,3 +84,4 @@ top-35a,rap_top,routed,7a1535f,-110.6,-18569.7,10.1,,14587,,,trial: top synthesi
 top-35b,rap_top,route,7a1535f,-159.7,-3258.1,,,110,,,trial: top-35a and 60 ps more clk_px setup uncertainty in synthesis (48636 cells); 63 Rect Only markers on the trunk nets in the band; stopped in the finish; not in main
 top-36,rap_top,routed,7a1535f,4.2,0.0,10.0,,0,,,make signoff of commit 95bce9d; only the finish ran again; the same figures as top-32
 top-36s,rap_top,sign-off,7a1535f,2.5,,8.3,,,,,whole sign-off of top-36 with the new bench runs; the partition SIGNOFF PASS; SIGNOFF OPEN with 25 checks passed; size ir clocks goals open; ir 10.42%/8.54%
+flat-01,rap_top,routed,7a1535f,-31.0,-221.8,13.9,,71,75909,58,trial on the partition budgets derived from top-36 (partition rebuilt: setup +0.9 ps and hold +10.0 ps in its timing sign-off; LEF unchanged) and the flat reference at the top's own registers; top from synthesis at four threads; flat func SS +14.1 ps and shift hold +35.8 / -1.2 ps (top-only remote input); the flow's own reading misses on the ring-launched scan_out crossing and u_port2's request valid; 45 budgets no longer cover this top; 71 Rect Only markers on the trunks; not in main
