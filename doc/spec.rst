@@ -860,7 +860,9 @@ All at SS, 0.63 V, 100 C with 5% OCV. Hold is also checked at FF.
      - at most 9 cycles
 
 Top inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs drive 5 fF, in both modes. Minimum delays are
-0 ns, and budgets count from the mean clock arrival at the registers.
+0 ns, and the top's budgets count from the mean clock arrival at the top's own registers, the
+partitions' registers left out, as the top's sign-off counts them. The flat run across the hierarchy
+counts them from the same arrival.
 
 The partition's own budgets follow from these and from the floorplan. Every partition port is
 registered on its own side, so the partition needs only a flop and a pin buffer on each path, and

@@ -242,3 +242,15 @@ Weaknesses
   pins is about 2.5 ns wider than those hops need, which covers it today.
 - Before its tree the partition moves its budgets by 180 ps of expected insertion (the mean at SS in
   run port-final-06s), a measured figure that the flow does not update.
+
+What is in main
+---------------
+
+Only the flat check's reference is in main: it counts the top's budgets from the mean arrival at
+the top's own registers, and names each clock's reference register in its verdict. The derived
+budgets, their generator, the partition's constraints and its hold repair in shift mode stay out
+of main, since the top run on the new partition views missed its own timing (-31.0 ps and -12.4 ps)
+and one round of derivation did not cover the new top (45 budgets). They wait for a second round
+that fixes the split of hold padding between the levels by rule. On the main line, the flat check
+on layout top-36 reads func SS setup -0.6 ps (the top-only d2d input ``rmt_rsp_data[270]``) and
+shift hold -17.7 ps at SS and -23.2 ps at FF, as before.
