@@ -9,7 +9,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUMPS
 # The chiplet's bumps stand on a 40 um grid centered on the die, VDD and VSS alternating like a
-# checkerboard. Every M9 and M8 strap pair is centered on a bump column or row, or midway between two.
+# checkerboard. M8 and M9 carry nothing but the supplies, so each is a mesh of strap pairs at a sixth of
+# the bump pitch, every strap near the layer's 2 um width limit with the 1 um spacing that wide straps
+# need. Each net then covers close to a third of both layers, four times the former 1.6 um pairs every
+# 20 um, whose spreading resistance made most of the drop at the bay (run top-37l). One pair is centered
+# on every bump column and row.
 set die [[ord::get_db_block] getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
@@ -18,9 +22,9 @@ set bump_columns [expr {int(floor($die_width / $bump_pitch))}]
 set bump_rows [expr {int(floor($die_height / $bump_pitch))}]
 set bump_x [expr {($die_width - $bump_pitch * ($bump_columns - 1)) / 2.0}]
 set bump_y [expr {($die_height - $bump_pitch * ($bump_rows - 1)) / 2.0}]
-set mesh_width 1.6
-set mesh_spacing 2.0
-set mesh_pitch [expr {$bump_pitch / 2.0}]
+set mesh_pitch [expr {round($bump_pitch / 6.0 / 0.004) * 0.004}]
+set mesh_width 1.92
+set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
 set pair_middle [expr {($mesh_width + $mesh_spacing) / 2.0}]   ;# pdngen's offset is the first strap's centerline
 set mesh_x_offset [expr {fmod($bump_x - $pair_middle, $mesh_pitch)}]
 set mesh_y_offset [expr {fmod($bump_y - $pair_middle, $mesh_pitch)}]
