@@ -57,14 +57,31 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partition -macro -cells rap_port -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
-# SRAMS AND REGISTER FILES
+# SRAMS
 # Their supply pins run across the macro on M4; M5 straps over them join those pins to the M6 straps.
 # The offset keeps every strap inside the pins' span, and the halo is narrower than the row cut, so
 # the rows beside a macro keep the top's M5 straps.
-define_pdn_grid -name memory -macro -cells $::macro_masters -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+define_pdn_grid -name memory -macro -cells {fakeram7_64x256 fakeram7_256x32} -voltage_domains CORE \
+  -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid memory -layers {M4 M5}
 add_pdn_connect -grid memory -layers {M5 M6}
+
+# REGISTER FILES
+# The bay's ten register files draw about 53 mW at the workload in 2,300 um2, a third of the top's
+# power beside the partitions, so the drop there comes from spreading the current sideways to the
+# bumps. Over each of them the grid is four times the top's on M6 and M7 and twice the SRAMs' on M5:
+# a probe on the placed top read 2.33% at the bay with this grid, against 3.17% with the mesh alone
+# and 2.47% at twice the top's density (run top-37b).
+define_pdn_grid -name register_file -macro -cells fakeregfile_64x64 -voltage_domains CORE \
+  -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid register_file -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid register_file -layer M6 -width 0.288 -spacing 0.096 -pitch 1.35 -offset 0.513
+add_pdn_stripe -grid register_file -layer M7 -width 0.544 -spacing 0.512 -pitch 2.56 -offset 1.0
+add_pdn_connect -grid register_file -layers {M4 M5}
+add_pdn_connect -grid register_file -layers {M5 M6}
+add_pdn_connect -grid register_file -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid register_file -layers {M7 M8}
 
 pdngen
 
