@@ -153,7 +153,8 @@ STAGE_INPUTS_top_pdn := $(TOP_DIR)/scan_swap.done flow/top/settings.tcl flow/top
 STAGE_INPUTS_top_place := $(TOP_DIR)/pdn.done $(addprefix flow/top/,settings.tcl place.tcl groups.tcl regions.tcl \
     scan_stitch.tcl band_report.tcl) flow/scan_chains.tcl
 STAGE_INPUTS_top_image := $(TOP_DIR)/place.done flow/top/settings.tcl flow/top/image.tcl
-STAGE_INPUTS_top_cts := $(TOP_DIR)/place.done flow/top/settings.tcl flow/top/cts.tcl $(PNR_OPTIONS)
+STAGE_INPUTS_top_trunk_route := $(TOP_DIR)/place.done flow/top/settings.tcl flow/top/trunk_route.tcl $(PNR_OPTIONS)
+STAGE_INPUTS_top_cts := $(TOP_DIR)/trunk_route.done flow/top/settings.tcl flow/top/cts.tcl $(PNR_OPTIONS)
 STAGE_INPUTS_top_groute := $(TOP_DIR)/cts.done flow/top/settings.tcl flow/top/groute.tcl $(PNR_OPTIONS)
 STAGE_INPUTS_top_route := $(TOP_DIR)/groute.done flow/top/settings.tcl flow/top/route.tcl
 STAGE_INPUTS_top_finish := $(TOP_DIR)/route.done flow/top/settings.tcl flow/top/finish.tcl $(PNR_OPTIONS)
@@ -161,7 +162,7 @@ STAGE_INPUTS_top_finish := $(TOP_DIR)/route.done flow/top/settings.tcl flow/top/
 # The clock tree, routing and finish run on more threads than the stages before; each stage keeps
 # its own count, so that a run repeats exactly.
 TOP_BACKEND_THREADS := 8
-top_threads = $(if $(filter cts groute route finish,$(1)),$(TOP_BACKEND_THREADS),$(THREADS))
+top_threads = $(if $(filter trunk_route cts groute route finish,$(1)),$(TOP_BACKEND_THREADS),$(THREADS))
 
 $(TOP_DIR)/%.done: $(HASH)/top_%.sha
 	@test -f flow/top/$*.tcl || { echo "flow/top/$*.tcl does not exist yet"; exit 1; }
@@ -187,7 +188,8 @@ top-scan: $(TOP_DIR)/scan_swap.done
 top-pdn: $(TOP_DIR)/pdn.done
 top-place: $(TOP_DIR)/place.done
 top-image: $(TOP_DIR)/image.done $(TOP_DIR)/image_pdn.done
-place-top: top-trunk top-place top-image
+place-top: top-trunk top-place top-image top-trunk-route
+top-trunk-route: $(TOP_DIR)/trunk_route.done
 top-cts: $(TOP_DIR)/cts.done
 top-groute: $(TOP_DIR)/groute.done
 top-route: $(TOP_DIR)/route.done
@@ -322,6 +324,6 @@ signoff: final-port port-final-views place-top final-top
 	$(MAKE) --no-print-directory scan-sim-top || status=1; \
 	exit $$status
 
-.PHONY: FORCE synth-port place-port port-views equiv-port check-floorplan test-checks synth-top top-floorplan top-trunk top-pdn top-place top-image place-top top-cts top-groute top-route top-finish final-top trunk-report-top handoff readme-image \
+.PHONY: FORCE synth-port place-port port-views equiv-port check-floorplan test-checks synth-top top-floorplan top-trunk top-pdn top-place top-image place-top top-trunk-route top-cts top-groute top-route top-finish final-top trunk-report-top handoff readme-image \
     model bench early check signoff top-scan \
     scan-sim-port scan-sim-top test-scan-sim

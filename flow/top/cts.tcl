@@ -1,5 +1,5 @@
 source flow/top/settings.tcl
-read_stage 3_place
+read_stage 3_trunk
 source [setting PNR_OPTIONS tools/pnr_options.tcl]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
