@@ -222,9 +222,15 @@ foreach point $points {
 # gate is from its pair's buffer, so the last stage sees the same load as on the halves.
 set leaf [expr {abs([lindex $half 2] - [dict get $gate_x port[lindex $half 0]])}]
 set last_x [lindex $points end 0]
+
+# Routed on straight tracks, the branch's end still came 27.8 ps before the partitions' gates at SS
+# (203.0 against 230.8 ps, trial top-37x): its legs cross no partition, and their loads are lighter.
+# The top gates therefore take one more buffer beside the branch's last one. The ungated tap stays on
+# the branch's end, where its registers met the mean leaf latency (run top-33x).
+set gates_net [trunk_buffer trunk_center_gates $last_x [expr {$gate_y + 1.08}] $net]
 foreach {region offset} [list issue [expr {-$leaf}] lookup [expr {$leaf / 2.0}] fanout $leaf] {
   place_legal [dict get $::gates $region] [expr {$last_x + $offset}] $gate_y
-  dict set leaf_nets $region $net
+  dict set leaf_nets $region $gates_net
 }
 
 # The ungated tap hangs on the branch's end behind two buffers, which stand for a gate's delay. Tapped
@@ -418,9 +424,35 @@ proc enable_registers {net depth passes} {
   return [lsort -unique $found]
 }
 
-# Their clock pins also move from the ungated tree to the trunk net at the gate's own clock pin.
+# An input port's register within three cells of the port, the sample of a partition's wake,
+# request valid or response credit, captures a port path, so it stays on the ungated tree and is clocked
+# at the mean leaf latency like every register on a port path. Its path to the gate then loses the
+# gate-to-leaf latency, which the placement beside the gate pays for. On the gate's own clock they
+# came 170 ps before the mean, against 5% of the period (runs top-31s and top-36s).
+proc fed_by_port {inst depth} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm isClocked] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set driver [driver_of $net]
+    if {$depth > 1 && $driver ne "NULL" && ![[$driver getMaster] isBlock] && ![is_register $driver]
+        && [fed_by_port $driver [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The other enable registers move from the ungated tree to the trunk net at the gate's own clock pin.
 # Behind the ungated tree they were clocked about 100 ps after the gate, and the path to the gate's
 # enable lost that time.
+set port_registers 0
 dict for {region gate} $::gates {
   set registers [enable_registers [[$gate findITerm ENA] getNet] 6 1]
   set box [$gate getBBox]
@@ -430,6 +462,10 @@ dict for {region gate} $::gates {
       place_legal $register [microns [$box xMin]] [microns [$box yMin]]
     }
     set clock_pin [$register findITerm CLK]
+    if {[fed_by_port $register 3]} {
+      incr port_registers
+      continue
+    }
     if {[$clock_pin getNet] eq $ungated_out} {
       $clock_pin disconnect
       $clock_pin connect $gate_clock
@@ -438,6 +474,8 @@ dict for {region gate} $::gates {
   puts [format "GATE %-7s %-50s at %8.3f %7.3f, %d enable registers beside it" $region [$gate getName] \
     [microns [$box xMin]] [microns [$box yMin]] [llength $registers]]
 }
+puts "ENABLE REGISTERS $port_registers registers of input ports stay on the ungated tree"
+
 
 # TRUNK ROUTING RULE
 # M6 and M7 take only the widths of their width table, so the trunk is 0.16 um wide, five times the
