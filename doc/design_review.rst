@@ -6,7 +6,9 @@ with its fix and the test or run that covers it. Rows 1 to 13 were found before 
 rows 14 to 19 in a second pass over the plan, and rows 20 and 21 while the specification was
 written. Rows 22 to 27 were found by the protocol models, and rows 28 to 34 while the RTL was
 written and the documents were brought into line with it. Rows 35 to 37 came from the bench and
-from reading the retry pick, and row 38 from the top's sign-off. ``make model`` runs the two protocol
+from reading the retry pick, and row 38 from the top's sign-off. Row 39 came from a review of
+the grid over the register files and the trunk routed on its own, before they were taken into the
+flow. ``make model`` runs the two protocol
 models, whose results are given in *Merula-RAP protocol models*. Testbench runs are named by their
 ``+test=NAME`` plusarg, and none of them is recorded yet. For other runs and scripts the last column
 says whether a record in ``runs/`` exists.
@@ -309,3 +311,18 @@ says whether a record in ``runs/`` exists.
      - The bypass and the synchronized reset are kept as two wires, so that ``scan_mode`` at 0 holds
        the bypass term at 0 (RTL of commit 7a1535f).
      - sign-off's crossing check of the top
+   * - 39
+     - The register files' own grid (M5 pairs every 1.08 um, M7 pairs of 0.544 um every 2.56 um)
+       takes the vertical tracks that the bay's traffic uses over the register files, where M1 to M4
+       are blocked. Over ``u_remote.u_issue.u_request_tag.u_macro`` the routed top of run top-36 has
+       151 to 162 nets on M5 and M7 across every cut from y 21 to 29 um. With the wide-metal spacing
+       of 72 nm, the new grid leaves 95 free M5 and 65 free M7 tracks over that macro (160, or 144
+       after the global router's 10% reserve), against 134 and 123 with the grid of run top-36.
+       Over the five macros of the lower row the free vertical tracks fall from 1,237 to 791.
+     - medium
+     - The grid stays, since the drop needs the M7 and M5 over the register files. The IR probe
+       read 12.0% with the added metal on M6 alone (M7 over the register files is then cut off)
+       and 2.51% with M5 at the SRAMs' pitch and M7 every 5.12 um, against 2.33% with the grid as
+       proposed. On the grid as proposed the top's global route ended with 120 tracks of overflow
+       and no gcell edge short, and the detailed route with no marker (run top-37c).
+     - global and detailed route of run top-37c, and sign-off's IR check of it

@@ -333,19 +333,23 @@ Power grid
    * - M5 macro grid
      - 0.12, 0.072
      - 2.16
-     - over every SRAM and register file, joining its M4 supply pins to M6
+     - over every SRAM, joining its M4 supply pins to M6
+   * - register file grid
+     - M5 0.12, 0.072; M6 0.288, 0.096; M7 0.544, 0.512
+     - M5 1.08, M6 1.35, M7 2.56
+     - over each of the bay's ten register files, from its M4 supply pins to M8
    * - M7
      - 0.544, 0.512
      - 10.24
      - whole die, over the partitions too
    * - M8
-     - 1.6, 2.0
-     - 20
-     - whole die, centered on bump rows and midway between them
+     - 1.92, 1.414
+     - 6.668
+     - whole die, a pair centered on every bump row
    * - M9
-     - 1.6, 2.0
-     - 20
-     - whole die, centered on bump columns and midway between them
+     - 1.92, 1.414
+     - 6.668
+     - whole die, a pair centered on every bump column
 
 The M7 straps join the partitions' M6 supply pins where they cross them. The ASAP7 rule deck wants V6
 cuts 45 nm apart, so the M6 to M7 via arrays have a cut pitch of 78 nm, and the M8 to M9 arrays one

@@ -560,6 +560,14 @@ made at the floorplan. Run top-0 measured the far gate at 226 ps and the spread 
 structural stand-in of the top, and the report must be made again on the synthesized top. The gates
 are ICG cells behind ``rap_clock_gate``, with the test enable on ``scan_en``.
 
+The trunk and the ring trunk are routed right after placement, alone, with the 0.16 um rule on M6
+and M7, and held from then on, so that the clock trees and every other net route around them. Routed
+among the band's other nets they were pushed to M4 and M2, ran up to twice their pins' box, and every
+change of the trees or the band left Rect Only markers where the router narrowed them (runs top-33x
+to top-37a). Routed first they run within 1.10 of their pins' box. Once routed straight, the center
+branch reached the top gates 27.8 ps before the partitions' gates, so the top gates take one more
+buffer beside its last one (run top-37).
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
@@ -578,10 +586,13 @@ are ICG cells behind ``rap_clock_gate``, with the test enable on ``scan_en``.
      - ``issue_active``, ``lookup_active``, ``fanout_active`` or the registered px reset
 
 The partition enables come from registers on the ungated clock, registered in the cycle before the
-gate edge that they open. They are placed beside their gate and take their clock from the trunk net
-that clocks the gate, so their path to the gate has the whole cycle. Their inputs from the top pins
-and the partitions lose the gate-to-leaf latency instead (about 250 ps), which those short paths can
-spare. Clocked from the ungated tree, the enable path lost it and missed by up to 146 ps (run top-10). The top's busy register of each partition resets
+gate edge that they open, and placed beside their gate. The registers that sample a top input pin
+(the port's wake, request valid and response credit, 24 in all) capture port paths, so they stay on
+the ungated tree at the mean leaf latency, and their path to the gate loses the gate-to-leaf latency
+(about 210 ps). Clocked at the gate's own pin they came 170 ps before the mean, against 5% of the
+period for port registers (run top-36s). The other enable registers take their clock from the
+trunk net that clocks the gate, so their path to the gate has the whole cycle. With every enable register on the ungated tree, the enable path lost the
+latency behind long logic and missed by up to 146 ps (run top-10). The top's busy register of each partition resets
 to 1, so the gate stays open after reset until the initial credits are out. The partition's own busy
 is itself a register, so the top sees it two cycles after its cause.
 
@@ -783,6 +794,15 @@ M6. The top has the same low grid in its own rows, and macro grids that strap ov
 supply pins. M7 strap pairs about every 10 um over the whole die (about 74 pairs) join the
 partitions' M6 pins and the top's M6 straps to an M8 and M9 mesh. The mesh is fed from the chiplet's
 bumps at a 40 um pitch, given to sign-off as power sources on M9, 19 x 4 sites over the die.
+
+M8 and M9 carry nothing else, so each is a mesh of 1.92 um straps in pairs every 6.668 um, a sixth of
+the bump pitch, near the layers' 2 um width limit. Each net then covers about 29% of both layers.
+With 1.6 um pairs every 20 um the mesh's spreading resistance made most of the drop, 8.1% at the bay
+in a probe of the placed top against 3.2% with the new mesh (run top-37). The bay's ten register
+files draw about 53 mW in 2,300 um2, a third of the top's own power, so each has a grid of its own
+from its M4 pins to M8, with M5 every 1.08 um, M6 every 1.35 um and M7 every 2.56 um. The probe read
+2.33% with it. The grid over the register files leaves fewer vertical tracks for the bay's traffic
+(design review row 39).
 
 The static IR-drop budget of 3% per rail is shared out because the drops of the two levels add. The
 partition gets 0.5% (3.15 mV at 0.63 V), since it measures about 0.25%, and the top 2.5% (15.75 mV).
