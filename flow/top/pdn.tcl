@@ -9,7 +9,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUMPS
 # The chiplet's bumps stand on a 40 um grid centered on the die, VDD and VSS alternating like a
-# checkerboard. Every M9 and M8 strap pair is centered on a bump column or row, or midway between two.
+# checkerboard. M8 and M9 carry nothing but the supplies, so each is a mesh of strap pairs at a sixth of
+# the bump pitch, every strap near the layer's 2 um width limit with the 1 um spacing that wide straps
+# need. Each net then covers close to a third of both layers, four times the former 1.6 um pairs every
+# 20 um, whose spreading resistance made most of the drop at the bay (run top-37l). One pair is centered
+# on every bump column and row.
 set die [[ord::get_db_block] getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
@@ -18,9 +22,9 @@ set bump_columns [expr {int(floor($die_width / $bump_pitch))}]
 set bump_rows [expr {int(floor($die_height / $bump_pitch))}]
 set bump_x [expr {($die_width - $bump_pitch * ($bump_columns - 1)) / 2.0}]
 set bump_y [expr {($die_height - $bump_pitch * ($bump_rows - 1)) / 2.0}]
-set mesh_width 1.6
-set mesh_spacing 2.0
-set mesh_pitch [expr {$bump_pitch / 2.0}]
+set mesh_pitch [expr {round($bump_pitch / 6.0 / 0.004) * 0.004}]
+set mesh_width 1.92
+set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
 set pair_middle [expr {($mesh_width + $mesh_spacing) / 2.0}]   ;# pdngen's offset is the first strap's centerline
 set mesh_x_offset [expr {fmod($bump_x - $pair_middle, $mesh_pitch)}]
 set mesh_y_offset [expr {fmod($bump_y - $pair_middle, $mesh_pitch)}]
@@ -53,14 +57,31 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partition -macro -cells rap_port -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
-# SRAMS AND REGISTER FILES
+# SRAMS
 # Their supply pins run across the macro on M4; M5 straps over them join those pins to the M6 straps.
 # The offset keeps every strap inside the pins' span, and the halo is narrower than the row cut, so
 # the rows beside a macro keep the top's M5 straps.
-define_pdn_grid -name memory -macro -cells $::macro_masters -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+define_pdn_grid -name memory -macro -cells {fakeram7_64x256 fakeram7_256x32} -voltage_domains CORE \
+  -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid memory -layers {M4 M5}
 add_pdn_connect -grid memory -layers {M5 M6}
+
+# REGISTER FILES
+# The bay's ten register files draw about 53 mW at the workload in 2,300 um2, a third of the top's
+# power beside the partitions, so the drop there comes from spreading the current sideways to the
+# bumps. Over each of them the grid is four times the top's on M6 and M7 and twice the SRAMs' on M5:
+# a probe on the placed top read 2.33% at the bay with this grid, against 3.17% with the mesh alone
+# and 2.47% at twice the top's density (run top-37b).
+define_pdn_grid -name register_file -macro -cells fakeregfile_64x64 -voltage_domains CORE \
+  -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid register_file -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid register_file -layer M6 -width 0.288 -spacing 0.096 -pitch 1.35 -offset 0.513
+add_pdn_stripe -grid register_file -layer M7 -width 0.544 -spacing 0.512 -pitch 2.56 -offset 1.0
+add_pdn_connect -grid register_file -layers {M4 M5}
+add_pdn_connect -grid register_file -layers {M5 M6}
+add_pdn_connect -grid register_file -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid register_file -layers {M7 M8}
 
 pdngen
 
