@@ -85,3 +85,8 @@ top-35b,rap_top,route,7a1535f,-159.7,-3258.1,,,110,,,trial: top-35a and 60 ps mo
 top-36,rap_top,routed,7a1535f,4.2,0.0,10.0,,0,,,make signoff of commit 95bce9d; only the finish ran again; the same figures as top-32
 top-36s,rap_top,sign-off,7a1535f,2.5,,8.3,,,,,whole sign-off of top-36 with the new bench runs; the partition SIGNOFF PASS; SIGNOFF OPEN with 25 checks passed; size ir clocks goals open; ir 10.42%/8.54%
 flat-01,rap_top,routed,7a1535f,-31.0,-221.8,13.9,,71,75909,58,trial on the partition budgets derived from top-36 (partition rebuilt: setup +0.9 ps and hold +10.0 ps in its timing sign-off; LEF unchanged) and the flat reference at the top's own registers; top from synthesis at four threads; flat func SS +14.1 ps and shift hold +35.8 / -1.2 ps (top-only remote input); the flow's own reading misses on the ring-launched scan_out crossing and u_port2's request valid; 45 budgets no longer cover this top; 71 Rect Only markers on the trunks; not in main
+top-37l,rap_top,sign-off,7a1535f,,,,,,,,sign-off's size ir and goals checks on layout top-36 under the present limits: size passes (51202 against 154200); ir 8.32% VDD and 6.78% VSS against 2.5%
+top-37a,rap_top,routed,7a1535f,-68.2,-7676.6,,,14,,,trial: M8 and M9 as 1.92 um pairs every 6.668 um; 30 markers after the route stage and 14 after the finish, Rect Only on the trunk nets; not in main
+top-37x,rap_top,route,7a1535f,,,,,0,,,trial on top-37a's placement: the trunk routed alone first and held; 0 markers after the route stage; trunk 230.8 ps and 27.8 ps spread at SS on the routed wires; hold -30.4 ps at global route with the enable registers held too
+top-37b,rap_top,route,7a1535f,,,,,,,,trial: mesh and register file grid without the trunk's own stage; stopped in the route stage
+top-37c,rap_top,routed,7a1535f,16.4,0.0,10.1,120,6,,,mesh; register file grid; trunk routed alone after placement; one more buffer before the top gates; port registers on the ungated tree; -119.0 ps at global route; 0 markers after the route stage and 6 after the finish (4 Rect Only where the finish's route tapered two held trunk nets); trunk 229.0 ps and 5.4 ps spread at SS
