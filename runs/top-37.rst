@@ -159,3 +159,26 @@ Both ran from top-37c's placement, from the trunk's own stage on, and neither is
 
 A third way, not tried yet: take the trunk's wires out of the finish's route and put them back
 afterwards, with their shapes standing as blockages while the other nets are mended.
+
+top-37c-ir: sign-off's IR check of layout top-37c
+-------------------------------------------------
+
+``signoff run signoff/rap_top.toml --only ir`` on the build of top-37c (the partition's sign-off
+folder of run top-36s copied in, since the top's analysis takes the partitions' power from it):
+
+.. code-block:: text
+
+   FAIL  ir  1 of 3 items passed
+         fail drop/VDD: 2.7103 % (at most 2.5), 17.1 mV at clkbuf_leaf_28__011857_ (403.488, 3.24)
+         (drop/VSS passes at 1.89%, 11.9 mV; total power 173 mW)
+
+A first try of the same check on a build folder without the partition's sign-off folder analysed the
+partitions at 0 W (total 104 mW) and read 2.65%, without a note; that figure is not used. The worst
+40 um bins now lie in the bay's south end, below the lower row of register files (17.1 and 13.9 mV),
+where the clock leaf buffers and the remote interface's cells have only the top's own grid; every
+bin outside the bay's two columns is under 8 mV.
+
+The same analysis outside sign-off, on top-37c's routed layout with run top-37l's instance powers
+(so without the few cells that top-37c added), read 2.81% with the register files at their views'
+5.3 mW and 1.86% with 1.5 mW each, the requirements' figure. So the grid as built would meet 2.5%
+at the specified power. The bay's south end is the next place for the grid.
