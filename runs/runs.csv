@@ -90,3 +90,4 @@ top-37a,rap_top,routed,7a1535f,-68.2,-7676.6,,,14,,,trial: M8 and M9 as 1.92 um 
 top-37x,rap_top,route,7a1535f,,,,,0,,,trial on top-37a's placement: the trunk routed alone first and held; 0 markers after the route stage; trunk 230.8 ps and 27.8 ps spread at SS on the routed wires; hold -30.4 ps at global route with the enable registers held too
 top-37b,rap_top,route,7a1535f,,,,,,,,trial: mesh and register file grid without the trunk's own stage; stopped in the route stage
 top-37c,rap_top,routed,7a1535f,16.4,0.0,10.1,120,6,,,mesh; register file grid; trunk routed alone after placement; one more buffer before the top gates; port registers on the ungated tree; -119.0 ps at global route; 0 markers after the route stage and 6 after the finish (4 Rect Only where the finish's route tapered two held trunk nets); trunk 229.0 ps and 5.4 ps spread at SS
+bench-37,rap_top,bench,7a1535f,,,,,,,,sign-off mutant runs after the new tests: top 30 of 30 and 20 of 20 (mutant 14 by the gate-cell bench), partition 30 of 30 and 20 of 20; four-bank burst 1.001
