@@ -182,3 +182,28 @@ The same analysis outside sign-off, on top-37c's routed layout with run top-37l'
 (so without the few cells that top-37c added), read 2.81% with the register files at their views'
 5.3 mW and 1.86% with 1.5 mW each, the requirements' figure. So the grid as built would meet 2.5%
 at the specified power. The bay's south end is the next place for the grid.
+
+top-37c-targets: the project's own checks on layout top-37c
+-----------------------------------------------------------
+
+``make -f flow/targets.mk check-targets`` with main's scripts of commit 863eb5b on top-37c's build:
+
+.. code-block:: text
+
+   PASS flat_setup_func_SS 6.4 ps        PASS flat_hold_func_SS 34.0 ps
+   PASS flat_setup_func_FF 218.3 ps      PASS flat_hold_func_FF 10.1 ps
+   FAIL flat_hold_shift_SS -8.4 ps       FAIL flat_hold_shift_FF -16.9 ps
+        (u_port7/u_ring_node.u_px_reset_to_ring.stage2 -> u_px_reset_echo.stage1/SETN)
+   PASS clk_px_insertion 492.5 ps        FAIL clk_px_skew 268.4 ps (partitions together 10.4 ps)
+   PASS clk_d2d_insertion 186.5 ps       PASS clk_d2d_skew 40.4 ps
+   PASS clk_px_gated_share 98.94%        PASS slvt_share 5.58%
+   PASS port_utilization 58.8%           PASS top_channels 11.88 um
+
+Against layout top-36 the shift-mode hold misses shrink from -17.7 and -23.2 ps, and the skew over
+every clk_px register from 317.3 ps, since the trunk now reaches the gates within 5.4 ps.
+
+A probe of the routed database (scripts/probes/clock_probe.tcl, the flow's extraction) read the
+port registers at most 51.1 ps before the mean of the top's registers at SS (34.9 ps at TT), within
+the 55.5 ps of sign-off's clock check, and the worst clock pin slew at TT at 79.7 ps on
+u_remote.u_return.header_array[60][12] (547 pins over 60 ps), against 75.7 ps on the lookup tree
+for layout top-36 with the same probe.
