@@ -207,3 +207,25 @@ port registers at most 51.1 ps before the mean of the top's registers at SS (34.
 the 55.5 ps of sign-off's clock check, and the worst clock pin slew at TT at 79.7 ps on
 u_remote.u_return.header_array[60][12] (547 pins over 60 ps), against 75.7 ps on the lookup tree
 for layout top-36 with the same probe.
+
+top-37c-tim: sign-off's timing, electrical and clock checks of layout top-37c
+-----------------------------------------------------------------------------
+
+``signoff run signoff/rap_top.toml --only slack,electrical,clocks``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        45 of 45 items passed
+   FAIL  clocks       11 of 16 items passed
+         fail pending/port_skew/func/SS/clk_px: nothing fails under the pending row: remove the row
+         (likewise TT and FF)
+         fail slew/func/TT: 79.711 ps (at most 60), u_remote.u_return.header_array[60][12]$_DFFE_PP_/CLK;
+              390 of 9683 pins over (likewise shift/TT)
+   figures: setup_slack_ns=0.012109 hold_slack_ns=0.010091
+
+The port registers of the ports' wake, request valid and response credit, now on the ungated tree,
+lie within the spread at every corner (0.169 ns at SS in run top-36s), so their three pending rows
+are gone. Setup is +12.1 ps and hold +10.1 ps at sign-off (top-36s: +2.5 and +8.3). The clock pin
+slew at TT is still open, now worst on the return buffer's registers; the trees were not changed.
+DRC, LVS and the routing check were not run on this layout, which has six router markers.

@@ -29,7 +29,7 @@ so they are estimates.
 | top cells of its own | at most 154,200 at sign-off | 51,202 at sign-off | top-36s, top-37l (7a1535f) | met |
 | partition cells | about 22,000 | 21,831 at sign-off | port-final-06r (7a1535f) | met |
 | setup and hold, both modes, SS, TT and FF | met at sign-off | every setup and hold item passes (45 of 45), and the electrical check (13 of 13); +16.4 ps setup at SS and +10.1 ps hold in the flow's own reading | top-37c-tim, top-37c (7a1535f) | met |
-| clock checks, top | port registers within 5% of the period of the mean; clock pin slew at most 60 ps at TT | sign-off's clock check of top-37c did not finish in time; a probe reads the port registers at most 51.1 ps before the mean at SS (limit 55.5 ps) and clock pin slew at TT 79.7 ps on 547 pins (limit 60 ps) | probe on top-37c; top-36s: 0.169 ns and 74.5 ps (7a1535f) | slew missed |
+| clock checks, top | port registers within 5% of the period of the mean; clock pin slew at most 60 ps at TT | port registers within the spread at SS, TT and FF (11 of 16 items pass); slew 79.7 ps at TT on 390 pins | top-37c-tim (7a1535f) | port skew met, slew missed |
 | router markers, DRC, LVS | none | 6 router markers after the finish of top-37c (none after its route stage); drc and lvs pass on top-36 | top-37c, top-36s (7a1535f) | missed on top-37c |
 | static IR drop | 0.5% partition, 2.5% top | 0.25% partition; top 2.71% on VDD (17.1 mV) and 1.89% on VSS at SS (8.32% and 6.78% on layout top-36) | port-final-06r, top-37c-ir (7a1535f) | partition and VSS met, VDD missed |
 | trunk, root to each regional gate | at most 250 ps, spread at most 25 ps | 229.0 ps and 5.4 ps at SS, 147.8 ps and 2.1 ps at FF | top-37c (7a1535f) | met |
@@ -62,9 +62,8 @@ Open, each with its figure in `signoff/pending` and its runs:
   end below the register files, which the register files' own grid does not reach. Analysed at the
   requirements' 1.5 mW per register file in place of their views' 5.3 mW, the same layout reads
   1.86% (run top-37).
-- Clock pin slew at TT (74.5 ps against 60 ps on the lookup tree's leaf nets in run top-36s; a probe
-  of top-37c reads 79.7 ps on the return buffer's registers), not yet worked on; clk_px skew over
-  every register 268.4 ps.
+- Clock pin slew at TT: 79.7 ps against 60 ps on 390 pins (run top-37c-tim; the lookup tree's leaf
+  nets at 74.5 ps in top-36s), not yet worked on; clk_px skew over every register 268.4 ps.
 - Flat timing in shift mode inside the partitions (hold -8.4 ps and -16.9 ps); budgets derived
   from the routed top fixed it in run flat-01 but cost the top 31 ps and did not converge in one
   round, so they are not in main.
