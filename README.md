@@ -28,7 +28,7 @@ so they are estimates.
 | top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 25 checks passed; size, ir, clocks and goals open | top-36s (7a1535f) | open |
 | top cells of its own | at most 154,200 at sign-off | 51,202 at sign-off | top-36s, top-37l (7a1535f) | met |
 | partition cells | about 22,000 | 21,831 at sign-off | port-final-06r (7a1535f) | met |
-| setup and hold, both modes, SS, TT and FF | met at sign-off | every setup and hold item passes (45 of 45), and the electrical check (13 of 13); +16.4 ps setup at SS and +10.1 ps hold in the flow's own reading | top-37c-tim, top-37c (7a1535f) | met |
+| setup and hold, both modes, SS, TT and FF | met at sign-off | every setup and hold item passes (45 of 45), and the electrical check (13 of 13); +12.1 ps setup and +10.1 ps hold at sign-off (+16.4 ps and +10.1 ps in the flow's own reading) | top-37c-tim, top-37c (7a1535f) | met |
 | clock checks, top | port registers within 5% of the period of the mean; clock pin slew at most 60 ps at TT | port registers within the spread at SS, TT and FF (11 of 16 items pass); slew 79.7 ps at TT on 390 pins | top-37c-tim (7a1535f) | port skew met, slew missed |
 | router markers, DRC, LVS | none | 6 router markers after the finish of top-37c (none after its route stage); drc and lvs pass on top-36 | top-37c, top-36s (7a1535f) | missed on top-37c |
 | static IR drop | 0.5% partition, 2.5% top | 0.25% partition; top 2.71% on VDD (17.1 mV) and 1.89% on VSS at SS (8.32% and 6.78% on layout top-36) | port-final-06r, top-37c-ir (7a1535f) | partition and VSS met, VDD missed |
