@@ -296,7 +296,7 @@ test-handoff:
 # STAND-ALONE SDC
 # One file for each level, mode and corner. A session at that corner alone reads the project's SDC on
 # the routed level, as sign-off does, and names the register nearest each clock's mean arrival; the
-# SDC is then written without the sign-off helper that finds it.
+# SDC is then written without the sign-off SDC library that finds it.
 HANDOFF_SDCS := $(foreach level,rap_port rap_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
     $(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 write_handoff_sdc = $(TARGETS_PYTHON) scripts/handoff/write_sdc.py --sdc constraints/$(1)_$(call handoff_mode,$(2)).sdc \

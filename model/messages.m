@@ -178,7 +178,7 @@ begin
   queue.count := 0;
 end;
 
--- HELPERS
+-- FUNCTIONS
 
 procedure ClearEntry();
 begin

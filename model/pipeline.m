@@ -171,7 +171,7 @@ var
   spare     : array [0..1] of Slot;
   spares    : 0..2;
 
--- HELPERS
+-- FUNCTIONS
 
 function SameLine(a : Line; b : Line) : boolean;
 begin

@@ -2,9 +2,9 @@ import argparse
 import re
 import sys
 
-# The sign-off helper that the project's SDC sources for its mean clock arrivals. The hand-off SDC
-# names the register nearest each mean instead, so that it reads in any timer without the helper.
-HELPER = "/opt/signoff/sdc.tcl"
+# The sign-off SDC library that the project's SDC sources for its mean clock arrivals. The hand-off SDC
+# names the register nearest each mean instead, so that it reads in any timer without that library.
+SIGNOFF_SDC_LIBRARY = "/opt/signoff/sdc.tcl"
 EXCEPTIONS = ("set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path", "set_clock_groups",
               "set_disable_timing", "set_case_analysis")
 REFERENCE = re.compile(r"^set (\w+) \[at_mean_arrival (\w+)\]$")
@@ -90,7 +90,7 @@ def write(args):
             continue
         words = text.split()
         if words[0] == "source":
-            if words[1:] != [HELPER]:
+            if words[1:] != [SIGNOFF_SDC_LIBRARY]:
                 raise SdcError(f"{args.sdc}:{number}: sources {' '.join(words[1:])}, which the hand-off can't carry")
             if output and output[-1] == "":
                 output.pop()
@@ -119,7 +119,7 @@ def write(args):
             if not expanded or variable not in clocks:
                 raise SdcError(f"{args.sdc}:{number}: '{text}' still needs the variable {variable}")
         if "at_mean_arrival" in text:
-            raise SdcError(f"{args.sdc}:{number}: '{text}' still needs the sign-off helper")
+            raise SdcError(f"{args.sdc}:{number}: '{text}' still needs the sign-off SDC library")
         for variable, (clock, pin) in clocks.items():
             text = text.replace("{*}$" + variable, f"-clock {clock} -reference_pin [get_pins {{{pin}}}]")
         output.append(text)

@@ -79,7 +79,7 @@ if {[llength $missing]} { stop "[llength $missing] drivers with loads have no pa
 # REFERENCE OF THE PORT BUDGETS
 # The top's port budgets count from the clock arrival that the top's sign-off counts from, where the
 # partitions are blocks: the mean over the top's own registers, the partitions' registers and the
-# macros left out. As in the constraints' helper, each register's arrival is midway between early
+# macros left out. As in the sign-off SDC library, each register's arrival is midway between early
 # and late, and the register nearest the mean is the reference pin.
 proc top_mean_arrival {clock} {
     foreach other [all_clocks] { set_propagated_clock $other }
