@@ -91,3 +91,8 @@ top-37x,rap_top,route,7a1535f,,,,,0,,,trial on top-37a's placement: the trunk ro
 top-37b,rap_top,route,7a1535f,,,,,,,,trial: mesh and register file grid without the trunk's own stage; stopped in the route stage
 top-37c,rap_top,routed,7a1535f,16.4,0.0,10.1,120,6,,,mesh; register file grid; trunk routed alone after placement; one more buffer before the top gates; port registers on the ungated tree; -119.0 ps at global route; 0 markers after the route stage and 6 after the finish (4 Rect Only where the finish's route tapered two held trunk nets); trunk 229.0 ps and 5.4 ps spread at SS
 bench-37,rap_top,bench,7a1535f,,,,,,,,sign-off mutant runs after the new tests: top 30 of 30 and 20 of 20 (mutant 14 by the gate-cell bench), partition 30 of 30 and 20 of 20; four-bank burst 1.001
+top-37d,rap_top,route,7a1535f,-482.6,,,,62002,,,trial: top-37c with the trunk nets marked as fixed wiring; -482.6 ps at global route and 62002 markers at the third pass; stopped; not in main
+top-37e,rap_top,route,7a1535f,-353.2,,,92,46360,,,trial: top-37c with blockage strips beside the trunk's full-width runs; -353.2 ps at global route and 46360 markers at the second pass; stopped; not in main
+top-37c-ir,rap_top,sign-off,7a1535f,,,,,,,,sign-off's ir check of top-37c: VDD 2.71% (17.1 mV) in the bay's south end; VSS 1.89% passes
+top-37c-tim,rap_top,sign-off,7a1535f,12.1,,10.1,,,,,sign-off's slack electrical and clocks checks of top-37c: slack 45 of 45 and electrical 13 of 13 pass; clocks 11 of 16: port register spread met at every corner; slew 79.7 ps at TT on 390 pins
+top-37c-targets,rap_top,own checks,7a1535f,,,,,,,,own checks on top-37c: flat func met; shift hold -8.4 ps SS and -16.9 ps FF; clk_px skew 268.4 ps; insertion 492.5 ps; d2d 186.5/40.4 ps; gated 98.94%; SLVT 5.58%; trunk 229.0/5.4 ps met
