@@ -29,7 +29,8 @@ module rap_retry (
   logic                  upper_any_q;  // a due slot above the round-robin mask
 
   // DELAY
-  // With a delay of D the slot is presented D cycles after the retry was captured. The pick register
+  // With a delay of D, the value in force when the retry is captured, the slot is presented D cycles
+  // after the capture; a later write does not change the wait of a captured retry. The pick register
   // takes one of those cycles, so the count starts at D - 2, and delays of 1 and 2 skip the count.
   logic [7:0] delay;
   logic [7:0] start_count;
@@ -66,8 +67,9 @@ module rap_retry (
   // The pick is held one-hot. Its slot leaves the due set and moves the round-robin mask in the
   // next cycle, from the register, which keeps both off the search path. The register is loaded
   // only while empty, so the slot cannot be picked twice, and the grant never reaches the 32 slot
-  // counters. Retries are then presented at most every other cycle, which the two arbiter credits
-  // already allow.
+  // counters. Retries taken from the due slots are then presented at most every other cycle, which
+  // the two arbiter credits already allow. Under a delay of 0 or 1 a retry that goes straight to
+  // presentation can follow another in the next cycle.
   logic [4:0]       pick_index;
   logic [SLOTS-1:0] above_pick;
 
