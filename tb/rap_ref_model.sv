@@ -576,9 +576,12 @@ module rap_ref_model
       report_error($sformatf("remote request with generation %0d, expected %0d", request.generation,
                              generation_expected));
     end
+    // The earlier request stays answerable, so its return is still told apart by its line
     if (live.exists(int'(request.entry))) begin
       report_error($sformatf("entry 0x%03h has two live remote requests (lines 0x%010h and 0x%010h)",
                              request.entry, live[int'(request.entry)].line, request.line));
+      old_live[{live[int'(request.entry)].generation, request.entry}] = live[int'(request.entry)];
+      live_by_line.delete(live[int'(request.entry)].line);
     end
     if (live_by_line.exists(request.line)) begin
       report_error($sformatf("line 0x%010h has two live remote requests", request.line));
@@ -625,6 +628,32 @@ module rap_ref_model
   endfunction
 
   // RETURN BEATS
+  bit current_shared = 0;               // a live request and an earlier one share the return's tag
+
+  function automatic void take_live(int key);
+    current.line = live[key].line;
+    current.requested = live[key].sent;
+    current.expect_drop = live[key].px_epoch != px_epoch;
+    live_by_line.delete(live[key].line);
+    live.delete(key);
+  endfunction
+
+  function automatic void take_old(int key);
+    current.line = old_live[key].line;
+    current.requested = old_live[key].sent;
+    current.expect_drop = 1;
+    old_live.delete(key);
+  endfunction
+
+  function automatic bit mark_due(logic [39:0] line, realtime requested, realtime first_beat);
+    foreach (invs[i]) begin
+      if (invs[i].line == line && invs[i].arrived > requested && invs[i].arrived < first_beat) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic void take_return_beat(realtime now);
     logic [39:0] line;
     logic [4:0]  version;
@@ -658,28 +687,22 @@ module rap_ref_model
       current.error = rmt_rsp_data[269];
       current.beat0 = rmt_rsp_data;
       current.first_beat = now;
+      // When a read made before a reset carries the same tag as a live one, the line in the data
+      // tells them apart at the second beat.
       key = int'(current.entry);
-      if (live.exists(key) && live[key].generation == current.generation) begin
-        current.line = live[key].line;
-        current.requested = live[key].sent;
-        current.expect_drop = live[key].px_epoch != px_epoch;
-        live_by_line.delete(live[key].line);
-        live.delete(key);
-      end else if (old_live.exists({current.generation, current.entry})) begin
-        key = {current.generation, current.entry};
-        current.line = old_live[key].line;
-        current.requested = old_live[key].sent;
-        current.expect_drop = 1;
-        old_live.delete(key);
-      end else begin
-        report_error($sformatf("return for entry 0x%03h generation %0d with no outstanding request",
-                               current.entry, current.generation));
-        current.expect_drop = 1;
-      end
-      foreach (invs[i]) begin
-        if (invs[i].line == current.line && invs[i].arrived > current.requested && invs[i].arrived < now) begin
-          current.mark_required = 1;
+      current_shared = live.exists(key) && live[key].generation == current.generation
+                       && old_live.exists({current.generation, current.entry});
+      if (!current_shared) begin
+        if (live.exists(key) && live[key].generation == current.generation) begin
+          take_live(key);
+        end else if (old_live.exists({current.generation, current.entry})) begin
+          take_old({current.generation, current.entry});
+        end else begin
+          report_error($sformatf("return for entry 0x%03h generation %0d with no outstanding request",
+                                 current.entry, current.generation));
+          current.expect_drop = 1;
         end
+        current.mark_required = mark_due(current.line, current.requested, now);
       end
       return_in_progress = 1;
     end else begin
@@ -689,6 +712,17 @@ module rap_ref_model
       end
       current.data = {rmt_rsp_data[255:0], current.beat0[255:0]};
       current.second_beat = now;
+      if (current_shared) begin
+        key = int'(current.entry);
+        if (decode_line(current.data, line, version, serial) && line != live[key].line
+            && line == old_live[{current.generation, current.entry}].line) begin
+          take_old({current.generation, current.entry});
+        end else begin
+          take_live(key);
+        end
+        current.mark_required = mark_due(current.line, current.requested, current.first_beat);
+        current_shared = 0;
+      end
       if (!decode_line(current.data, line, version, serial) || line != current.line) begin
         report_error($sformatf("remote side returned wrong data for line 0x%010h", current.line));
         return;

@@ -23,6 +23,9 @@ module rap_remote_home
     bit          generation;
     longint      ready_cycle;
     bit          stale;
+    bit          held;                  // kept back until the sequencer releases it
+    bit          crossed;               // received before the latest link reset
+    realtime     received;
   } home_request_t;
 
   typedef struct {
@@ -80,7 +83,7 @@ module rap_remote_home
 
   function automatic bit any_ready();
     foreach (requests[i]) begin
-      if (requests[i].ready_cycle <= cycle
+      if (requests[i].ready_cycle <= cycle && !requests[i].held
           && !(home_line_hold.exists(requests[i].line) && home_line_hold[requests[i].line])) begin
         return 1;
       end
@@ -91,7 +94,7 @@ module rap_remote_home
   function automatic int pick_ready();
     int eligible [$];
     foreach (requests[i]) begin
-      if (requests[i].ready_cycle <= cycle
+      if (requests[i].ready_cycle <= cycle && !requests[i].held
           && !(home_line_hold.exists(requests[i].line) && home_line_hold[requests[i].line])) begin
         if (requests[i].stale) begin
           return i;
@@ -123,9 +126,57 @@ module rap_remote_home
     return random_line(STREAM_HOME);
   endfunction
 
+  // HELD READS
+  // Reads taken while home_hold_arrivals is 1 wait until the sequencer releases them, and a held read
+  // lives through one link reset. The interface lets the remote side answer a read received before a
+  // link reset only until the next one, so a held read that meets a second link reset is lost.
+  function automatic void release_held(realtime cutoff);
+    foreach (requests[i]) begin
+      if (requests[i].received < cutoff) begin
+        requests[i].held = 0;
+      end
+    end
+  endfunction
+
+  function automatic int held_reads();
+    int count;
+    count = 0;
+    foreach (requests[i]) begin
+      count += requests[i].held ? 1 : 0;
+    end
+    return count;
+  endfunction
+
+  // reads not yet answered that arrived before the given time
+  function automatic int reads_before(realtime cutoff);
+    int count;
+    count = 0;
+    foreach (requests[i]) begin
+      count += requests[i].received < cutoff ? 1 : 0;
+    end
+    if (chosen_valid && chosen.received < cutoff) begin
+      count++;
+    end
+    return count;
+  endfunction
+
+  // Two reads with one tag cannot be told apart by their returns
+  function automatic void check_tag(home_request_t request);
+    string when;
+    foreach (requests[i]) begin
+      if (requests[i].entry == request.entry && requests[i].generation == request.generation) begin
+        when = requests[i].crossed ? " before the latest link reset" : "";
+        report_error($sformatf("remote request of line 0x%010h with entry 0x%03h generation %0d while the remote side may still answer the read of line 0x%010h with that entry and generation (received at %0.3f ns%s)",
+                               request.line, request.entry, request.generation, requests[i].line,
+                               requests[i].received, when));
+      end
+    end
+  endfunction
+
   always @(negedge clk_d2d) begin
     home_request_t request;
     home_request_t keep [$];
+    home_request_t held_keep [$];
     home_inv_t     invalidation;
     logic [511:0]  data;
     logic [1:0]    state;
@@ -141,18 +192,26 @@ module rap_remote_home
       // RESET WITH THE LINK
       // The remote side loses its requests and invalidations. In a stale run it keeps up to four
       // requests and answers them after the reset with their old generation, which the block must drop.
+      // Held reads are kept through one link reset.
       if (!in_reset) begin
         in_reset = 1;
         keep.delete();
+        held_keep.delete();
         foreach (requests[i]) begin
-          if (home_stale_after_reset && keep.size() < 4 && !requests[i].stale) begin
+          if (requests[i].held) begin
+            if (!requests[i].crossed) begin
+              request = requests[i];
+              request.crossed = 1;
+              held_keep.push_back(request);
+            end
+          end else if (home_stale_after_reset && keep.size() < 4 && !requests[i].stale) begin
             request = requests[i];
             request.stale = 1;
             request.ready_cycle = 0;
             keep.push_back(request);
           end
         end
-        requests = keep;
+        requests = {keep, held_keep};
         unacked.delete();
         inv_plan.delete();
       end
@@ -182,7 +241,12 @@ module rap_remote_home
         request.generation = rmt_req_data[50];
         request.ready_cycle = cycle + longint'(random_range(home_latency_min, home_latency_max, STREAM_HOME));
         request.stale = 0;
+        request.held = home_hold_arrivals;
+        request.crossed = 0;
+        request.received = $realtime;
+        check_tag(request);
         requests.push_back(request);
+        home_last_generation = request.generation;
         req_credits_owed++;
         if (home_inv_on_request.exists(request.line) && home_inv_on_request[request.line] > 0) begin
           home_inv_on_request[request.line]--;
@@ -277,6 +341,9 @@ module rap_remote_home
         if (request.stale) begin
           home_stale_sent++;
         end
+        if (request.crossed) begin
+          home_crossed_sent++;
+        end
         recent_lines.push_back(request.line);
         if (recent_lines.size() > 16) begin
           void'(recent_lines.pop_front());
@@ -322,6 +389,7 @@ module rap_remote_home
     end
 
     home_outstanding = requests.size() + (chosen_valid ? 1 : 0);
+    home_held = held_reads();
     home_unacked = unacked.size();
     home_rsp_credits = rsp_credits;
     home_inv_credits = inv_credits;

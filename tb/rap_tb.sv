@@ -424,6 +424,8 @@ module rap_tb;
     end
     home_return_hold = 0;
     home_line_hold.delete();
+    home_hold_arrivals = 0;
+    u_home.release_held($realtime);
     home_req_credit_hold = 0;
     home_ack_credit_hold = 0;
     home_inv_per_mille = 0;

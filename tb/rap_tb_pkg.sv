@@ -194,6 +194,7 @@ package rap_tb_pkg;
   int            home_inv_on_request [logic [39:0]];
   logic [39:0]   home_inv_queue [$];
   bit            home_stale_after_reset = 0;
+  bit            home_hold_arrivals = 0;       // reads taken now wait for release_held
 
   // written by the remote home
   int            home_returns = 0;
@@ -201,6 +202,9 @@ package rap_tb_pkg;
   int            home_outstanding = 0;
   int            home_unacked = 0;
   int            home_stale_sent = 0;
+  int            home_crossed_sent = 0;        // returns of held reads received before a link reset
+  int            home_held = 0;
+  bit            home_last_generation = 0;     // of the latest remote request
   longint        home_idle_no_credit = 0;      // a line was ready but no return credit held
   longint        home_idle_not_ready = 0;      // a credit was held but no line was ready
   longint        home_idle_empty = 0;          // a credit was held and no request was outstanding
