@@ -1046,6 +1046,28 @@ selected with ``+test=NAME``.
        during the sweep, and while px only waits for returns
      - every pending entry requested once with the new generation, no lost waiter, old generation
        dropped, first return after the first credit
+   * - reset_stale_a
+     - eight reads of new lines in eight sets with generation 0 (one more d2d reset when power-up
+       leaves 1), held by the remote side through a d2d reset whose sweep is answered, then a px
+       reset, new lines of the same sets, and the held reads answered last
+     - every response carries the data, state and error flag of a return of its own line, each new
+       read is served, no request repeats the tag of a read that the remote side may still answer,
+       the ports get request credits only after the table clear, STATUS reads ``px_ready`` 0 while
+       they wait, and every return credit is back (64 held with 64 reads waiting)
+   * - reset_stale_b
+     - as reset_stale_a with generation 1, and a d2d reset 100 cycles after the px reset, during its
+       drain, in place of the first
+     - as reset_stale_a
+   * - reset_stale_c
+     - reads with generation 1 held through a d2d reset, the sweep's requests held and only the
+       old reads answered, then a px reset, new lines of the same sets, and the sweep's reads
+       answered last
+     - as reset_stale_a, DROPS grows by 8 before the px reset, and no request credit while the
+       sweep's reads are out
+   * - reset_stale_d
+     - as reset_stale_a with the d2d reset inside the px reset, from 6 cycles after it falls to 40
+       cycles before it rises
+     - as reset_stale_a
    * - reset_ring
      - ring reset in mid-traffic and during a write to ``CONTROL``
      - configuration keeps its value or takes the written one, packet at the third edge answered

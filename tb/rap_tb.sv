@@ -3045,6 +3045,303 @@ module rap_tb;
     end
   endtask
 
+  // STALE RETURNS AFTER A PX RESET
+  // Eight reads of new lines in eight sets are held by the remote side through the resets of each
+  // case. After the px reset, new lines of the same sets take the same entries, and only then are the
+  // old reads answered, as the interface allows until the next link reset. Every old return must be
+  // dropped with its credit given back, and every new read served by a return of its own line.
+  logic [39:0] stale_old [PORTS];
+  logic [39:0] stale_new [PORTS];
+
+  function automatic bit ports_ready();
+    for (int p = 0; p < PORTS; p++) begin
+      if (!stop_ready[p]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // A read of a new line at port 0 shows the generation in force on the link
+  task automatic generation_in_force(output bit generation);
+    int count;
+    count = u_model.remote_requests;
+    push_request(0, random_line(), 0);
+    for (int cycles = 0; cycles < 2000 && u_model.remote_requests == count; cycles++) begin
+      px_cycles(1);
+    end
+    if (u_model.remote_requests == count) begin
+      report_error("no remote request for a read of a new line");
+    end
+    generation = home_last_generation;
+    drain(20000.0);
+  endtask
+
+  task automatic force_generation(bit wanted);
+    bit generation;
+    generation_in_force(generation);
+    if (generation != wanted) begin
+      pulse_d2d_reset(6);
+      wait_sweep("after the d2d reset that flips the generation");
+      generation_in_force(generation);
+    end
+    if (generation != wanted) begin
+      report_error($sformatf("generation %0d in force after a d2d reset, expected %0d", generation, wanted));
+    end
+    note($sformatf("generation %0d in force", generation));
+  endtask
+
+  // Eight sets, one a port, and for each a second line of the same set
+  task automatic stale_lines();
+    bit used [256];
+    logic [39:0] line;
+    foreach (used[i]) begin
+      used[i] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      do begin
+        line = random_line();
+      end while (used[line[7:0]]);
+      used[line[7:0]] = 1;
+      stale_old[p] = line;
+      stale_new[p] = make_line(line[39:8] ^ (random32() | 32'h1), line[7:2], line[1:0]);
+    end
+  endtask
+
+  task automatic wait_held(int count, string what);
+    for (int cycles = 0; cycles < 5000 && home_held < count; cycles++) begin
+      px_cycles(1);
+    end
+    if (home_held < count) begin
+      report_error($sformatf("%s: %0d reads held by the remote side, expected %0d", what, home_held, count));
+    end
+  endtask
+
+  task automatic wait_answered(realtime received_before, string what);
+    for (int cycles = 0; cycles < 5000 && u_home.reads_before(received_before) > 0; cycles++) begin
+      px_cycles(1);
+    end
+    if (u_home.reads_before(received_before) > 0) begin
+      report_error($sformatf("%s: %0d reads still unanswered", what, u_home.reads_before(received_before)));
+    end
+  endtask
+
+  task automatic send_held(logic [39:0] lines [PORTS], string what);
+    int held;
+    held = home_held;
+    home_hold_arrivals = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      push_request(p, lines[p], 0);
+    end
+    wait_held(held + PORTS, what);
+    note($sformatf("%s: %0d reads held, generation %0d", what, home_held - held, home_last_generation));
+  endtask
+
+  // The ports wait for px_ready. Should it rise while reads from before the px reset may still be
+  // answered, new lines take their entries first. Should it wait, the old reads are answered first.
+  task automatic stale_after_px_reset(string name, realtime reset_time, realtime release_time);
+    int          old_reads;
+    int          held;
+    int          crossed_sent;
+    int          lines_before [PORTS];
+    logic [31:0] status;
+
+    old_reads = u_home.reads_before(reset_time);
+    if (old_reads != PORTS) begin
+      report_error($sformatf("%s: %0d reads from before the px reset held on the link, expected %0d", name,
+                             old_reads, PORTS));
+    end
+    for (int cycles = 0; cycles < 1500 && !ports_ready(); cycles++) begin
+      px_cycles(1);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      lines_before[p] = stop_lines[p];
+    end
+    crossed_sent = home_crossed_sent;
+
+    if (ports_ready()) begin
+      note($sformatf("%s: px_ready rose with %0d reads from before the px reset held on the link", name,
+                     u_home.reads_before(reset_time)));
+      held = home_held;
+      home_hold_arrivals = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        push_request(p, stale_new[p], 0);
+      end
+      wait_held(held + PORTS, $sformatf("%s new reads", name));
+      note($sformatf("%s: new reads on the link, generation %0d", name, home_last_generation));
+      u_home.release_held(reset_time);
+      wait_answered(reset_time, $sformatf("%s reads from before the px reset", name));
+      note($sformatf("%s: %0d reads from before the px reset answered, %0d of them made before a link reset",
+                     name, old_reads, home_crossed_sent - crossed_sent));
+      d2d_cycles(40);
+      home_hold_arrivals = 0;
+      u_home.release_held($realtime);
+    end else begin
+      ring_read(TOP_NODE, 8'h24, status);
+      if (status[0] !== 1'b0 && !ports_ready()) begin
+        report_error($sformatf("%s: top STATUS reads 0x%08h while no port has a request credit", name, status));
+      end
+      note($sformatf("%s: px_ready waits for %0d reads from before the px reset", name,
+                     u_home.reads_before(reset_time)));
+      home_hold_arrivals = 0;
+      u_home.release_held(reset_time);
+      wait_answered(reset_time, $sformatf("%s reads from before the px reset", name));
+      note($sformatf("%s: %0d reads from before the px reset answered, %0d of them made before a link reset",
+                     name, old_reads, home_crossed_sent - crossed_sent));
+      wait_ready(20000.0, $sformatf("in %s once the reads from before the px reset were answered", name));
+      for (int p = 0; p < PORTS; p++) begin
+        push_request(p, stale_new[p], 0);
+      end
+    end
+
+    // px_ready comes after the table clear
+    for (int p = 0; p < PORTS; p++) begin
+      if (stop_ready_time[p] - release_time < 64.0 * period_px) begin
+        report_error($sformatf("%s: port %0d request credit %0.3f ns after the px reset, before the table clear",
+                               name, p, stop_ready_time[p] - release_time));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_lines(p, lines_before[p] + 1, 20000.0, $sformatf("%s: the response to line 0x%010h", name, stale_new[p]));
+    end
+    drain(20000.0);
+    wait_sweep($sformatf("after %s", name));
+  endtask
+
+  task automatic stale_case_a();
+    realtime reset_time;
+    int      lines_before [PORTS];
+
+    force_generation(0);
+    stale_lines();
+    send_held(stale_old, "case A");
+
+    // the held reads live through the link reset, and the sweep's requests are answered
+    for (int p = 0; p < PORTS; p++) begin
+      lines_before[p] = stop_lines[p];
+    end
+    home_hold_arrivals = 0;
+    pulse_d2d_reset(6);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_lines(p, lines_before[p] + 1, 20000.0, "case A: the response to the sweep's request");
+    end
+    wait_sweep("after the link reset of case A");
+
+    reset_time = $realtime;
+    pulse_px_reset(6);
+    stale_after_px_reset("case A", reset_time, $realtime);
+  endtask
+
+  task automatic stale_case_b();
+    realtime reset_time;
+    realtime release_time;
+
+    force_generation(1);
+    stale_lines();
+    send_held(stale_old, "case B");
+
+    // a link reset while the px reset drains
+    reset_time = $realtime;
+    pulse_px_reset(6);
+    release_time = $realtime;
+    px_cycles(100);
+    if (ports_ready()) begin
+      note("case B: px_ready rose within 100 cycles of the px reset");
+    end
+    pulse_d2d_reset(6);
+    stale_after_px_reset("case B", reset_time, release_time);
+  endtask
+
+  task automatic stale_case_c();
+    realtime     link_time;
+    realtime     reset_time;
+    logic [31:0] drops_before;
+    logic [31:0] drops;
+
+    force_generation(1);
+    stale_lines();
+    ring_read(TOP_NODE, 8'h20, drops_before);
+    send_held(stale_old, "case C");
+
+    // the sweep's requests are held and only the old reads are answered, all of them dropped
+    link_time = $realtime;
+    pulse_d2d_reset(6);
+    wait_held(2 * PORTS, "case C, the sweep's requests");
+    wait_sweep("after the link reset of case C");
+    note($sformatf("case C: the sweep's requests on the link, generation %0d", home_last_generation));
+    u_home.release_held(link_time);
+    wait_answered(link_time, "case C reads from before the link reset");
+    px_cycles(100);
+    ring_read(TOP_NODE, 8'h20, drops);
+    if (drops - drops_before != 32'(PORTS)) begin
+      report_error($sformatf("case C: DROPS grew by %0d, the remote side answered %0d reads of the old generation",
+                             drops - drops_before, PORTS));
+    end
+
+    reset_time = $realtime;
+    pulse_px_reset(6);
+    stale_after_px_reset("case C", reset_time, $realtime);
+  endtask
+
+  task automatic stale_case_d();
+    realtime reset_time;
+
+    force_generation(0);
+    stale_lines();
+    send_held(stale_old, "case D");
+
+    // a link reset inside the px reset
+    reset_time = $realtime;
+    random_delay(period_px);
+    rst_px_n = 1'b0;
+    note("px reset asserted");
+    px_cycles(6);
+    pulse_d2d_reset(6);
+    px_cycles(40);
+    rst_px_n = 1'b1;
+    note("px reset released");
+    stale_after_px_reset("case D", reset_time, $realtime);
+  endtask
+
+  // Every credit of the dropped returns is back: the remote side holds all 64 with 64 reads waiting,
+  // and sends their returns back to back.
+  task automatic check_return_credits(string name);
+    int held;
+    if (u_model.rmt_rsp_credits != RETURN_LINES) begin
+      report_error($sformatf("%s: remote side holds %0d return credits after the drain, expected %0d", name,
+                             u_model.rmt_rsp_credits, RETURN_LINES));
+    end
+    held = home_held;
+    home_hold_arrivals = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < RETURN_LINES / PORTS; i++) begin
+        push_request(p, random_line(), 0);
+      end
+    end
+    wait_held(held + RETURN_LINES, $sformatf("%s, reads for the credit check", name));
+    if (home_rsp_credits != RETURN_LINES) begin
+      report_error($sformatf("%s: remote side holds %0d return credits with %0d reads waiting, expected %0d", name,
+                             home_rsp_credits, RETURN_LINES, RETURN_LINES));
+    end
+    home_hold_arrivals = 0;
+    u_home.release_held($realtime);
+    drain(20000.0);
+  endtask
+
+  task automatic run_reset_stale(string name);
+    power_up();
+    home_latency_min = 20;
+    home_latency_max = 60;
+    home_error_per_mille = 250;
+    case (name)
+      "reset_stale_a": stale_case_a();
+      "reset_stale_b": stale_case_b();
+      "reset_stale_c": stale_case_c();
+      default: stale_case_d();
+    endcase
+    check_return_credits(name);
+  endtask
+
   // RING RESET ALONE
   task automatic run_reset_ring();
     logic [31:0] expected [PORTS];
@@ -3524,7 +3821,8 @@ module rap_tb;
 
   function automatic bit known_test(string name);
     return name inside {"workload", "burst", "merge_claim", "inv_order", "reissue", "full_set_retry",
-                        "credits_zero", "idle_wake", "reset_px", "reset_d2d", "reset_ring", "ring_access"};
+                        "credits_zero", "idle_wake", "reset_px", "reset_d2d", "reset_stale_a", "reset_stale_b",
+                        "reset_stale_c", "reset_stale_d", "reset_ring", "ring_access"};
   endfunction
 
   initial begin
@@ -3603,6 +3901,14 @@ module rap_tb;
     wait (test_started);
     if (test_name == "reset_d2d") begin
       run_reset_d2d();
+      finish_run(0);
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name inside {"reset_stale_a", "reset_stale_b", "reset_stale_c", "reset_stale_d"}) begin
+      run_reset_stale(test_name);
       finish_run(0);
     end
   end

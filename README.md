@@ -67,6 +67,9 @@ Open, each with its figure in `signoff/pending` and its runs:
 - Flat timing in shift mode inside the partitions (hold -8.4 ps and -16.9 ps); budgets derived
   from the routed top fixed it in run flat-01 but cost the top 31 ps and did not converge in one
   round, so they are not in main.
+- The bench's runs reset_stale_a to reset_stale_d fail on the frozen RTL (`make bench`, seed 1):
+  after a px reset the block claims returns of reads made before it for new lines of the same sets,
+  and in reset_stale_c the ports get request credits while the sweep's reads are still out.
 - The eight-set lookup rate (0.760); retried requests have no bound on their wait (376 cycles
   measured at most in the bench, design review row 20); top mutant 14 is caught only by the
   gate-cell bench, which a release run does not count.
@@ -80,7 +83,7 @@ KLayout's Python module and the team's synthesis, place-and-route, simulation an
 
 | command | what it does |
 |---|---|
-| `make bench` | builds the testbench in Verilator and runs its twelve runs, with the probes bound |
+| `make bench` | builds the testbench in Verilator and runs its sixteen runs, with the probes bound |
 | `make latency-budgets` | counts both latency budgets in `clk_px` cycles and fails over a limit |
 | `make four-state` | two bench runs in a four-state simulator |
 | `make model` | runs the Murphi models of the protocol and of the lookup pipeline with Rumur (outside CI) |
