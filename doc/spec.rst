@@ -983,10 +983,12 @@ selected with ``+test=NAME``.
        activity for power
    * - burst
      - eight ports on one line, a one-bank stream over four sets, 256 new lines over the four banks,
-       then a one-bank stream over eight and 64 sets
-     - one request admitted per cycle for at least 256 cycles on one line, over four sets and over
-       the four banks (``FIGURE burst_four_banks_rate``), bubbles only for a condition of the
-       stall table, nothing lost
+       then a one-bank stream over eight and 64 sets, and 64 draws of 256 new lines, each in a bank
+       and a set drawn at random with at most four lines in a set
+     - one request admitted per cycle for at least 256 cycles on one line, over four sets, over
+       the four banks (``FIGURE burst_four_banks_rate``) and in every draw, each checked on its own
+       (the slowest as ``FIGURE burst_random_banks_rate``, the draws over 255 cycles as ``FIGURE
+       burst_random_banks_missed``), bubbles only for a condition of the stall table, nothing lost
    * - merge_claim
      - same-line requests in every cycle from four before to four after a return's claim, unmarked and
        marked

@@ -572,8 +572,11 @@ module rap_tb;
   // remote request bound the admission of all 256 requests, in any arbitration order.
   logic [39:0] burst_probe = '0;
 
+  realtime     burst_span;                 // first to last remote request of the latest phase
+
   task automatic burst_phase(string name, logic [39:0] first_line [PORTS], logic [39:0] stream [$],
-                             int stride, logic [39:0] markers [PORTS], int expected_misses, bit rate_target);
+                             int stride, logic [39:0] markers [PORTS], int expected_misses, bit rate_target,
+                             bit print_rate = 1);
     logic [31:0] start_count [3];
     logic [31:0] end_count [3];
     logic [31:0] retries_before;
@@ -617,6 +620,7 @@ module rap_tb;
     if (!programs_empty()) begin
       report_error($sformatf("burst %s: the mesh stops could not send all 256 requests", name));
     end
+    burst_span = 0.0;
     if (u_model.request_log_time.size() > 0) begin
       first_time = u_model.request_log_time[0];
       last_time = first_time;
@@ -634,9 +638,12 @@ module rap_tb;
           report_error($sformatf("burst %s: no remote request for the last request of port %0d", name, p));
         end
       end
+      burst_span = last_time - first_time;
       rate = 255.0 * period_px / (last_time - first_time);
       note($sformatf("burst %s: 256 requests admitted in %0.3f ns", name, last_time - first_time));
-      $display("FIGURE burst_%s_rate %0.3f", name, rate);
+      if (print_rate) begin
+        $display("FIGURE burst_%s_rate %0.3f", name, rate);
+      end
       // One clk_d2d period of slack at each end, since both requests cross to clk_d2d
       if (rate_target && last_time - first_time > 255.0 * period_px + 2.0 * period_d2d) begin
         report_error($sformatf("burst %s: lookup admitted 256 requests in %0.3f ns, more than 255 cycles of clk_px (%0.3f requests per cycle)",
@@ -769,6 +776,66 @@ module rap_tb;
     for (int round = 0; round < 4; round++) begin
       bypass_case(1 + round % 4, 1 + (round + 1) % 4);
     end
+
+    random_bank_draws(BURST_DRAWS);
+  endtask
+
+  // RANDOM BANKS AND SETS
+  // Each draw is 256 new lines, each in a bank and a set drawn at random, with at most four lines in
+  // a set so that every one misses. Admission is round robin, so the k-th request of port p is line
+  // 8k+p of the draw. Every draw is checked against 255 cycles on its own.
+  localparam int BURST_DRAWS = 64;
+
+  task automatic random_bank_draws(int draws);
+    logic [39:0] first_line [PORTS];
+    logic [39:0] markers [PORTS];
+    logic [39:0] stream [$];
+    logic [39:0] order [256];
+    int          in_set [1024];
+    bit          used [logic [39:0]];
+    logic [1:0]  bank;
+    logic [5:0]  set;
+    realtime     worst;
+    int          missed;
+
+    worst = 0.0;
+    missed = 0;
+    for (int draw = 0; draw < draws; draw++) begin
+      foreach (in_set[i]) begin
+        in_set[i] = 0;
+      end
+      used.delete();
+      for (int i = 0; i < 256; i++) begin
+        bank = 2'(random32());
+        do begin
+          set = 6'(random32());
+        end while (in_set[{bank, set}] == 4);
+        in_set[{bank, set}]++;
+        do begin
+          order[i] = make_line(random32(), set, bank);
+        end while (used.exists(order[i]));
+        used[order[i]] = 1;
+      end
+      stream.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        first_line[p] = order[p];
+        markers[p] = order[248 + p];
+        for (int k = 1; k < 31; k++) begin
+          stream.push_back(order[8 * k + p]);
+        end
+      end
+      burst_phase($sformatf("random_banks_%0d", draw), first_line, stream, 30, markers, 256, 1, 0);
+      if (burst_span > worst) begin
+        worst = burst_span;
+      end
+      if (burst_span > 255.0 * period_px + 2.0 * period_d2d) begin
+        missed++;
+      end
+    end
+    note($sformatf("burst random_banks: %0d draws, %0d over 255 cycles, longest %0.3f ns", draws, missed,
+                   worst));
+    $display("FIGURE burst_random_banks_rate %0.3f", worst > 0.0 ? 255.0 * period_px / worst : 0.0);
+    $display("FIGURE burst_random_banks_missed %0d", missed);
   endtask
 
   task automatic bypass_case(int first_gap, int second_gap);

@@ -70,6 +70,9 @@ Open, each with its figure in `signoff/pending` and its runs:
 - The bench's runs reset_stale_a to reset_stale_d fail on the frozen RTL (`make bench`, seed 1):
   after a px reset the block claims returns of reads made before it for new lines of the same sets,
   and in reset_stale_c the ports get request credits while the sweep's reads are still out.
+- The burst run fails on the frozen RTL: 5 of its 64 draws of 256 new lines in random banks and
+  sets take 286.0 or 287.0 ns from the first to the last remote request against 285.3 ns
+  (`make bench`, seed 1; 9 of 64 at seed 2 and 7 of 64 at seed 3, the slowest 288.0 ns).
 - The eight-set lookup rate (0.760); retried requests have no bound on their wait (376 cycles
   measured at most in the bench, design review row 20); top mutant 14 is caught only by the
   gate-cell bench, which a release run does not count.
