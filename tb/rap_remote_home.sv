@@ -165,7 +165,7 @@ module rap_remote_home
     string when;
     foreach (requests[i]) begin
       if (requests[i].entry == request.entry && requests[i].generation == request.generation) begin
-        when = requests[i].crossed ? " before the latest link reset" : "";
+        when = requests[i].crossed ? ", before the latest link reset" : "";
         report_error($sformatf("remote request of line 0x%010h with entry 0x%03h generation %0d while the remote side may still answer the read of line 0x%010h with that entry and generation (received at %0.3f ns%s)",
                                request.line, request.entry, request.generation, requests[i].line,
                                requests[i].received, when));
