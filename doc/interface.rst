@@ -720,9 +720,10 @@ slots are free at L3 (two for a miss, one for a merge). The second case needs mo
 and reserved slots, which only pending second steps of marked claims can add to the 256 requests.
 
 The partition keeps the slot of a retried request and presents the same ``{slot, line}`` to the
-arbiter again ``CONTROL.retry_delay`` cycles after it captured the retry (a value of 0 acts as 1). It
-waits for no other event, so a retried request reaches the lookup again even when nothing else is
-pending. After the delay it needs an arbiter credit like any request. Retried requests are presented
+arbiter again ``CONTROL.retry_delay`` cycles after it captured the retry (a value of 0 acts as 1). The
+delay is the value in force when the retry is captured, and a later write does not change the wait of
+a retry already captured. The partition waits for no other event, so a retried request reaches the
+lookup again even when nothing else is pending. After the delay it needs an arbiter credit like any request. Retried requests are presented
 at most every other cycle, so one whose delay ends in the cycle after another's presentation comes
 one cycle later. When a retried request and a new request are both ready in the same cycle, the
 partition alternates between them.
