@@ -719,23 +719,24 @@ broadcast with its slot when L2 finds four valid ways in the set and no match, o
 slots are free at L3 (two for a miss, one for a merge). The second case needs more than 512 waiters
 and reserved slots, which only pending second steps of marked claims can add to the 256 requests.
 
-The partition keeps the slot of a retried request and presents the same ``{slot, line}`` to the
-arbiter again ``CONTROL.retry_delay`` cycles after it captured the retry (a value of 0 acts as 1). The
-delay is the value in force when the retry is captured, and a later write does not change the wait of
-a retry already captured. The partition waits for no other event, so a retried request reaches the
-lookup again even when nothing else is pending. After the delay it needs an arbiter credit like any request. Retried requests are presented
-at most every other cycle, so one whose delay ends in the cycle after another's presentation comes
-one cycle later. When a retried request and a new request are both ready in the same cycle, the
-partition alternates between them.
+The partition keeps the slot of a retried request and presents the same ``{slot, line}`` to the arbiter
+again ``CONTROL.retry_delay`` cycles after it captured the retry (a value of 0 acts as 1). The delay is
+the value in force when the retry is captured, and a later write does not change the wait of a retry
+already captured. The partition waits for no other event, so a retried request reaches the lookup again
+even when nothing else is pending. After the delay it needs an arbiter credit like any request. When a
+retried request and a new request are both ready in the same cycle, the partition alternates between
+them.
 
-A retried request whose delay has ended joins the partition's due retries, which are taken
-round-robin by slot: the next is the lowest due slot above the last slot taken from the due retries,
-wrapping round to slot 0, and after a px reset the lowest due slot. Under a ``retry_delay`` of 0, 1
-or 2, a retry captured while no other retried request of the partition is due or waiting to be
-presented goes straight to presentation without joining the due retries, and the round-robin
-position stays where it was (*Merula-RAP design review*, row 37). A request can be retried again
-when the set is still full, so no bound is given on the number of retries or on a retried request's
-wait.
+A retried request whose delay has ended joins the partition's due retries, which are taken round-robin
+by slot: the next is the lowest due slot above the last slot taken from the due retries, wrapping round
+to slot 0, and after a px reset the lowest due slot. Under a ``retry_delay`` of 0, 1 or 2, a retry
+captured while no other retried request of the partition is due or waiting to be presented goes straight
+to presentation without joining the due retries, and the round-robin position stays where it was
+(*Merula-RAP design review*, row 37). Retries taken from the due retries are presented at most every
+other cycle, so one whose delay ends in the cycle after another's presentation comes one cycle later.
+Under a ``retry_delay`` of 0 or 1, a retry that goes straight to presentation can follow another in the
+next cycle. A request can be retried again when the set is still full, so no bound is given on the
+number of retries or on a retried request's wait.
 
 Outcomes where requests meet
 ----------------------------
