@@ -884,7 +884,8 @@ Nothing is lost and nothing is reordered when any credit count stays at zero. Th
        admits fewer port requests (*Merula-RAP specification*, section Rates).
    * - remote request (block)
      - Requests collect in the request crossing. With fewer than 8 free places there, L0 admits no
-       port request, second step or sweep step. Probes and claims go on.
+       port request, second step or sweep step. Claims go on while unfinished walks and queued second
+       steps are fewer than 4, and probes go on while no earlier return waits for its claim.
    * - remote return (remote side)
      - The remote side waits. Claims give credits back.
    * - invalidation (remote side)
