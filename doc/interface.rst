@@ -1188,11 +1188,15 @@ Throughput targets:
   ``clk_px`` cycles, measured at the pins from the first to the last remote request that they cause
   with one ``clk_d2d`` period of slack at each end, and that REQUESTS read over the ring before and
   after the burst agrees with the requests sent.
-* The same stream over eight sets of one bank has the goal of one request per cycle, which the run
-  prints as ``FIGURE burst_eight_sets_rate`` and does not check. The RTL misses it at 0.758 to 0.760
-  requests per cycle (burst run, seeds 1 to 3, RTL of commit f84b5b0), because a bank pair holds only
-  four set images (*Merula-RAP specification*, section Set images and the write-back buffer). The miss
-  is listed as an open item of the sign-off.
+* A one-bank stream over eight sets has the goal of one request per cycle, which the run prints as
+  ``FIGURE burst_eight_sets_rate`` and does not check. The stream is sets 8 to 15 of bank 0 in set
+  order, three times over, with a new line in each set each time. Port ``p`` sends line ``3p`` of it
+  (counting from 0) twice, the 29 lines after it in order, wrapping round, and last a line of its own in
+  set ``8 + p``. L0 serves the ports in turn, so up to the ports' own lines each round of eight requests
+  takes the sets in steps of three (8, 11, 14, 9, 12, 15, 10, 13 in the first round). The RTL misses the
+  goal at 0.760 requests per cycle in this order (burst run, seeds 1 to 4, RTL of commit 7a1535f),
+  because a bank pair holds only four set images (*Merula-RAP specification*, section Set images and the
+  write-back buffer). The miss is listed as an open item of the sign-off.
 * ``remote_gbps`` is at least 32 with at most 1.5 waiters per line. It is the number of data bytes
   accepted on ``rmt_rsp_data`` per ns over a window of at least 16,384 ``clk_d2d`` cycles after warm-up,
   and the workload run prints it as ``FIGURE remote_gbps``. A beat carries 32 bytes and ``clk_d2d`` runs

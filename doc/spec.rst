@@ -232,9 +232,10 @@ Set images and the write-back buffer
     one image per bank, and stays as a clean copy of its set.
 
     A stream on one line, or on up to four sets of one bank, needs no bank read after the first. A
-    one-bank stream over more than four sets reads and writes the bank for most requests, and runs at
-    0.67 to 0.76 requests per cycle over eight sets and 0.69 over 64 sets (testbench burst run, seeds 1
-    and 2, RTL of commit 97c30ae).
+    one-bank stream over more than four sets reads and writes the bank for most requests. It runs at
+    0.760 requests per cycle over eight sets and 0.691 over 64 sets (burst run, seeds 1 to 4, RTL of
+    commit 7a1535f), with the sets in the order of the burst run given in *Merula-RAP interface*,
+    section Latency and throughput.
 
 The claim beside L2
     The return that the remote unit presents (``ret_valid``) is claimed in the cycle in which its bank
@@ -395,11 +396,11 @@ following one.
 
 The RTL sets these further limits:
 
-* A one-bank stream over more than four sets falls to 0.67 to 0.76 requests per cycle (section
-  Set images and the write-back buffer). The burst run checks one request per cycle over four sets of
-  one bank and for new lines over the four banks (1.001 at seed 1, make bench on the RTL of commit
-  7a1535f), and prints the rate over eight sets, which the sign-off goal of 0.99 holds as a listed
-  miss.
+* A one-bank stream over more than four sets falls to 0.760 requests per cycle over eight sets in the
+  burst run's order (section Set images and the write-back buffer). The burst run checks one request per
+  cycle over four sets of one bank and for new lines over the four banks (1.001 at seed 1, make bench on
+  the RTL of commit 7a1535f), and prints the rate over eight sets, which the sign-off goal of 0.99 holds
+  as a listed miss.
 * L0 takes at most one probe every two cycles.
 * The sweep after a d2d reset takes one L0 cycle per entry, so ``d2d_hold`` lasts at least 1,024
   ``clk_px`` cycles after ``sweep_start``.

@@ -41,7 +41,7 @@ so they are estimates.
 | flat timing across the hierarchy | no negative slack | func mode met at SS and FF; shift hold -8.4 ps at SS, -16.9 ps at FF (the ring node's px reset echo inside the partitions) | top-37c-targets (7a1535f) | missed in shift mode |
 | port edge to crossing write, return buffer to first beat | at most 10 and 9 cycles | 9 and 9 | `make latency-budgets` (7a1535f) | met |
 | remote throughput (`remote_gbps`) | at least 32 | 32.00 | bench of port-final-06r (7a1535f) | met |
-| one request per cycle into the lookup | every stream | 1.001 over four banks (bench-37); 0.998 on one line, 0.760 over eight sets of one bank (bench of port-final-06r) | bench-37, port-final-06r (7a1535f) | eight-set goal missed |
+| one request per cycle into the lookup | every stream | 1.001 over four banks (bench-37); 0.998 on one line, 0.760 over eight sets of one bank in the burst run's order (bench of port-final-06r) | bench-37, port-final-06r (7a1535f) | eight-set goal missed |
 | coverage and mutants | 90%; 85% of 30 | pass at both levels; every mutant killed at both levels, top mutant 14 only by the gate-cell bench | top-36s, bench-37 (7a1535f) | met |
 | scan chains | every chain shifts | 16 chains through 55,051 scan flops | `make scan-sim-top` on top-34 (7a1535f) | met |
 
