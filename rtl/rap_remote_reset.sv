@@ -4,6 +4,7 @@ module rap_remote_reset (
   input  logic clk_d2d,
   input  logic rst_px_n,
   input  logic rst_d2d_n,
+  input  logic rst_ring_n,
   input  logic rst_px,
   input  logic rst_d2d,
   input  logic scan_mode,
@@ -20,7 +21,9 @@ module rap_remote_reset (
 
   // D2D SIDE
   input  logic request_sent,
+  input  logic request_generation,
   input  logic return_arrival,
+  input  logic return_generation,
   output logic px_reset_d2d,          // px reset level as seen in d2d
   output logic crossing_reset_d2d,
   output logic link_start,
@@ -66,10 +69,8 @@ module rap_remote_reset (
   // D2D RESET RECOVERY
   logic sweeping;                     // sweep_start sent, sweep_done not yet seen
   logic sweep_running;                // a sweep in the pipeline has not ended
-  logic hold_enter;
   logic sweep_launch;
 
-  assign hold_enter = d2d_reset_px & (!d2d_hold | sweeping);
   assign sweep_launch = d2d_hold & !sweeping & !d2d_reset_px & !sweep_running & clear_done;
 
   always_ff @(posedge clk_px) begin
@@ -101,12 +102,42 @@ module rap_remote_reset (
   always_ff @(posedge clk_px) begin
     if (rst_px) begin
       sweep_start <= 1'b0;
-      generation <= 1'b0;
     end else begin
       sweep_start <= sweep_launch;
-      if (hold_enter) begin
-        generation <= !generation;
-      end
+    end
+  end
+
+  // GENERATION
+  // The generation lives through a px reset, because reads made before it may still be answered. It
+  // flips at every d2d reset, also one during a px reset, so that no read made before a link reset
+  // matches after it. Only power-up, with all three resets asserted together, sets it.
+  logic ring_reset_async;
+  logic ring_reset_px;                // ring reset level as seen in px
+  logic d2d_reset_seen;
+  logic power_up;
+
+  rap_reset_sync u_ring_reset_px_sync (
+    .clk       (clk_px),
+    .reset_n   (rst_ring_n),
+    .scan_mode (scan_mode),
+    .reset     (ring_reset_async)
+  );
+
+  rap_sync u_ring_reset_level (
+    .clk      (clk_px),
+    .reset    (1'b0),
+    .async_in (ring_reset_async),
+    .sync_out (ring_reset_px)
+  );
+
+  assign power_up = rst_px & d2d_reset_px & ring_reset_px;
+
+  always_ff @(posedge clk_px) begin
+    d2d_reset_seen <= d2d_reset_px;
+    if (power_up) begin
+      generation <= 1'b0;
+    end else if (d2d_reset_px & !d2d_reset_seen) begin
+      generation <= !generation;
     end
   end
 
@@ -179,11 +210,20 @@ module rap_remote_reset (
   assign link_start = link_waiting & !crossing_reset_d2d;
 
   // LINES OUTSTANDING ON THE LINK
+  // Requests sent since the d2d reset all carry one generation, so only returns of that generation
+  // answer them. A return of an older request may still come and is not counted.
   logic [8:0] outstanding;
   logic [8:0] outstanding_next;
+  logic       sent_generation;
   logic       return_counted;
 
-  assign return_counted = return_arrival & (outstanding != '0);
+  always_ff @(posedge clk_d2d) begin
+    if (request_sent) begin
+      sent_generation <= request_generation;
+    end
+  end
+
+  assign return_counted = return_arrival & (return_generation == sent_generation) & (outstanding != '0);
   assign outstanding_next = outstanding + 9'(request_sent) - 9'(return_counted);
 
   always_ff @(posedge clk_d2d) begin

@@ -593,6 +593,7 @@ module rap_top
     .clk_d2d            (clk_d2d_root),
     .rst_px_n           (rst_px_n),
     .rst_d2d_n          (rst_d2d_n),
+    .rst_ring_n         (rst_ring_n),
     .rst_px             (rst_px),
     .rst_d2d            (rst_d2d),
     .scan_mode          (scan_mode),
