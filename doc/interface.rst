@@ -44,6 +44,8 @@ is asynchronous and release is synchronized in two flops of the domain's clock. 
 for at least 4 cycles of its own clock. The other domains see it through reset synchronizers that
 assert asynchronously, so no minimum in their clocks applies. At power-up all three are asserted
 together and may be released in any order. A reset of one domain alone is described under `Resets`_.
+Power-up sets the generation bit to 0. The block takes every reset of all three domains together for
+a power-up.
 
 Top ports
 ---------
@@ -853,6 +855,8 @@ The block does not check them.
   with the returned state, and the acknowledge can leave before that response.
 * A read received before a link reset may be answered after it only until the next link reset. The
   generation is a single bit, so a return of a read made two link resets earlier would match again.
+  For the same reason no read received before a power-up (all three resets asserted together) is
+  answered after it.
 * Acknowledges not yet sent at a link reset are lost. The remote side sends such an invalidation
   again after the reset, or no longer waits for it.
 
@@ -922,9 +926,10 @@ belongs to the ring domain.
        are not counted in DROPS. It acknowledges, in arrival order, every invalidation accepted up
        to the end of the reset as it sees it. An invalidation accepted after that is probed once
        the table is clear, finds no line, and is acknowledged then, also in order, and INVALIDATIONS
-       counts it. Configuration in px registers returns to its reset value. ``px_ready`` rises when
-       the table is clear and the count of outstanding lines is zero. The partitions stay in reset
-       until then (top ``STATUS.px_ready``).
+       counts it. Configuration in px registers returns to its reset value. The generation bit keeps
+       its value. ``px_ready`` rises when the table is clear and no request sent since the last d2d
+       reset waits for its return. The partitions stay in reset until then (top
+       ``STATUS.px_ready``).
    * - d2d
      - Lost: the link's messages in flight both ways, the return buffer's contents, the remote
        requests still held on the px side or in the request crossing, the invalidations in the
@@ -943,6 +948,11 @@ belongs to the ring domain.
      - Lost: ring bytes in flight and any packet in a node. Kept: all configuration and status in px.
        A write that a node had accepted before the reset either takes effect with its own data or not
        at all. No other value is ever written.
+
+The generation bit flips at every d2d reset, also one during a px reset, and at nothing else but
+power-up. A d2d reset that starts and ends while ``rst_px_n`` is low raises no ``d2d_hold`` and starts
+no sweep, since the table is cleared anyway. Its generation flip stands, so the reads made before it
+are dropped if answered later, and ``px_ready`` waits for no request made before it.
 
 First access after each reset:
 

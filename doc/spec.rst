@@ -323,10 +323,11 @@ The invalidation's ID stays on the d2d side from its arrival until its acknowled
 reset cannot lose it.
 
 A return whose generation bit differs from the current one is dropped at the claim point, its buffer
-line is freed and its credit returned. The generation is a single bit kept in px, reset to 0 by the px
-reset and flipped at the start of each d2d reset as seen in px, and again when a second d2d reset
-comes during the sweep. One bit is enough only under the remote-side rule on reads across link
-resets given in *Merula-RAP interface*, section Returns and invalidations.
+line is freed and its credit returned. The generation is a single bit kept in px. It flips at the
+start of every d2d reset as seen in px, also one that comes while px is in reset, and a px reset
+alone leaves it unchanged. Power-up, with all three resets asserted together, sets it to 0. One bit
+is enough only under the remote-side rule on reads across link resets given in *Merula-RAP
+interface*, section Returns and invalidations.
 
 Stall and retry conditions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -642,24 +643,28 @@ until both sides are out of reset. The outcome at the pins of each reset alone i
 
 px alone
     Every px register is cleared, and the gates are held open while the reset lasts. The lookup then
-    clears the table in 64 L0 cycles, one set a cycle in all four banks (``clear_done``). The d2d side
-    keeps its count of lines outstanding on the link (requests sent less first beats returned, floored
-    at 0). A request already read from the crossing when the reset reaches the d2d side still goes out
-    and counts. From the reset, as seen in d2d, until the count reaches zero after it, the d2d side
+    clears the table in 64 L0 cycles, one set a cycle in all four banks (``clear_done``). The
+    generation keeps its value. The d2d side keeps its count of lines outstanding on the link: requests
+    sent since the last d2d reset, less the first beats returned with the generation of those
+    requests, floored at 0. A return of an earlier link generation is not counted. A request already
+    read from the crossing when the reset reaches the d2d side still goes out and counts. From the reset, as seen in d2d, until the count reaches zero after it, the d2d side
     drops every return at its first beat and returns a credit for it. It returns a credit for every
     line held in the return buffer at the reset. It releases the acknowledge of every invalidation
     accepted up to the end of the reset as seen in d2d, from the IDs it holds. An invalidation accepted
     after that enters the crossing and is probed once the table is clear, finds nothing, and is
     acknowledged through the normal release. When the count reaches zero the d2d side reports this
     through a synchronizer. ``px_ready`` rises when the table is clear and that report has arrived, and
-    only then do the partitions leave reset. A stale return can never meet a reused entry, and a
-    return presented before ``px_ready`` is dropped at the claim point. Reset recovery sits on the
+    only then do the partitions leave reset. Every read made before the reset that the remote side
+    may still answer then either has returned or carries the other generation, so a stale return can
+    never meet a reused entry, and a return presented before ``px_ready`` is dropped at the claim
+    point. A d2d reset during a px reset or its drain clears the count and flips the generation, so
+    the reads made before it can no longer match. Reset recovery sits on the
     ungated trunk, so a report that arrives long after the table clear is still seen.
 
 d2d alone
     The link's messages in flight and the return buffer's contents are lost. The px side keeps its
     table. ``d2d_hold`` rises one cycle after the reset is seen in px, and L0 then admits no port
-    request and no second step. The remote unit flips the generation bit and discards every miss from
+    request and no second step. The generation flips, and the remote unit discards every miss from
     the reset, as seen in px, up to and including the ``sweep_start`` cycle, together with every remote
     request still held on the px side. When the d2d reset is no longer seen in px, the table is clear
     and no earlier sweep is running, it pulses ``sweep_start``. The sweep then steps through all 1,024
@@ -710,8 +715,8 @@ Crossings
      - clock control (px)
      - ``rap_sync``
    * - resets
-     - each domain and the other side of each crossing, the d2d reset also to the px reset recovery
-       (``d2d_hold``, generation, sweep start)
+     - each domain and the other side of each crossing, the d2d and ring resets also to the px reset
+       recovery (``d2d_hold``, generation, sweep start; the ring reset only for power-up)
      - ``rap_reset_sync``, then ``rap_sync`` of the reset level
 
 Every crossing is on a Gray pointer, a held-data handshake or a single synchronized level, so no
