@@ -354,7 +354,8 @@ Each domain has an active-low reset pin. Assertion is asynchronous and release i
 two flops of the domain's clock, so the pins need no timing to the clocks beyond the bound above.
 The clocks must run while a reset is asserted, and each reset must be held for at least 4 cycles of
 its own clock. At power-up all three are asserted together and may be released in any order. The
-mesh stops belong to the px domain and must be reset with ``rst_px_n``, and the remote side of the
+block takes every reset of all three together for a power-up, so the far end must answer no read
+received before one. The mesh stops belong to the px domain and must be reset with ``rst_px_n``, and the remote side of the
 link with ``rst_d2d_n``.
 
 .. list-table::
