@@ -950,9 +950,11 @@ belongs to the ring domain.
        at all. No other value is ever written.
 
 The generation bit flips at every d2d reset, also one during a px reset, and at nothing else but
-power-up. A d2d reset that starts and ends while ``rst_px_n`` is low raises no ``d2d_hold`` and starts
-no sweep, since the table is cleared anyway. Its generation flip stands, so the reads made before it
-are dropped if answered later, and ``px_ready`` waits for no request made before it.
+power-up. A d2d reset inside a px reset that ends at least two ``clk_px`` cycles before ``rst_px_n`` rises
+raises no ``d2d_hold`` and starts no sweep. One that ends later is still seen in px after the px
+reset, and ``d2d_hold`` and a sweep of the cleared table follow. Either way its generation flip
+stands, so the reads made before it are dropped if answered later, and ``px_ready`` waits for no
+request made before it.
 
 First access after each reset:
 
