@@ -293,8 +293,10 @@ says whether a record in ``runs/`` exists.
      - The mask reads the finished index (RTL of commit 7f8c125).
      - a round-robin check in ``+test=full_set_retry``, seen to fail on the RTL before the fix
    * - 36
-     - Two retries captured in consecutive cycles with the same delay: the second was presented one
-       cycle after its delay, since the pick register presents at most every other cycle.
+     - Two retries captured in consecutive cycles with the same delay of 2 or more: the second was
+       presented one cycle after its delay, since retries taken from the due retries are presented
+       at most every other cycle. Under a delay of 0 or 1 both go straight to presentation, in
+       consecutive cycles.
      - low
      - None in the RTL. The two arbiter credits allow no more, so the interface states the extra
        cycle.
