@@ -44,6 +44,8 @@ is asynchronous and release is synchronized in two flops of the domain's clock. 
 for at least 4 cycles of its own clock. The other domains see it through reset synchronizers that
 assert asynchronously, so no minimum in their clocks applies. At power-up all three are asserted
 together and may be released in any order. A reset of one domain alone is described under `Resets`_.
+Power-up sets the generation bit to 0. The block takes every reset of all three domains together for
+a power-up.
 
 Top ports
 ---------
@@ -719,22 +721,24 @@ broadcast with its slot when L2 finds four valid ways in the set and no match, o
 slots are free at L3 (two for a miss, one for a merge). The second case needs more than 512 waiters
 and reserved slots, which only pending second steps of marked claims can add to the 256 requests.
 
-The partition keeps the slot of a retried request and presents the same ``{slot, line}`` to the
-arbiter again ``CONTROL.retry_delay`` cycles after it captured the retry (a value of 0 acts as 1). It
-waits for no other event, so a retried request reaches the lookup again even when nothing else is
-pending. After the delay it needs an arbiter credit like any request. Retried requests are presented
-at most every other cycle, so one whose delay ends in the cycle after another's presentation comes
-one cycle later. When a retried request and a new request are both ready in the same cycle, the
-partition alternates between them.
+The partition keeps the slot of a retried request and presents the same ``{slot, line}`` to the arbiter
+again ``CONTROL.retry_delay`` cycles after it captured the retry (a value of 0 acts as 1). The delay is
+the value in force when the retry is captured, and a later write does not change the wait of a retry
+already captured. The partition waits for no other event, so a retried request reaches the lookup again
+even when nothing else is pending. After the delay it needs an arbiter credit like any request. When a
+retried request and a new request are both ready in the same cycle, the partition alternates between
+them.
 
-A retried request whose delay has ended joins the partition's due retries, which are taken
-round-robin by slot: the next is the lowest due slot above the last slot taken from the due retries,
-wrapping round to slot 0, and after a px reset the lowest due slot. Under a ``retry_delay`` of 0, 1
-or 2, a retry captured while no other retried request of the partition is due or waiting to be
-presented goes straight to presentation without joining the due retries, and the round-robin
-position stays where it was (*Merula-RAP design review*, row 37). A request can be retried again
-when the set is still full, so no bound is given on the number of retries or on a retried request's
-wait.
+A retried request whose delay has ended joins the partition's due retries, which are taken round-robin
+by slot: the next is the lowest due slot above the last slot taken from the due retries, wrapping round
+to slot 0, and after a px reset the lowest due slot. Under a ``retry_delay`` of 0, 1 or 2, a retry
+captured while no other retried request of the partition is due or waiting to be presented goes straight
+to presentation without joining the due retries, and the round-robin position stays where it was
+(*Merula-RAP design review*, row 37). Retries taken from the due retries are presented at most every
+other cycle, so one whose delay ends in the cycle after another's presentation comes one cycle later.
+Under a ``retry_delay`` of 0 or 1, a retry that goes straight to presentation can follow another in the
+next cycle. A request can be retried again when the set is still full, so no bound is given on the
+number of retries or on a retried request's wait.
 
 Outcomes where requests meet
 ----------------------------
@@ -853,6 +857,8 @@ The block does not check them.
   with the returned state, and the acknowledge can leave before that response.
 * A read received before a link reset may be answered after it only until the next link reset. The
   generation is a single bit, so a return of a read made two link resets earlier would match again.
+  For the same reason no read received before a power-up (all three resets asserted together) is
+  answered after it.
 * Acknowledges not yet sent at a link reset are lost. The remote side sends such an invalidation
   again after the reset, or no longer waits for it.
 
@@ -882,7 +888,8 @@ Nothing is lost and nothing is reordered when any credit count stays at zero. Th
        admits fewer port requests (*Merula-RAP specification*, section Rates).
    * - remote request (block)
      - Requests collect in the request crossing. With fewer than 8 free places there, L0 admits no
-       port request, second step or sweep step. Probes and claims go on.
+       port request, second step or sweep step. Claims go on while unfinished walks and queued second
+       steps are fewer than 4, and probes go on while no earlier return waits for its claim.
    * - remote return (remote side)
      - The remote side waits. Claims give credits back.
    * - invalidation (remote side)
@@ -922,9 +929,10 @@ belongs to the ring domain.
        are not counted in DROPS. It acknowledges, in arrival order, every invalidation accepted up
        to the end of the reset as it sees it. An invalidation accepted after that is probed once
        the table is clear, finds no line, and is acknowledged then, also in order, and INVALIDATIONS
-       counts it. Configuration in px registers returns to its reset value. ``px_ready`` rises when
-       the table is clear and the count of outstanding lines is zero. The partitions stay in reset
-       until then (top ``STATUS.px_ready``).
+       counts it. Configuration in px registers returns to its reset value. The generation bit keeps
+       its value. ``px_ready`` rises when the table is clear and no request sent since the last d2d
+       reset waits for its return. The partitions stay in reset until then (top
+       ``STATUS.px_ready``).
    * - d2d
      - Lost: the link's messages in flight both ways, the return buffer's contents, the remote
        requests still held on the px side or in the request crossing, the invalidations in the
@@ -943,6 +951,13 @@ belongs to the ring domain.
      - Lost: ring bytes in flight and any packet in a node. Kept: all configuration and status in px.
        A write that a node had accepted before the reset either takes effect with its own data or not
        at all. No other value is ever written.
+
+The generation bit flips at every d2d reset, also one during a px reset, and at nothing else but
+power-up. A d2d reset inside a px reset that ends at least two ``clk_px`` cycles before ``rst_px_n`` rises
+raises no ``d2d_hold`` and starts no sweep. One that ends later is still seen in px after the px
+reset, and ``d2d_hold`` and a sweep of the cleared table follow. Either way its generation flip
+stands, so the reads made before it are dropped if answered later, and ``px_ready`` waits for no
+request made before it.
 
 First access after each reset:
 
@@ -1185,11 +1200,15 @@ Throughput targets:
   ``clk_px`` cycles, measured at the pins from the first to the last remote request that they cause
   with one ``clk_d2d`` period of slack at each end, and that REQUESTS read over the ring before and
   after the burst agrees with the requests sent.
-* The same stream over eight sets of one bank has the goal of one request per cycle, which the run
-  prints as ``FIGURE burst_eight_sets_rate`` and does not check. The RTL misses it at 0.758 to 0.760
-  requests per cycle (burst run, seeds 1 to 3, RTL of commit f84b5b0), because a bank pair holds only
-  four set images (*Merula-RAP specification*, section Set images and the write-back buffer). The miss
-  is listed as an open item of the sign-off.
+* A one-bank stream over eight sets has the goal of one request per cycle, which the run prints as
+  ``FIGURE burst_eight_sets_rate`` and does not check. The stream is sets 8 to 15 of bank 0 in set
+  order, three times over, with a new line in each set each time. Port ``p`` sends line ``3p`` of it
+  (counting from 0) twice, the 29 lines after it in order, wrapping round, and last a line of its own in
+  set ``8 + p``. L0 serves the ports in turn, so up to the ports' own lines each round of eight requests
+  takes the sets in steps of three (8, 11, 14, 9, 12, 15, 10, 13 in the first round). The RTL misses the
+  goal at 0.760 requests per cycle in this order (burst run, seeds 1 to 4, RTL of commit 7a1535f),
+  because a bank pair holds only four set images (*Merula-RAP specification*, section Set images and the
+  write-back buffer). The miss is listed as an open item of the sign-off.
 * ``remote_gbps`` is at least 32 with at most 1.5 waiters per line. It is the number of data bytes
   accepted on ``rmt_rsp_data`` per ns over a window of at least 16,384 ``clk_d2d`` cycles after warm-up,
   and the workload run prints it as ``FIGURE remote_gbps``. A beat carries 32 bytes and ``clk_d2d`` runs
