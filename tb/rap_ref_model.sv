@@ -5,6 +5,7 @@ module rap_ref_model
   input  logic                   clk_d2d,
   input  logic                   rst_px_n,
   input  logic                   rst_d2d_n,
+  input  logic                   rst_ring_n,
   input  logic [PORTS-1:0]       port_req_valid,
   input  logic [PORTS-1:0][95:0] port_req_data,
   input  logic [PORTS-1:0]       port_req_credit,
@@ -97,7 +98,7 @@ module rap_ref_model
   bit      d2d_in_reset = 0;
   int      d2d_reset_cycles = 0;
   int      d2d_resets = 0;
-  int      generation_expected = -1;     // learned from the first request after power-up
+  bit      generation_expected = 0;      // power-up sets it
   int      rmt_req_credits = 0;
   int      rmt_rsp_credits = 0;
   int      rmt_inv_credits = 0;
@@ -263,6 +264,19 @@ module rap_ref_model
     return oldest;
   endfunction
 
+  // POWER-UP
+  // The three resets asserted together set the generation to 0. A px reset alone keeps it, and every
+  // other d2d reset flips it, one inside a px reset too.
+  function automatic bit power_up();
+    return rst_px_n === 1'b0 && rst_d2d_n === 1'b0 && rst_ring_n === 1'b0;
+  endfunction
+
+  always @(rst_px_n or rst_d2d_n or rst_ring_n) begin
+    if (power_up()) begin
+      generation_expected = 0;
+    end
+  end
+
   // PX RESET
   function automatic void on_px_reset();
     px_reset_start = $realtime;
@@ -284,12 +298,12 @@ module rap_ref_model
     if (return_in_progress) begin
       current.retired = 1;
     end
-    generation_expected = d2d_in_reset ? -1 : 0;
     px_recovering = 1;
   endfunction
 
   // The partitions leave a px reset only at px_ready, which waits until every line requested on the
-  // link before the reset has come back, so the first request credit follows the last such return.
+  // link before the reset and since the last d2d reset has come back, so the first request credit
+  // follows the last such return. A d2d reset takes its requests out of live.
   function automatic void check_drained(int port);
     int shown;
     shown = 0;
@@ -324,7 +338,7 @@ module rap_ref_model
     rmt_rsp_credits = 0;
     rmt_inv_credits = 0;
     rmt_ack_credits = 0;
-    generation_expected = (generation_expected < 0 || px_in_reset) ? -1 : 1 - generation_expected;
+    generation_expected = power_up() ? 1'b0 : !generation_expected;
   endfunction
 
   // RESPONSE AT A MESH PORT
@@ -570,9 +584,7 @@ module rap_ref_model
     end else if (!line_waiting(request.line)) begin
       report_error($sformatf("remote request for line 0x%010h, which no mesh request waits for", request.line));
     end
-    if (generation_expected < 0) begin
-      generation_expected = int'(request.generation);
-    end else if (int'(request.generation) != generation_expected) begin
+    if (request.generation != generation_expected) begin
       report_error($sformatf("remote request with generation %0d, expected %0d", request.generation,
                              generation_expected));
     end

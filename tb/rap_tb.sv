@@ -186,6 +186,7 @@ module rap_tb;
     .clk_d2d         (clk_d2d),
     .rst_px_n        (rst_px_n),
     .rst_d2d_n       (rst_d2d_n),
+    .rst_ring_n      (rst_ring_n),
     .port_req_valid  (port_req_valid),
     .port_req_data   (port_req_data),
     .port_req_credit (port_req_credit),
