@@ -792,8 +792,10 @@ the operation in L3 and before the operation in L2 of the same cycle.
        pins the order in which a probe and a request of the same line reach L0 is free.
 
 Every waiter that enters the table is served exactly once. No entry has more than one remote request
-outstanding. After a request with entry E is sent, the block sends no other request with entry E
-until the remote side has returned E's line.
+of the current generation outstanding. After a request with entry E is sent, the block sends no other
+request with entry E and the same generation while the remote side may still answer it. After a d2d
+reset, E can be requested with the new generation (by the sweep, or for a new line after a px reset)
+while the read made before the d2d reset is still unanswered.
 
 Returns and invalidations
 -------------------------
@@ -924,14 +926,16 @@ belongs to the ring domain.
        read in the last cycles before it saw the reset is still sent on ``rmt_req``. Kept: the d2d
        side's count of lines outstanding on the link, its return and invalidation credits, and the
        ring side of each node. During the reset every gate is held open. After it, the lookup clears
-       the table (64 cycles). The d2d side drops every return of a request sent before the reset and
-       every line held in the return buffer at the reset, and returns a credit for each. These drops
-       are not counted in DROPS. It acknowledges, in arrival order, every invalidation accepted up
-       to the end of the reset as it sees it. An invalidation accepted after that is probed once
-       the table is clear, finds no line, and is acknowledged then, also in order, and INVALIDATIONS
-       counts it. Configuration in px registers returns to its reset value. The generation bit keeps
-       its value. ``px_ready`` rises when the table is clear and no request sent since the last d2d
-       reset waits for its return. The partitions stay in reset until then (top
+       the table (64 cycles). The d2d side drops every line held in the return buffer at the reset
+       and every return that arrives before all requests sent since the last d2d reset have returned,
+       and returns a credit for each. These drops are not counted in DROPS. A return of a read made
+       before the last d2d reset that arrives after ``px_ready`` rises is dropped at the claim point,
+       its credit is returned and DROPS counts it. The d2d side acknowledges, in arrival order, every
+       invalidation accepted up to the end of the reset as it sees it. An invalidation accepted after
+       that is probed once the table is clear, finds no line, and is acknowledged then, also in order,
+       and INVALIDATIONS counts it. Configuration in px registers returns to its reset value. The
+       generation bit keeps its value. ``px_ready`` rises when the table is clear and no request sent
+       since the last d2d reset waits for its return. The partitions stay in reset until then (top
        ``STATUS.px_ready``).
    * - d2d
      - Lost: the link's messages in flight both ways, the return buffer's contents, the remote
