@@ -1061,7 +1061,8 @@ selected with ``+test=NAME``.
      - every response carries the data, state and error flag of a return of its own line, each new
        read is served, no request repeats the tag of a read that the remote side may still answer,
        the ports get request credits only after the table clear, STATUS reads ``px_ready`` 0 while
-       they wait, and every return credit is back (64 held with 64 reads waiting)
+       they wait, every return credit is back (64 held with 64 reads waiting), and DROPS read after
+       the px reset equals the reads made before a link reset that were answered after ``px_ready``
    * - reset_stale_b
      - as reset_stale_a with generation 1, and a d2d reset 100 cycles after the px reset, during its
        drain, in place of the first
@@ -1070,8 +1071,8 @@ selected with ``+test=NAME``.
      - reads with generation 1 held through a d2d reset, the sweep's requests held and only the
        old reads answered, then a px reset, new lines of the same sets, and the sweep's reads
        answered last
-     - as reset_stale_a, DROPS grows by 8 before the px reset, and no request credit while the
-       sweep's reads are out
+     - as reset_stale_a, DROPS grows by 8 before the px reset and reads 0 after it, and no request
+       credit while the sweep's reads are out
    * - reset_stale_d
      - as reset_stale_a with the d2d reset inside the px reset, from 6 cycles after it falls to 40
        cycles before it rises

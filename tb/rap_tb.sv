@@ -3211,8 +3211,10 @@ module rap_tb;
     int          old_reads;
     int          held;
     int          crossed_sent;
+    int          crossed_after_ready;
     int          lines_before [PORTS];
     logic [31:0] status;
+    logic [31:0] drops;
 
     old_reads = u_home.reads_before(reset_time);
     if (old_reads != PORTS) begin
@@ -3239,8 +3241,9 @@ module rap_tb;
       note($sformatf("%s: new reads on the link, generation %0d", name, home_last_generation));
       u_home.release_held(reset_time);
       wait_answered(reset_time, $sformatf("%s reads from before the px reset", name));
+      crossed_after_ready = home_crossed_sent - crossed_sent;
       note($sformatf("%s: %0d reads from before the px reset answered, %0d of them made before a link reset",
-                     name, old_reads, home_crossed_sent - crossed_sent));
+                     name, old_reads, crossed_after_ready));
       d2d_cycles(40);
       home_hold_arrivals = 0;
       u_home.release_held($realtime);
@@ -3257,6 +3260,7 @@ module rap_tb;
       note($sformatf("%s: %0d reads from before the px reset answered, %0d of them made before a link reset",
                      name, old_reads, home_crossed_sent - crossed_sent));
       wait_ready(20000.0, $sformatf("in %s once the reads from before the px reset were answered", name));
+      crossed_after_ready = 0;
       for (int p = 0; p < PORTS; p++) begin
         push_request(p, stale_new[p], 0);
       end
@@ -3274,6 +3278,14 @@ module rap_tb;
     end
     drain(20000.0);
     wait_sweep($sformatf("after %s", name));
+
+    // Drops of the px reset's drain are not counted, and DROPS restarts at the px reset, so it holds
+    // the returns of reads made before a link reset that came after px_ready.
+    ring_read(TOP_NODE, 8'h20, drops);
+    if (drops != 32'(crossed_after_ready)) begin
+      report_error($sformatf("%s: DROPS reads %0d after the px reset, the remote side answered %0d reads made before a link reset after px_ready",
+                             name, drops, crossed_after_ready));
+    end
   endtask
 
   task automatic stale_case_a();
