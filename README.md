@@ -67,9 +67,10 @@ Open, each with its figure in `signoff/pending` and its runs:
 - Flat timing in shift mode inside the partitions (hold -8.4 ps and -16.9 ps); budgets derived
   from the routed top fixed it in run flat-01 but cost the top 31 ps and did not converge in one
   round, so they are not in main.
-- The bench's runs reset_stale_a to reset_stale_d fail on the frozen RTL (`make bench`, seed 1):
-  after a px reset the block claims returns of reads made before it for new lines of the same sets,
-  and in reset_stale_c the ports get request credits while the sweep's reads are still out.
+- The bench's runs reset_stale_a to reset_stale_d pass on the RTL of 038ebe3 (`make bench`, seed 1;
+  seeds 2 to 4 by hand), DROPS after the px reset included. No run answers a read made before a link
+  reset between the end of a px reset's drain and `px_ready`, so whether DROPS counts that drop is
+  untested. The partition's design file does not list these runs.
 - The burst run fails on the frozen RTL: 5 of its 64 draws of 256 new lines in random banks and
   sets take 286.0 or 287.0 ns from the first to the last remote request against 285.3 ns
   (`make bench`, seed 1; 9 of 64 at seed 2 and 7 of 64 at seed 3, the slowest 288.0 ns).
