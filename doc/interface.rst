@@ -776,7 +776,10 @@ the operation in L3 and before the operation in L2 of the same cycle.
    * - stream on one line, or one-bank stream over at most four sets
      - One request per cycle. L2 takes a set held in L3 or in a set image without a bank read.
    * - new lines spread over the four banks, each a miss
-     - One request per cycle.
+     - One request per cycle, except where several lines in a short run go to sets of one bank that
+       already hold a pending line. Each such line reads and then writes its bank, the pair's set
+       images fill with lines waiting to be written, and L0 waits a cycle. The rate is given under
+       `Latency and throughput`_.
    * - one-bank stream over more than four sets
      - A bank pair holds four set images, so the bank is read and written for most requests and L0
        waits while the pair has no free image. The rate falls below one request per cycle, as
@@ -1203,7 +1206,11 @@ Throughput targets:
   every request misses as in common traffic. It checks that the 256 requests are admitted in 255
   ``clk_px`` cycles, measured at the pins from the first to the last remote request that they cause
   with one ``clk_d2d`` period of slack at each end, and that REQUESTS read over the ring before and
-  after the burst agrees with the requests sent.
+  after the burst agrees with the requests sent. It then repeats the random-bank stream in 64 draws
+  of banks and sets, at most four lines in a set, and prints the slowest rate and the number of
+  draws over 255 cycles (``FIGURE burst_random_banks_rate`` and ``burst_random_banks_missed``). The RTL
+  misses the goal on some draws: 5 of 64 at seed 1, the slowest at 0.987 requests per cycle (RTL of
+  commit 038ebe3). The miss is listed as an open item of the sign-off.
 * A one-bank stream over eight sets has the goal of one request per cycle, which the run prints as
   ``FIGURE burst_eight_sets_rate`` and does not check. The stream is sets 8 to 15 of bank 0 in set
   order, three times over, with a new line in each set each time. Port ``p`` sends line ``3p`` of it

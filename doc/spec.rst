@@ -399,9 +399,12 @@ The RTL sets these further limits:
 
 * A one-bank stream over more than four sets falls to 0.760 requests per cycle over eight sets in the
   burst run's order (section Set images and the write-back buffer). The burst run checks one request per
-  cycle over four sets of one bank and for new lines over the four banks (1.001 at seed 1, make bench on
-  the RTL of commit 7a1535f), and prints the rate over eight sets, which the sign-off goal of 0.99 holds
-  as a listed miss.
+  cycle over four sets of one bank and for one draw of new lines over the four banks, and prints the
+  rate over eight sets, which the sign-off goal of 0.99 holds as a listed miss.
+* New lines in random banks and sets miss one request per cycle on some draws, where a short run of
+  them goes to sets of one bank that already hold a pending line: each reads and then writes its
+  bank, and the pair's four set images fill. The burst run's 64 draws miss on 5 at seed 1, the
+  slowest at 0.987 (RTL of commit 038ebe3), which a sign-off goal holds as a listed miss.
 * L0 takes at most one probe every two cycles.
 * The sweep after a d2d reset takes one L0 cycle per entry, so ``d2d_hold`` lasts at least 1,024
   ``clk_px`` cycles after ``sweep_start``.
