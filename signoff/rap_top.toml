@@ -190,6 +190,13 @@ reason = "chain ends of the partitions, used only in mode shift"
 figure = "bench_burst_eight_sets_rate"   # FIGURE burst_eight_sets_rate of the burst run
 min = 0.99
 
+# The same rate for new lines in random banks and sets, draw by draw. A run of new lines in one bank
+# can fill its pair's images and hold L0, so some draws take more than 255 cycles, which
+# signoff/pending lists.
+[[goal]]
+figure = "bench_burst_random_banks_missed"   # FIGURE burst_random_banks_missed of the burst run
+max = 0
+
 # GATES IN IDLE
 # The main bench may not reach inside the design, and the mutants' flattened copy of it has no clock
 # control module to bind to, though it keeps the gate cells with their instance names. This bench
