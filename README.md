@@ -41,7 +41,7 @@ so they are estimates.
 | flat timing across the hierarchy | no negative slack | func mode met at SS and FF; shift hold -8.4 ps at SS, -16.9 ps at FF (the ring node's px reset echo inside the partitions) | top-37c-targets (7a1535f) | missed in shift mode |
 | port edge to crossing write, return buffer to first beat | at most 10 and 9 cycles | 9 and 9 | `make latency-budgets` (7a1535f) | met |
 | remote throughput (`remote_gbps`) | at least 32 | 32.00 | bench of port-final-06r (7a1535f) | met |
-| one request per cycle into the lookup | every stream | 1.001 over four banks (bench-37); 0.998 on one line, 0.760 over eight sets of one bank in the burst run's order (bench of port-final-06r) | bench-37, port-final-06r (7a1535f) | eight-set goal missed |
+| one request per cycle into the lookup | every stream | 1.001 over four banks (bench-37); 0.998 on one line, 0.760 over eight sets of one bank in the burst run's order (bench of port-final-06r); 5 of 64 random-bank draws over 255 cycles, slowest 0.987 (`make bench`, seed 1, 038ebe3) | bench-37, port-final-06r (7a1535f), `make bench` (038ebe3) | eight-set and random-bank goals missed |
 | coverage and mutants | 90%; 85% of 30 | pass at both levels; every mutant killed at both levels, top mutant 14 only by the gate-cell bench | top-36s, bench-37 (7a1535f) | met |
 | scan chains | every chain shifts | 16 chains through 55,051 scan flops | `make scan-sim-top` on top-34 (7a1535f) | met |
 
@@ -71,9 +71,12 @@ Open, each with its figure in `signoff/pending` and its runs:
   seeds 2 to 4 by hand), DROPS after the px reset included. No run answers a read made before a link
   reset between the end of a px reset's drain and `px_ready`, so whether DROPS counts that drop is
   untested. The partition's design file does not list these runs.
-- The burst run fails on the frozen RTL: 5 of its 64 draws of 256 new lines in random banks and
-  sets take 286.0 or 287.0 ns from the first to the last remote request against 285.3 ns
-  (`make bench`, seed 1; 9 of 64 at seed 2 and 7 of 64 at seed 3, the slowest 288.0 ns).
+- The lookup misses one request per cycle on some draws of 256 new lines in random banks and sets.
+  In the burst run 5 of 64 draws take 286.0 or 287.0 ns from the first to the last remote request
+  against 285.3 ns (`make bench`, seed 1, RTL of 038ebe3; 9 of 64 at seed 2 and 7 of 64 at seed 3,
+  the slowest 288.0 ns). The run notes each such draw and passes, and the sign-off goal on
+  `burst_random_banks_missed` (at most 0) fails on 5; run lookup-01 records the cause and three
+  changes to the lookup that did not fix it.
 - The eight-set lookup rate (0.760); retried requests have no bound on their wait (376 cycles
   measured at most in the bench, design review row 20); top mutant 14 is caught only by the
   gate-cell bench, which a release run does not count.
