@@ -421,17 +421,38 @@ early: $(PORT_DIR)/4_place.def $(TOP_NETLIST)
 check:
 	@scripts/check.sh
 
+# The project's own checks at sign-off: the targets that sign-off does not measure, the trunk, scan
+# shift, the short four-state runs and both latency budgets. Every check runs, and the target fails
+# at the end if any failed.
+SIGNOFF_OWN_CHECKS := check-targets trunk-report-top scan-sim-top four-state latency-budgets
+
+own-checks:
+	@status=0; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then echo "PASS own check $$check"; \
+	    else echo "FAIL own check $$check"; status=1; fi; \
+	done; \
+	exit $$status
+
+# The own checks must fail on a bench whose response valids turn unknown: the four-state runs on the
+# unknown bits, and the latency budgets' run on the responses that it then loses. Only these two run,
+# on a bench built in a folder of its own.
+OWN_CHECK_CASES := tests/cases/own_checks
+
+test-own-checks:
+	@$(EXPECT) $(OWN_CHECK_CASES)/unknown_valid.expected $(MAKE) --no-print-directory own-checks \
+	    SIGNOFF_OWN_CHECKS="$(filter four-state latency-budgets,$(SIGNOFF_OWN_CHECKS))" \
+	    BENCH_DIR=$(BUILD)/tests/own_checks BENCH_FAULTS=$(OWN_CHECK_CASES)/unknown_valid.sv
+
 # Both levels from a clean checkout to GDS, the sign-off of each, then the project's own checks. Every
 # step runs, and the target fails at the end if any failed. Each run writes its figures to runs/signoff.csv.
 signoff: final-port port-final-views place-top final-top
 	@status=0; \
 	signoff run signoff/rap_port.toml -j $(SIGNOFF_THREADS) --record || status=1; \
 	signoff run signoff/rap_top.toml -j $(SIGNOFF_THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory check-targets || status=1; \
-	$(MAKE) --no-print-directory trunk-report-top || status=1; \
-	$(MAKE) --no-print-directory scan-sim-top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 .PHONY: FORCE synth-port place-port port-views equiv-port check-floorplan test-checks synth-top top-floorplan top-trunk top-pdn top-place top-image place-top top-trunk-route top-cts top-groute top-route top-finish final-top trunk-report-top handoff readme-image \
-    model bench early check signoff top-scan \
+    model bench early check signoff own-checks test-own-checks top-scan \
     scan-sim-port scan-sim-top test-scan-sim

@@ -30,6 +30,7 @@ bench_lane() {
     step "sign-off lock, design, bench, coverage: rap_port" \
         signoff run signoff/rap_port.toml --only lock,design,bench,coverage -j 4 --out build/signoff/check_rap_port
     step "latency budgets in clk_px cycles, with the probes bound" make latency-budgets
+    step "sign-off's own checks fail on a bench with unknown response valids" make test-own-checks
 }
 
 # FLOW AND EARLY SIGN-OFF

@@ -14,8 +14,10 @@ BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 BENCH_MODELS := $(sort $(wildcard rtl/models/*.sv)) \
                 $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
                     asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+# Faults bound into the bench: none, but in the bad case of the sign-off's own checks.
+BENCH_FAULTS :=
 BENCH_TB := tb/rap_tb_pkg.sv tb/rap_mesh_stop.sv tb/rap_remote_home.sv tb/rap_ring_ctrl.sv \
-            tb/rap_ref_model.sv tb/rap_tb.sv tb/rap_probes.sv tb/rap_gate_cells.sv
+            tb/rap_ref_model.sv tb/rap_tb.sv tb/rap_probes.sv tb/rap_gate_cells.sv $(BENCH_FAULTS)
 
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) design.json
 	@mkdir -p $(BENCH_DIR)

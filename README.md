@@ -39,7 +39,8 @@ so they are estimates.
 | SLVT share | at most 25% | 5.58% | top-37c-targets (7a1535f) | met |
 | partition utilization, top channels | 58%; at most 12 um | 58.8%; 11.88 um | top-37c-targets (7a1535f) | met |
 | flat timing across the hierarchy | no negative slack | func mode met at SS and FF; shift hold -8.4 ps at SS, -16.9 ps at FF (the ring node's px reset echo inside the partitions) | top-37c-targets (7a1535f) | missed in shift mode |
-| port edge to crossing write, return buffer to first beat | at most 10 and 9 cycles | 9 and 9 | `make latency-budgets` (7a1535f) | met |
+| port edge to crossing write, return buffer to first beat | at most 10 and 9 cycles | 9 and 9 | `make latency-budgets` on 5de1f45 (7a1535f) | met |
+| control outputs known after reset, in four states | no unknown valid, credit or frame output from the eighth cycle after its domain's reset | `idle_wake` and `reset_px` pass | `make four-state` on 5de1f45 (7a1535f) | met |
 | remote throughput (`remote_gbps`) | at least 32 | 32.00 | bench of port-final-06r (7a1535f) | met |
 | one request per cycle into the lookup | every stream | 1.001 over four banks (bench-37); 0.998 on one line, 0.760 over eight sets of one bank (bench of port-final-06r) | bench-37, port-final-06r (7a1535f) | eight-set goal missed |
 | coverage and mutants | 90%; 85% of 30 | pass at both levels; every mutant killed at both levels, top mutant 14 only by the gate-cell bench | top-36s, bench-37 (7a1535f) | met |
@@ -93,7 +94,8 @@ KLayout's Python module and the team's synthesis, place-and-route, simulation an
 | `make scan-sim-port`, `make scan-sim-top` | shift a pattern through every scan chain of the stitched netlists |
 | `make handoff` | builds the hand-off set of both levels: GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC per mode and corner, pin tables, the trunk report and a table of clock and IR figures |
 | `make check-port-views`, `make test-handoff` | the partition's Liberty views against its own timing at each corner; the hand-off checks' bad cases |
-| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and the project's own checks (`make own-checks`) |
+| `make own-checks`, `make test-own-checks` | the target checks, trunk report, top scan shift, four-state runs and latency budgets, each run and each failing the target; their bad case, a bench with unknown response valids |
 | `make check` | the test command, which CI runs on every landing: the bench, coverage and mutants through sign-off, the partition's flow to its routed views with its checks, equivalence and scan shift, top synthesis, the bad cases of every own check, and the early sign-off of both levels |
 
 Build results go to `build/`, which is best made a link to a cache folder. Every stage is redone when the
