@@ -232,6 +232,12 @@ $(TOP_VIEWS) &: $(TOP_DIR)/finish.done flow/top/views.tcl
 final-top: $(TOP_DIR)/finish.done $(TOP_GDS) $(TOP_VIEWS)
 trunk-report-top: $(TOP_DIR)/trunk_report_6_final.txt
 
+# The finish's hold scan must read a hold miss at SS alone, which then starts its timing ECO round.
+test-finish-hold: $(PORT_FINAL_VIEWS)
+	@$(TOP_ENV) TOP_BUILD=$(BUILD)/tests/finish_hold TOP_SHIFT_SDC=tests/cases/finish_hold/shift.sdc \
+	    scripts/expect_lines.sh tests/cases/finish_hold/hold_at_ss.expected $(PNR) $(PNR_FLAGS) \
+	    tests/cases/finish_hold/hold_at_ss.tcl
+
 # HAND-OFF
 # The views that chip integration takes, in one folder for each level, and a table of the clock and
 # IR figures beside them. The IR figures are those of the sign-off run folders that `make signoff`
@@ -453,6 +459,6 @@ signoff: final-port port-final-views place-top final-top
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-.PHONY: FORCE synth-port place-port port-views equiv-port check-floorplan test-checks synth-top top-floorplan top-trunk top-pdn top-place top-image place-top top-trunk-route top-cts top-groute top-route top-finish final-top trunk-report-top handoff readme-image \
+.PHONY: FORCE synth-port place-port port-views equiv-port check-floorplan test-checks synth-top top-floorplan top-trunk top-pdn top-place top-image place-top top-trunk-route top-cts top-groute top-route top-finish final-top trunk-report-top test-finish-hold handoff readme-image \
     model bench early check signoff own-checks test-own-checks top-scan \
     scan-sim-port scan-sim-top test-scan-sim

@@ -46,6 +46,7 @@ flow_lane() {
     step "partition views" make port-views
     step "partition clock tree, routing and routed views" make final-port port-final-views
     step "top synthesis on the routed partition views" make synth-top
+    step "finish's hold scan fails on a hold miss at SS alone" make test-finish-hold
     step "target checks fail on their bad cases" make test-targets
     step "hand-off checks fail on their bad cases" make test-handoff
     step "early sign-off: rap_port on its placed DEF" \

@@ -266,23 +266,9 @@ if {[swap_slow_paths $setup_margin] > 0} {
 # finish's hold repair left 30 ends up to 18 ps short at FF. Setup repair here may buffer, but only
 # for a near miss: on layouts 115 ps and 53 ps short it inserted 2,740 and 1,421 buffers, and the
 # route after it did not close (runs top-33b and top-35a). A larger setup miss is left as it stands.
+# Hold is read at both corners of both modes. The threshold swap above speeds data paths up, and a
+# hold miss at SS alone must start the round as well.
 set eco_setup_limit -10.0
-proc worst_hold {} {
-  set worst 1e9
-  foreach scene [concat {fast} [lrange $::shift_scenes 1 end]] {
-    set paths [find_timing_paths -corner $scene -path_delay min -sort_by_slack]
-    if {[llength $paths]} {
-      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
-    }
-  }
-  unset_case_analysis [get_ports scan_en]
-  set paths [find_timing_paths -corner fast -path_delay min -sort_by_slack]
-  set_case_analysis 0 [get_ports scan_en]
-  if {[llength $paths]} {
-    set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
-  }
-  return $worst
-}
 proc worst_setup {} {
   set paths [find_timing_paths -corner slow -path_delay max -sort_by_slack]
   if {[llength $paths] == 0} {

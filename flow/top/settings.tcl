@@ -101,6 +101,28 @@ proc add_shift_mode {} {
 }
 set ::shift_scenes {}
 
+# HOLD IN EVERY SCENE
+# The worst hold slack over both corners of both modes, and over the functional scenes again with
+# the scan enable free, as hold repair sees them.
+proc worst_hold {} {
+  set worst 1e9
+  foreach scene [concat {slow fast} $::shift_scenes] {
+    set paths [find_timing_paths -corner $scene -path_delay min -sort_by_slack]
+    if {[llength $paths]} {
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  foreach scene {slow fast} {
+    set paths [find_timing_paths -corner $scene -path_delay min -sort_by_slack]
+    if {[llength $paths]} {
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  return $worst
+}
+
 proc write_stage {name} {
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def
@@ -174,8 +196,8 @@ proc clock_skew_option {limit} { return {} }
 proc hold_net_route {net layers max_length} { return }
 
 # STAGE TIMING
-# Setup of every path group at the slow corner and hold at the fast one, with the worst paths of each
-# clock written to the stage's report.
+# Setup of every path group at the slow corner and hold at both, with the worst paths of each clock
+# written to the stage's report.
 proc stage_group_slack {group corner delay} {
   set paths [find_timing_paths -path_group $group -corner $corner -path_delay $delay -sort_by_slack \
     -group_path_count 100000 -endpoint_path_count 1]
@@ -196,7 +218,7 @@ proc stage_group_slack {group corner delay} {
 
 proc report_stage_timing {stage} {
   set summary [open $::build_dir/${stage}_timing.txt w]
-  set scenes {slow max setup fast min hold}
+  set scenes {slow max setup slow min hold fast min hold}
   if {[llength $::shift_scenes]} {
     lappend scenes shift_slow max setup shift_slow min hold shift_fast min hold
   }
@@ -214,7 +236,9 @@ proc report_stage_timing {stage} {
   puts [exec cat $::build_dir/${stage}_timing.txt]
   set report $::build_dir/${stage}_timing.rpt
   report_checks -corner slow -path_delay max -group_path_count 5 -fields {cap slew fanout} -digits 1 > $report
-  report_checks -corner fast -path_delay min -group_path_count 5 -fields {cap slew fanout} -digits 1 >> $report
+  foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay min -group_path_count 5 -fields {cap slew fanout} -digits 1 >> $report
+  }
   foreach scene $::shift_scenes {
     report_checks -corner $scene -path_delay min -group_path_count 5 -fields {cap slew fanout} -digits 1 >> $report
   }

@@ -1,0 +1,5 @@
+create_clock -name scan_clk -period 10000 [get_ports clk]
+set_input_delay -max 2000 -clock scan_clk [get_ports data_in]
+set_input_delay -min 1000 -clock scan_clk [get_ports data_in]
+set_output_delay 2000 -clock scan_clk [get_ports data_out]
+set_case_analysis 1 [get_ports scan_en]

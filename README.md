@@ -90,6 +90,7 @@ KLayout's Python module and the team's synthesis, place-and-route, simulation an
 | `make place-top` | top: synthesis on the partition's routed views, floorplan with trunk, scan, grid, placement, and the trunk routed on its own |
 | `make final-top` | top: clock tree, global and detailed routing, finish, GDS with the partition merged, views |
 | `make trunk-report-top` | root to each regional gate on the routed database |
+| `make test-finish-hold` | the finish's hold scan on its bad case, an input that misses hold at SS alone |
 | `make check-targets` | flat timing in both modes at SS and FF, clock insertion and skew (`make clock-insertion-fast` at FF), gating and SLVT shares, partition utilization, top channels |
 | `make scan-sim-port`, `make scan-sim-top` | shift a pattern through every scan chain of the stitched netlists |
 | `make handoff` | builds the hand-off set of both levels: GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC per mode and corner, pin tables, the trunk report and a table of clock and IR figures |
