@@ -116,10 +116,13 @@ check-floorplan: $(PORT_DIR)/4_place.def
 	@FLOW_DIR=flow/port TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" DEF=$< LOG=$(PORT_DIR)/logs/place.log \
 	    $(PNR) $(PNR_FLAGS) scripts/check_placed.tcl | grep -E "^(PASS|FAIL|check_placed)"
 
-# Each of the project's own checks must be seen to fail on its bad case in tests/cases.
+# Each of the project's own checks must be seen to fail on its bad case in tests/cases. The top's pin
+# check fails on clk_ring at the west edge.
 test-checks: $(PORT_DIR)/4_place.odb
 	@FLOW_DIR=flow/port TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" DEF=tests/cases/check_placed_bad_pin.def \
 	    scripts/expect_lines.sh tests/cases/check_placed_bad_pin.expected $(PNR) $(PNR_FLAGS) scripts/check_placed.tcl
+	@TECH_LEF=$(TECH_LEF) LEFS="" DEF=tests/cases/check_top_pins_clock.def $(EXPECT) \
+	    tests/cases/check_top_pins_clock.expected $(PNR) $(PNR_FLAGS) scripts/check_top_pins.tcl
 	@$(PORT_ENV) scripts/expect_lines.sh tests/cases/flow_checks.expected $(PNR) $(PNR_FLAGS) tests/cases/flow_checks.tcl
 
 # TOP SYNTHESIS
@@ -231,6 +234,13 @@ $(TOP_VIEWS) &: $(TOP_DIR)/finish.done flow/top/views.tcl
 
 final-top: $(TOP_DIR)/finish.done $(TOP_GDS) $(TOP_VIEWS)
 trunk-report-top: $(TOP_DIR)/trunk_report_6_final.txt
+
+# The top's placed pins: each on its edge and on a layer across it, the south edge in the order of
+# the requirements, and every clock pin at the south-edge center. The pins stand from the floorplan on.
+check-top-pins: $(TOP_DIR)/floorplan.done
+	@TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(PORT_DIR)/final/rap_port.lef" \
+	    DEF=$(TOP_DIR)/1_floorplan.def $(PNR) $(PNR_FLAGS) scripts/check_top_pins.tcl \
+	    | grep -E "^(PASS|FAIL|check_top_pins)"
 
 # The finish's hold scan must read a hold miss at SS alone, which then starts its timing ECO round.
 test-finish-hold: $(PORT_FINAL_VIEWS)
@@ -427,10 +437,10 @@ early: $(PORT_DIR)/4_place.def $(TOP_NETLIST)
 check:
 	@scripts/check.sh
 
-# The project's own checks at sign-off: the targets that sign-off does not measure, the trunk, scan
-# shift, the short four-state runs and both latency budgets. Every check runs, and the target fails
-# at the end if any failed.
-SIGNOFF_OWN_CHECKS := check-targets trunk-report-top scan-sim-top four-state latency-budgets
+# The project's own checks at sign-off: the targets that sign-off does not measure, the trunk, the
+# top's pins, scan shift, the short four-state runs and both latency budgets. Every check
+# runs, and the target fails at the end if any failed.
+SIGNOFF_OWN_CHECKS := check-targets trunk-report-top check-top-pins scan-sim-top four-state latency-budgets
 
 own-checks:
 	@status=0; \
@@ -459,6 +469,6 @@ signoff: final-port port-final-views place-top final-top
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-.PHONY: FORCE synth-port place-port port-views equiv-port check-floorplan test-checks synth-top top-floorplan top-trunk top-pdn top-place top-image place-top top-trunk-route top-cts top-groute top-route top-finish final-top trunk-report-top test-finish-hold handoff readme-image \
+.PHONY: FORCE synth-port place-port port-views equiv-port check-floorplan test-checks synth-top top-floorplan top-trunk top-pdn top-place top-image place-top top-trunk-route top-cts top-groute top-route top-finish final-top trunk-report-top check-top-pins test-finish-hold handoff readme-image \
     model bench early check signoff own-checks test-own-checks top-scan \
     scan-sim-port scan-sim-top test-scan-sim

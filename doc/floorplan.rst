@@ -204,13 +204,14 @@ Pins
      - M5 and M7 in turn
      - remote group from the end of port 3's pins to the die's center, 0.071 um (0.142 um per layer)
    * - south
-     - 6
+     - 7
      - M7
-     - ``clk_px`` at the die's center, then ``clk_d2d``, ``scan_clk`` and the resets 1 um apart
+     - ``clk_px`` at the die's center, then ``clk_d2d``, ``scan_clk``, ``clk_ring`` (above its root mux)
+       and the resets 1 um apart
    * - west
-     - 10 + 1
-     - M4; ``clk_ring`` M6
-     - level with partition 0's ``ring_in_*`` pins; ``clk_ring`` at the band's height
+     - 10
+     - M4
+     - level with partition 0's ``ring_in_*`` pins
    * - east
      - 10
      - M4

@@ -231,8 +231,8 @@ The three functional clocks are asynchronous to each other, and the block synchr
 crossing itself. Each clock pin feeds a root mux (``u_px_root_mux``, ``u_d2d_root_mux`` and
 ``u_ring_root_mux``) that selects ``scan_clk`` while ``scan_mode`` is 1. From the ``clk_px`` root a
 planned trunk reaches eleven regional gates, one above each partition and one each for lookup,
-fan-out and remote issue. ``clk_ring`` runs from the west edge to the center and then beside the
-``clk_px`` trunk to every partition.
+fan-out and remote issue. ``clk_ring`` enters beside its root mux at the south-edge center and runs
+beside the ``clk_px`` trunk to every partition.
 
 .. list-table::
    :header-rows: 1

@@ -1204,8 +1204,8 @@ Pin order
 ---------
 
 All mesh-stop and remote pins are on the south edge. West to east they are ports 0 to 3, then the
-remote pins, ``clk_px``, ``clk_d2d``, ``scan_clk`` and the three reset pins at the center, then ports 4 to
-7. Within each port the pins follow the mesh stop's order, west to east:
+remote pins, ``clk_px``, ``clk_d2d``, ``scan_clk``, ``clk_ring`` and the three reset pins at the center,
+then ports 4 to 7. Within each port the pins follow the mesh stop's order, west to east:
 
 #. ``port<i>_wake``
 #. ``port<i>_req_valid``
@@ -1218,8 +1218,8 @@ remote pins, ``clk_px``, ``clk_d2d``, ``scan_clk`` and the three reset pins at t
 That is 373 pins per port. The remote group is ordered ``rmt_req_*``, ``rmt_rsp_*``, ``rmt_inv_*``,
 ``rmt_ack_*``, each as valid, data bits from 0 up, credit (456 pins).
 
-``ring_in_*`` are on the west edge and ``ring_out_*`` on the east edge, with ``clk_ring`` near the west
-edge. ``scan_in``, ``scan_out``, ``scan_mode`` and ``scan_en`` are on the north edge.
+``ring_in_*`` are on the west edge and ``ring_out_*`` on the east edge. ``scan_in``, ``scan_out``,
+``scan_mode`` and ``scan_en`` are on the north edge.
 
 A partition has its ``mesh_*`` pins on its south edge in the same order as its top port, ``arb_*``,
 ``bc_*``, ``busy``, ``ring_wake``, ``clk_px``, ``clk_ring``, the resets and ``scan_*`` on its north edge,

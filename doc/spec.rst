@@ -537,7 +537,7 @@ Clocks and modes
      - remote interface, write side of returns, read side of requests
    * - ``clk_ring``
      - 5.000 ns
-     - configuration controller, near the west edge
+     - configuration controller, south-edge center
      - ring nodes in the top and every partition
    * - ``scan_clk``
      - 10.0 ns
@@ -782,11 +782,10 @@ Routing
 Layers and pins
     Partitions route on M1 to M6 and leave M7 to the top. The top routes to M7 and crosses the
     partitions on M7 only. M8 and M9 carry power. South-edge pins are, west to east, ports 0 to 3, the
-    remote group with ``clk_px``, ``clk_d2d``, ``scan_clk`` and the resets at the center, then ports 4 to 7,
-    each port in the mesh stop's order (*Merula-RAP interface*, section Pin order). Ring in is on the
-    west edge and ring out on the east, with ``clk_ring`` near the west edge. The ring runs west to east
-    through partitions 0 to 3, the top's node in the bay and partitions 4 to 7. Scan data and mode pins
-    are on the north edge.
+    remote group with ``clk_px``, ``clk_d2d``, ``scan_clk``, ``clk_ring`` and the resets at the center, then
+    ports 4 to 7, each port in the mesh stop's order (*Merula-RAP interface*, section Pin order). Ring in
+    is on the west edge and ring out on the east. The ring runs west to east through partitions 0 to 3,
+    the top's node in the bay and partitions 4 to 7. Scan data and mode pins are on the north edge.
 
 Power grid
 ----------

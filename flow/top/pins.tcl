@@ -88,7 +88,8 @@ dict for {index inst} $::ports {
 
 # SOUTH EDGE: REMOTE LINK, CLOCKS AND RESETS
 # The remote group fills the bay's south edge up to the die's center, where clk_px stands; the
-# other clocks and the resets follow east of it. At this density the group alternates between M5 and M7.
+# other clocks and the resets follow east of it, clk_ring above its root mux. At this density the
+# group alternates between M5 and M7.
 set remote_order [concat rmt_req_valid [bits rmt_req_data 96] rmt_req_credit \
   rmt_rsp_valid [bits rmt_rsp_data 272] rmt_rsp_credit \
   rmt_inv_valid [bits rmt_inv_data 64] rmt_inv_credit \
@@ -104,7 +105,7 @@ foreach pin $remote_order {
   incr layer_index
 }
 set position $::center_x
-foreach pin {clk_px clk_d2d scan_clk rst_px_n rst_d2d_n rst_ring_n} {
+foreach pin {clk_px clk_d2d scan_clk clk_ring rst_px_n rst_d2d_n rst_ring_n} {
   place_edge_pin $pin M7 south $position
   set position [expr {$position + 1.0}]
 }
@@ -112,8 +113,7 @@ puts [format "PINS remote group %.3f to %.3f um at %.3f um, clk_px at %.3f um" \
   $remote_left $remote_right $remote_pitch [on_track M7 $::center_x]]
 
 # WEST AND EAST EDGES: RING
-# Ring pins face the partitions' own ring pins at the same height; clk_ring enters at the band,
-# along which its partition pins lie.
+# Ring pins face the partitions' own ring pins at the same height.
 set ring_in [concat [bits ring_in_data 8] ring_in_valid ring_in_frame]
 set ring_out [concat [bits ring_out_data 8] ring_out_valid ring_out_frame]
 foreach pin $ring_in {
@@ -124,7 +124,6 @@ foreach pin $ring_out {
   lassign [partition_pin [dict get $::ports 7] $pin] x y layer
   place_edge_pin $pin [horizontal_layer $layer] east $y
 }
-place_edge_pin clk_ring M6 west [expr {$::row_top + $::band / 2.0}]
 
 # NORTH EDGE: SCAN
 # Chain 2k+j passes through partition k, so its ends stand above that partition's scan pins.

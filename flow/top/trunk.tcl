@@ -335,9 +335,8 @@ foreach iterm $ring_port_pins {
 }
 
 # CLOCK INPUTS
-# clk_ring enters on the west edge, 400 um from its root mux at the south-edge center, and reached the
-# mux at 0.64 ns of slew unbuffered (run top-14s), so it is repeated every 100 um along the band.
-# scan_clk feeds the three root muxes and takes one buffer beside its pin.
+# The clk_px and clk_ring pins stand beside their root muxes and drive them directly. scan_clk feeds
+# the three root muxes and takes one buffer beside its pin.
 proc move_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -347,20 +346,6 @@ proc move_sinks {net} {
     }
   }
   return $sinks
-}
-
-set ring_input [[$block findBTerm clk_ring] getNet]
-set ring_sinks [move_sinks $ring_input]
-set net $ring_input
-set chain_y [expr {$trunk_y - 1.08}]
-set stage 0
-foreach x {2.0 100.0 200.0 300.0} {
-  set net [trunk_buffer ring_in_$stage $x $chain_y $net]
-  incr stage
-}
-set net [trunk_buffer ring_in_$stage [expr {$::center_x + 1.0}] 1.8 $net]
-foreach iterm $ring_sinks {
-  $iterm connect $net
 }
 
 set scan_input [[$block findBTerm scan_clk] getNet]

@@ -92,6 +92,7 @@ KLayout's Python module and the team's synthesis, place-and-route, simulation an
 | `make trunk-report-top` | root to each regional gate on the routed database |
 | `make test-finish-hold` | the finish's hold scan on its bad case, an input that misses hold at SS alone |
 | `make check-targets` | flat timing in both modes at SS and FF, clock insertion and skew (`make clock-insertion-fast` at FF), gating and SLVT shares, partition utilization, top channels |
+| `make check-top-pins` | the top's placed pins: edges, layers, the south edge's order and every clock pin at the south-edge center |
 | `make scan-sim-port`, `make scan-sim-top` | shift a pattern through every scan chain of the stitched netlists |
 | `make handoff` | builds the hand-off set of both levels: GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC per mode and corner, pin tables, the trunk report and a table of clock and IR figures |
 | `make check-port-views`, `make test-handoff` | the partition's Liberty views against its own timing at each corner; the hand-off checks' bad cases |
