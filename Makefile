@@ -96,7 +96,7 @@ place-port: $(PORT_DIR)/4_place.odb $(PORT_DIR)/rap_port_place.png
 
 # PARTITION VIEWS
 # One corner per session, so that each view keeps its own clock-to-output times.
-STAGE_INPUTS_port_views := $(PORT_DIR)/4_place.odb $(PORT_SDC) $(PORT_FLOW) flow/port/views.tcl
+STAGE_INPUTS_port_views := $(PORT_DIR)/4_place.odb $(PORT_SDC) $(PORT_FLOW) flow/port/views.tcl flow/abstract.tcl
 PORT_VIEWS := $(PORT_DIR)/rap_port.lef $(foreach corner,SS TT FF,$(PORT_DIR)/rap_port_$(corner).lib)
 
 $(PORT_VIEWS) &: $(HASH)/port_views.sha
@@ -227,7 +227,7 @@ TOP_VIEWS := $(TOP_DIR)/views/rap_top.lef $(foreach corner,SS TT FF,$(TOP_DIR)/v
 top_view = echo "top views $(1)" && $(TOP_ENV) CORNER=$(1) $(PNR) $(PNR_FLAGS) -log $(TOP_DIR)/logs/views_$(1).log \
     flow/top/views.tcl > /dev/null || { tail -20 $(TOP_DIR)/logs/views_$(1).log; exit 1; }
 
-$(TOP_VIEWS) &: $(TOP_DIR)/finish.done flow/top/views.tcl
+$(TOP_VIEWS) &: $(TOP_DIR)/finish.done flow/top/views.tcl flow/abstract.tcl
 	@$(call top_view,SS)
 	@$(call top_view,TT)
 	@$(call top_view,FF)
@@ -241,6 +241,16 @@ check-top-pins: $(TOP_DIR)/floorplan.done
 	@TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(PORT_DIR)/final/rap_port.lef" \
 	    DEF=$(TOP_DIR)/1_floorplan.def $(PNR) $(PNR_FLAGS) scripts/check_top_pins.tcl \
 	    | grep -E "^(PASS|FAIL|check_top_pins)"
+
+# Every supply pin shape of both abstracts lies clear of the obstructions on its own layer. The top's
+# supplies must have shapes on M9, where the bumps land, and the partition's on M6, its pin layer.
+check-supply-pins: $(PORT_FINAL_VIEWS) $(TOP_VIEWS)
+	@status=0; \
+	$(TARGETS_PYTHON) scripts/handoff/supply_pins.py --lef $(PORT_DIR)/final/rap_port.lef --macro rap_port \
+	    --layer M6 || status=1; \
+	$(TARGETS_PYTHON) scripts/handoff/supply_pins.py --lef $(TOP_DIR)/views/rap_top.lef --macro rap_top \
+	    --layer M9 || status=1; \
+	exit $$status
 
 # The finish's hold scan must read a hold miss at SS alone, which then starts its timing ECO round.
 test-finish-hold: $(PORT_FINAL_VIEWS)
@@ -285,7 +295,7 @@ check-port-views: $(foreach corner,$(HANDOFF_CORNERS),view-arcs-$(corner))
 
 # The view check must fail on a fast view that holds the slow corner's delays, and on a cut view; the
 # SDC writer on an exception without its reason; the table on a missing report and on a sign-off run
-# of another layout.
+# of another layout; the supply pin check on an abstract whose M9 obstruction covers its straps.
 SUMMARY_CASES := tests/cases/handoff_summary
 summary_case = $(TARGETS_PYTHON) scripts/handoff/summary.py --gated-share $(strip $(1)) \
     --insertion $(SUMMARY_CASES)/insertion_SS.txt --insertion-fast $(SUMMARY_CASES)/insertion_FF.txt \
@@ -307,6 +317,8 @@ test-handoff:
 	    $(SUMMARY_CASES)/other_layout.json) || status=1; \
 	$(EXPECT) $(SUMMARY_CASES)/other_layout.expected $(call summary_case,$(SUMMARY_CASES)/gated_share.txt,\
 	    $(SUMMARY_CASES)/other_layout.json) || status=1; \
+	$(EXPECT) tests/cases/supply_pins/obstructed.expected $(TARGETS_PYTHON) scripts/handoff/supply_pins.py \
+	    --lef tests/cases/supply_pins/obstructed.lef --macro rap_top --layer M9 || status=1; \
 	exit $$status
 
 # STAND-ALONE SDC
@@ -341,7 +353,7 @@ $(HANDOFF)/rap_top/rap_top_%.sdc: $(TOP_DIR)/finish.done $(PORT_FINAL_VIEWS) \
 # VIEWS
 # The extraction rules of the platform hold one RC corner, so one SPEF serves SS, TT and FF. The
 # trunk report is taken as it stands when the trunk misses its limits, which its TRUNK lines say.
-handoff: final-port port-final-views final-top check-port-views $(HANDOFF_SDCS)
+handoff: final-port port-final-views final-top check-port-views check-supply-pins $(HANDOFF_SDCS)
 	@mkdir -p $(HANDOFF)/rap_port $(HANDOFF)/rap_top $(HANDOFF_REPORTS)
 	@cp $(PORT_GDS) $(PORT_FINAL_VIEWS) $(HANDOFF)/rap_port/
 	@cp $(PORT_DIR)/7_final.v $(HANDOFF)/rap_port/rap_port.v
@@ -438,9 +450,10 @@ check:
 	@scripts/check.sh
 
 # The project's own checks at sign-off: the targets that sign-off does not measure, the trunk, the
-# top's pins, scan shift, the short four-state runs and both latency budgets. Every check
-# runs, and the target fails at the end if any failed.
-SIGNOFF_OWN_CHECKS := check-targets trunk-report-top check-top-pins scan-sim-top four-state latency-budgets
+# top's pins, the abstracts' supply pins, scan shift, the short four-state runs and both latency
+# budgets. Every check runs, and the target fails at the end if any failed.
+SIGNOFF_OWN_CHECKS := check-targets trunk-report-top check-top-pins check-supply-pins scan-sim-top four-state \
+    latency-budgets
 
 own-checks:
 	@status=0; \
@@ -469,6 +482,6 @@ signoff: final-port port-final-views place-top final-top
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-.PHONY: FORCE synth-port place-port port-views equiv-port check-floorplan test-checks synth-top top-floorplan top-trunk top-pdn top-place top-image place-top top-trunk-route top-cts top-groute top-route top-finish final-top trunk-report-top check-top-pins test-finish-hold handoff readme-image \
+.PHONY: FORCE synth-port place-port port-views equiv-port check-floorplan test-checks synth-top top-floorplan top-trunk top-pdn top-place top-image place-top top-trunk-route top-cts top-groute top-route top-finish final-top trunk-report-top check-top-pins check-supply-pins test-finish-hold handoff readme-image \
     model bench early check signoff own-checks test-own-checks top-scan \
     scan-sim-port scan-sim-top test-scan-sim

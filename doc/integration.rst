@@ -31,7 +31,9 @@ Views
        abstracts, since the kit ships no layout for them.
    * - LEF
      - ``<level>.lef``
-     - Abstracts with pins and obstructions. The partition's is the one the top was built with.
+     - Abstracts with pins and obstructions. Each layer that a level uses is obstructed over the
+       whole block except its supply pin shapes, which stay free on their own layer: the top's M9
+       straps and the partition's M6 supply pins. The partition's is the one the top was built with.
    * - Liberty
      - ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Each written in a session with its own corner's libraries alone, from a copy of the SDC
@@ -498,7 +500,8 @@ first site at x 39.276 um, y 22.620 um, VDD where column and row add up to an ev
 elsewhere. Each pair of M9 straps is centred on a bump column or midway between two. Sign-off feeds
 each net at three points 6 um apart on the M9 strap under each of its sites, 114 points a net
 (``flow/top/power_sources.toml``). The top's LEF gives every M9 strap as a shape of its net's pin,
-39 for each net, the full height of the die.
+39 for each net, the full height of the die, and its M9 obstruction covers only the space between
+the straps. ``make check-supply-pins`` checks both levels' LEFs for it.
 
 The static IR drop is analysed at SS on the workload run's activity. In sign-off run top-36s the
 top reached 10.42% (65.6 mV) on VDD and 8.54% (53.8 mV) on VSS at the return buffer's register
@@ -583,6 +586,3 @@ Known limits of the views:
   into ``u_remote.u_return.owed[6]`` 0.6 ps short of setup (a probe on layout top-36), where sign-off
   passes it with 2.5 ps (top-36s).
 - The SRAMs have typical views only, and their layout is not in the GDS.
-- The top's LEF obstructs M9 over the whole block, the supply straps included, which it also gives
-  as pin shapes (see `Power`_). A chip-level tool that lets the obstruction win over the pins finds
-  no supply pin over the block.

@@ -1,4 +1,5 @@
 source flow/top/settings.tcl
+source flow/abstract.tcl
 set corner [setting CORNER SS]
 
 # LIBRARIES OF ONE CORNER
@@ -38,8 +39,8 @@ read_spef $::build_dir/6_final.spef
 write_timing_model -library_name rap_top_$corner -cell_name rap_top $::build_dir/views/rap_top_$corner.lib
 # SUPPLY PINS
 # The chiplet's bumps land on the M9 straps, so every strap becomes a shape of its net's pin in the
-# abstract. The database keeps only the pins where the straps meet the die edge, which left the
-# abstract without a supply pin over the block.
+# abstract, clear of the M9 obstruction. The database keeps only the pins where the straps meet the
+# die edge, which left the abstract without a supply pin over the block.
 if {$corner eq "SS"} {
   foreach name {VDD VSS} {
     set net [[ord::get_db_block] findNet $name]
@@ -55,5 +56,5 @@ if {$corner eq "SS"} {
       }
     }
   }
-  write_abstract_lef -bloat_occupied_layers $::build_dir/views/rap_top.lef
+  write_block_abstract $::build_dir/views/rap_top.lef
 }
