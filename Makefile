@@ -96,7 +96,7 @@ place-port: $(PORT_DIR)/4_place.odb $(PORT_DIR)/rap_port_place.png
 
 # PARTITION VIEWS
 # One corner per session, so that each view keeps its own clock-to-output times.
-STAGE_INPUTS_port_views := $(PORT_DIR)/4_place.odb $(PORT_SDC) $(PORT_FLOW) flow/port/views.tcl flow/abstract.tcl
+STAGE_INPUTS_port_views := $(PORT_DIR)/4_place.odb $(PORT_SDC) $(PORT_FLOW) flow/port/views.tcl
 PORT_VIEWS := $(PORT_DIR)/rap_port.lef $(foreach corner,SS TT FF,$(PORT_DIR)/rap_port_$(corner).lib)
 
 $(PORT_VIEWS) &: $(HASH)/port_views.sha
@@ -242,15 +242,10 @@ check-top-pins: $(TOP_DIR)/floorplan.done
 	    DEF=$(TOP_DIR)/1_floorplan.def $(PNR) $(PNR_FLAGS) scripts/check_top_pins.tcl \
 	    | grep -E "^(PASS|FAIL|check_top_pins)"
 
-# Every supply pin shape of both abstracts lies clear of the obstructions on its own layer. The top's
-# supplies must have shapes on M9, where the bumps land, and the partition's on M6, its pin layer.
-check-supply-pins: $(PORT_FINAL_VIEWS) $(TOP_VIEWS)
-	@status=0; \
-	$(TARGETS_PYTHON) scripts/handoff/supply_pins.py --lef $(PORT_DIR)/final/rap_port.lef --macro rap_port \
-	    --layer M6 || status=1; \
-	$(TARGETS_PYTHON) scripts/handoff/supply_pins.py --lef $(TOP_DIR)/views/rap_top.lef --macro rap_top \
-	    --layer M9 || status=1; \
-	exit $$status
+# Both supplies of the top's abstract have shapes on M9, where the bumps land, and every one of them
+# lies clear of the M9 obstruction.
+check-supply-pins: $(TOP_VIEWS)
+	@$(TARGETS_PYTHON) scripts/handoff/supply_pins.py --lef $(TOP_DIR)/views/rap_top.lef --macro rap_top --layer M9
 
 # The finish's hold scan must read a hold miss at SS alone, which then starts its timing ECO round.
 test-finish-hold: $(PORT_FINAL_VIEWS)
@@ -450,7 +445,7 @@ check:
 	@scripts/check.sh
 
 # The project's own checks at sign-off: the targets that sign-off does not measure, the trunk, the
-# top's pins, the abstracts' supply pins, scan shift, the short four-state runs and both latency
+# top's pins, the top's supply pins on M9, scan shift, the short four-state runs and both latency
 # budgets. Every check runs, and the target fails at the end if any failed.
 SIGNOFF_OWN_CHECKS := check-targets trunk-report-top check-top-pins check-supply-pins scan-sim-top four-state \
     latency-budgets

@@ -32,8 +32,8 @@ Views
    * - LEF
      - ``<level>.lef``
      - Abstracts with pins and obstructions. Each layer that a level uses is obstructed over the
-       whole block except its supply pin shapes, which stay free on their own layer: the top's M9
-       straps and the partition's M6 supply pins. The partition's is the one the top was built with.
+       whole block, but for the top's M9 supply pin shapes, which stay free on M9. The partition's
+       is the one the top was built with.
    * - Liberty
      - ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Each written in a session with its own corner's libraries alone, from a copy of the SDC
@@ -501,7 +501,9 @@ elsewhere. Each pair of M9 straps is centred on a bump column or midway between 
 each net at three points 6 um apart on the M9 strap under each of its sites, 114 points a net
 (``flow/top/power_sources.toml``). The top's LEF gives every M9 strap as a shape of its net's pin,
 39 for each net, the full height of the die, and its M9 obstruction covers only the space between
-the straps. ``make check-supply-pins`` checks both levels' LEFs for it.
+the straps (``make check-supply-pins``). A chip-level router that counts a pin shape as free tracks
+may route across the straps. The top's router did so on the partition's M6 supply pins when they
+were left out of its obstruction in a trial, so the partition's abstract keeps them obstructed.
 
 The static IR drop is analysed at SS on the workload run's activity. In sign-off run top-36s the
 top reached 10.42% (65.6 mV) on VDD and 8.54% (53.8 mV) on VSS at the return buffer's register

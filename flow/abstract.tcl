@@ -1,7 +1,10 @@
 # ABSTRACT WITH FREE SUPPLY PINS
 # The abstract obstructs each layer that the block uses over the whole block, its own supply pins
-# included, and a tool that lets the obstruction win then finds no supply pin. Every supply pin shape
-# is therefore cut out of the obstructions on its own layer; the rest of the layer stays obstructed.
+# included, and a tool that lets the obstruction win then finds no supply pin. The supply pin shapes
+# on the given layers are therefore cut out of the obstructions on their own layer; the rest of the
+# layer stays obstructed. Only the layers that the next level connects on are given: the router of
+# that level takes a free pin shape as free tracks (with the partition's M6 supply pins cut out, the
+# top's global routes crossed the partitions on them and the detailed route left 28,411 faults).
 proc cut_boxes {box holes} {
   lassign $box x0 y0 x1 y1
   set edges [list $x0 $x1]
@@ -65,7 +68,7 @@ proc lef_microns {dbu unit} {
   return [regsub {\.?0+$} [format %.4f [expr {double($dbu) / $unit}]] {}]
 }
 
-proc write_block_abstract {path} {
+proc write_block_abstract {path layers} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   set holes {}
@@ -75,9 +78,15 @@ proc write_block_abstract {path} {
     }
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        dict lappend holes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set layer [[$box getTechLayer] getName]
+        if {$layer in $layers} {
+          dict lappend holes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
       }
     }
+  }
+  if {[dict size $holes] != [llength $layers]} {
+    error "abstract: supply pin shapes on [dict keys $holes] of the layers $layers"
   }
 
   set whole $path.whole

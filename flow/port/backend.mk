@@ -50,7 +50,7 @@ final-port: $(PORT_DIR)/7_final.odb $(PORT_GDS) $(PORT_DIR)/rap_port_final.png
 # ROUTED VIEWS
 # One corner per session, from the routed database and its extracted wires, beside the placed views.
 STAGE_INPUTS_port_final_views := $(PORT_DIR)/7_final.odb $(PORT_DIR)/7_final.spef $(PORT_SDC) $(PORT_FLOW) \
-    flow/port/final_views.tcl flow/abstract.tcl
+    flow/port/final_views.tcl
 PORT_FINAL_VIEWS := $(PORT_DIR)/final/rap_port.lef $(foreach corner,SS TT FF,$(PORT_DIR)/final/rap_port_$(corner).lib)
 
 $(PORT_FINAL_VIEWS) &: $(HASH)/port_final_views.sha

@@ -1,5 +1,4 @@
 source $::env(FLOW_DIR)/load.tcl
-source flow/abstract.tcl
 read_db $::env(OUT)/7_final.odb
 
 # CONSTRAINTS WITHOUT DRIVERS
@@ -23,5 +22,5 @@ read_spef $::env(OUT)/7_final.spef
 write_timing_model -library_name ${design_name}_$::env(CORNER) -cell_name $design_name \
     $::env(OUT)/final/${design_name}_$::env(CORNER).lib
 if {$::env(CORNER) eq "SS"} {
-    write_block_abstract $::env(OUT)/final/$design_name.lef
+    write_abstract_lef -bloat_occupied_layers $::env(OUT)/final/$design_name.lef
 }

@@ -1,5 +1,4 @@
 source $::env(FLOW_DIR)/load.tcl
-source flow/abstract.tcl
 read_db $::env(OUT)/4_place.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -21,5 +20,5 @@ estimate_parasitics -placement
 write_timing_model -library_name ${design_name}_$::env(CORNER) -cell_name $design_name \
     $::env(OUT)/${design_name}_$::env(CORNER).lib
 if {$::env(CORNER) eq "SS"} {
-    write_block_abstract $::env(OUT)/$design_name.lef
+    write_abstract_lef -bloat_occupied_layers $::env(OUT)/$design_name.lef
 }

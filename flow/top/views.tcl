@@ -56,5 +56,5 @@ if {$corner eq "SS"} {
       }
     }
   }
-  write_block_abstract $::build_dir/views/rap_top.lef
+  write_block_abstract $::build_dir/views/rap_top.lef M9
 }

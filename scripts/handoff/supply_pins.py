@@ -2,9 +2,10 @@ import argparse
 import sys
 
 # SUPPLY PINS OF AN ABSTRACT
-# Every shape of a supply pin must lie clear of the obstructions on its own layer, or a chip-level
-# tool that lets the obstruction win finds no pin there. Each layer given must hold shapes of every
-# supply pin. A statement that the reader does not know inside a pin or the obstructions stops it.
+# On each layer given, every supply pin must have shapes, and each of them must lie clear of the
+# obstructions on that layer, or a chip-level tool that lets the obstruction win finds no pin there.
+# Shapes on other layers are counted, not judged. A statement that the reader does not know inside a
+# pin or the obstructions stops it.
 
 PIN_STATEMENTS = ("DIRECTION", "USE", "SHAPE", "PORT", "CLASS", "ANTENNAGATEAREA", "ANTENNADIFFAREA",
                   "ANTENNAPARTIALMETALAREA", "ANTENNAMODEL", "ANTENNAPARTIALCUTAREA")
@@ -101,7 +102,7 @@ def main():
     parser = argparse.ArgumentParser(description="Supply pin shapes of an abstract against its obstructions")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--macro", required=True)
-    parser.add_argument("--layer", nargs="+", default=[], help="layers that must hold shapes of every supply pin")
+    parser.add_argument("--layer", nargs="+", required=True, help="layers whose supply pin shapes are judged")
     args = parser.parse_args()
     try:
         pins, obstructions = read_macro(args.lef, args.macro)
@@ -117,7 +118,8 @@ def main():
     for name in supplies:
         shapes = pins[name]["shapes"]
         covered = []
-        for layer, box in shapes:
+        judged = [(layer, box) for layer, box in shapes if layer in args.layer]
+        for layer, box in judged:
             for other_layer, other in obstructions:
                 if other_layer == layer and overlaps(box, other):
                     covered.append(f"{layer} ({microns(box)}) under ({microns(other)})")
@@ -125,7 +127,8 @@ def main():
         layers = sorted({layer for layer, box in shapes})
         missing = [layer for layer in args.layer if layer not in layers]
         ok = not covered and not missing
-        detail = f"{len(shapes)} shapes on {', '.join(layers) or 'no layer'}, {len(covered)} under an obstruction of their layer"
+        detail = (f"{len(judged)} shapes on {', '.join(args.layer)} ({len(shapes) - len(judged)} on other layers, not judged), "
+                  f"{len(covered)} under an obstruction of their layer")
         if missing:
             detail += f", none on {', '.join(missing)}"
         if covered:

@@ -96,7 +96,7 @@ KLayout's Python module and the team's synthesis, place-and-route, simulation an
 | `make scan-sim-port`, `make scan-sim-top` | shift a pattern through every scan chain of the stitched netlists |
 | `make handoff` | builds the hand-off set of both levels: GDS, LEF, Liberty, netlists, SPEF, stand-alone SDC per mode and corner, pin tables, the trunk report and a table of clock and IR figures |
 | `make check-port-views`, `make test-handoff` | the partition's Liberty views against its own timing at each corner; the hand-off checks' bad cases |
-| `make check-supply-pins` | every supply pin shape of both levels' LEFs clear of the obstructions on its layer, the top's on M9 |
+| `make check-supply-pins` | both supplies of the top's LEF on M9, every shape there clear of the M9 obstruction |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and the project's own checks (`make own-checks`) |
 | `make own-checks`, `make test-own-checks` | the target checks, trunk report, top scan shift, four-state runs and latency budgets, each run and each failing the target; their bad case, a bench with unknown response valids |
 | `make check` | the test command, which CI runs on every landing: the bench, coverage and mutants through sign-off, the partition's flow to its routed views with its checks, equivalence and scan shift, top synthesis, the bad cases of every own check, and the early sign-off of both levels |
