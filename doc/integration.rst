@@ -101,7 +101,7 @@ mesh stop's order, so that the mesh row connects straight across:
 Each port pin stands straight below its partition pin, on the partition pin's track. The remote
 group is ordered ``rmt_req_*``, ``rmt_rsp_*``, ``rmt_inv_*`` and ``rmt_ack_*``, each as valid, data bits
 from 0 up and credit, and alternates between M5 and M7. The table was generated from the top's LEF
-of layout top-36 by ``scripts/handoff/pin_table.py --lef build/handoff/rap_top/rap_top.lef --macro
+of layout top-37f by ``scripts/handoff/pin_table.py --lef build/handoff/rap_top/rap_top.lef --macro
 rap_top --edges south west east --rst FILE``. Positions are pin centres along the edge, from the die's
 lower left corner.
 
@@ -170,20 +170,25 @@ lower left corner.
      - M7
      - 401.296
    * - south
-     - ``rst_px_n``
+     - ``clk_ring``
      - 1
      - M7
      - 402.256
    * - south
-     - ``rst_d2d_n``
+     - ``rst_px_n``
      - 1
      - M7
      - 403.280
    * - south
-     - ``rst_ring_n``
+     - ``rst_d2d_n``
      - 1
      - M7
      - 404.304
+   * - south
+     - ``rst_ring_n``
+     - 1
+     - M7
+     - 405.264
    * - south
      - ``port4_wake`` to ``port4_rsp_data[271]``
      - 373
@@ -209,11 +214,6 @@ lower left corner.
      - 10
      - M4
      - 9.804 to 77.196
-   * - west
-     - ``clk_ring``
-     - 1
-     - M6
-     - 88.848
    * - east
      - ``ring_out_data[0]`` to ``ring_out_frame``
      - 10

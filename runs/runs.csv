@@ -96,3 +96,4 @@ top-37e,rap_top,route,7a1535f,-353.2,,,92,46360,,,trial: top-37c with blockage s
 top-37c-ir,rap_top,sign-off,7a1535f,,,,,,,,sign-off's ir check of top-37c: VDD 2.71% (17.1 mV) in the bay's south end; VSS 1.89% passes
 top-37c-tim,rap_top,sign-off,7a1535f,12.1,,10.1,,,,,sign-off's slack electrical and clocks checks of top-37c: slack 45 of 45 and electrical 13 of 13 pass; clocks 11 of 16: port register spread met at every corner; slew 79.7 ps at TT on 390 pins
 top-37c-targets,rap_top,own checks,7a1535f,,,,,,,,own checks on top-37c: flat func met; shift hold -8.4 ps SS and -16.9 ps FF; clk_px skew 268.4 ps; insertion 492.5 ps; d2d 186.5/40.4 ps; gated 98.94%; SLVT 5.58%; trunk 229.0/5.4 ps met
+top-37f,rap_top,routed,7a1535f,-49.2,-3102.3,12.6,64,0,,,trial: the flow of top-37c with clk_ring at the south-edge center and no ring input chain; hold read at SS and FF in both modes by the finish; M9 supply pins free in the abstract; -141.5 ps at global route; setup missed at SS on 110 ends of the fan-out descriptors and the return buffer read side (placement differs from top-37c; 46.9 against 62.9 ps at placement); 0 markers; trunk 231.2 ps and 4.0 ps at SS; clk_ring 276.3 ps to the partitions at SS (458.7 on top-37c), spread 4.1 ps; not in main
