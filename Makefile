@@ -116,10 +116,13 @@ check-floorplan: $(PORT_DIR)/4_place.def
 	@FLOW_DIR=flow/port TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" DEF=$< LOG=$(PORT_DIR)/logs/place.log \
 	    $(PNR) $(PNR_FLAGS) scripts/check_placed.tcl | grep -E "^(PASS|FAIL|check_placed)"
 
-# Each of the project's own checks must be seen to fail on its bad case in tests/cases.
+# Each of the project's own checks must be seen to fail on its bad case in tests/cases. The top's pin
+# check fails on clk_ring at the west edge.
 test-checks: $(PORT_DIR)/4_place.odb
 	@FLOW_DIR=flow/port TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" DEF=tests/cases/check_placed_bad_pin.def \
 	    scripts/expect_lines.sh tests/cases/check_placed_bad_pin.expected $(PNR) $(PNR_FLAGS) scripts/check_placed.tcl
+	@TECH_LEF=$(TECH_LEF) LEFS="" DEF=tests/cases/check_top_pins_clock.def $(EXPECT) \
+	    tests/cases/check_top_pins_clock.expected $(PNR) $(PNR_FLAGS) scripts/check_top_pins.tcl
 	@$(PORT_ENV) scripts/expect_lines.sh tests/cases/flow_checks.expected $(PNR) $(PNR_FLAGS) tests/cases/flow_checks.tcl
 
 # TOP SYNTHESIS
@@ -224,13 +227,31 @@ TOP_VIEWS := $(TOP_DIR)/views/rap_top.lef $(foreach corner,SS TT FF,$(TOP_DIR)/v
 top_view = echo "top views $(1)" && $(TOP_ENV) CORNER=$(1) $(PNR) $(PNR_FLAGS) -log $(TOP_DIR)/logs/views_$(1).log \
     flow/top/views.tcl > /dev/null || { tail -20 $(TOP_DIR)/logs/views_$(1).log; exit 1; }
 
-$(TOP_VIEWS) &: $(TOP_DIR)/finish.done flow/top/views.tcl
+$(TOP_VIEWS) &: $(TOP_DIR)/finish.done flow/top/views.tcl flow/abstract.tcl
 	@$(call top_view,SS)
 	@$(call top_view,TT)
 	@$(call top_view,FF)
 
 final-top: $(TOP_DIR)/finish.done $(TOP_GDS) $(TOP_VIEWS)
 trunk-report-top: $(TOP_DIR)/trunk_report_6_final.txt
+
+# The top's placed pins: each on its edge and on a layer across it, the south edge in the order of
+# the requirements, and every clock pin at the south-edge center. The pins stand from the floorplan on.
+check-top-pins: $(TOP_DIR)/floorplan.done
+	@TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(PORT_DIR)/final/rap_port.lef" \
+	    DEF=$(TOP_DIR)/1_floorplan.def $(PNR) $(PNR_FLAGS) scripts/check_top_pins.tcl \
+	    | grep -E "^(PASS|FAIL|check_top_pins)"
+
+# Both supplies of the top's abstract have shapes on M9, where the bumps land, and every one of them
+# lies clear of the M9 obstruction.
+check-supply-pins: $(TOP_VIEWS)
+	@$(TARGETS_PYTHON) scripts/handoff/supply_pins.py --lef $(TOP_DIR)/views/rap_top.lef --macro rap_top --layer M9
+
+# The finish's hold scan must read a hold miss at SS alone, which then starts its timing ECO round.
+test-finish-hold: $(PORT_FINAL_VIEWS)
+	@$(TOP_ENV) TOP_BUILD=$(BUILD)/tests/finish_hold TOP_SHIFT_SDC=tests/cases/finish_hold/shift.sdc \
+	    scripts/expect_lines.sh tests/cases/finish_hold/hold_at_ss.expected $(PNR) $(PNR_FLAGS) \
+	    tests/cases/finish_hold/hold_at_ss.tcl
 
 # HAND-OFF
 # The views that chip integration takes, in one folder for each level, and a table of the clock and
@@ -269,7 +290,7 @@ check-port-views: $(foreach corner,$(HANDOFF_CORNERS),view-arcs-$(corner))
 
 # The view check must fail on a fast view that holds the slow corner's delays, and on a cut view; the
 # SDC writer on an exception without its reason; the table on a missing report and on a sign-off run
-# of another layout.
+# of another layout; the supply pin check on an abstract whose M9 obstruction covers its straps.
 SUMMARY_CASES := tests/cases/handoff_summary
 summary_case = $(TARGETS_PYTHON) scripts/handoff/summary.py --gated-share $(strip $(1)) \
     --insertion $(SUMMARY_CASES)/insertion_SS.txt --insertion-fast $(SUMMARY_CASES)/insertion_FF.txt \
@@ -291,6 +312,8 @@ test-handoff:
 	    $(SUMMARY_CASES)/other_layout.json) || status=1; \
 	$(EXPECT) $(SUMMARY_CASES)/other_layout.expected $(call summary_case,$(SUMMARY_CASES)/gated_share.txt,\
 	    $(SUMMARY_CASES)/other_layout.json) || status=1; \
+	$(EXPECT) tests/cases/supply_pins/obstructed.expected $(TARGETS_PYTHON) scripts/handoff/supply_pins.py \
+	    --lef tests/cases/supply_pins/obstructed.lef --macro rap_top --layer M9 || status=1; \
 	exit $$status
 
 # STAND-ALONE SDC
@@ -325,7 +348,7 @@ $(HANDOFF)/rap_top/rap_top_%.sdc: $(TOP_DIR)/finish.done $(PORT_FINAL_VIEWS) \
 # VIEWS
 # The extraction rules of the platform hold one RC corner, so one SPEF serves SS, TT and FF. The
 # trunk report is taken as it stands when the trunk misses its limits, which its TRUNK lines say.
-handoff: final-port port-final-views final-top check-port-views $(HANDOFF_SDCS)
+handoff: final-port port-final-views final-top check-port-views check-supply-pins $(HANDOFF_SDCS)
 	@mkdir -p $(HANDOFF)/rap_port $(HANDOFF)/rap_top $(HANDOFF_REPORTS)
 	@cp $(PORT_GDS) $(PORT_FINAL_VIEWS) $(HANDOFF)/rap_port/
 	@cp $(PORT_DIR)/7_final.v $(HANDOFF)/rap_port/rap_port.v
@@ -421,17 +444,39 @@ early: $(PORT_DIR)/4_place.def $(TOP_NETLIST)
 check:
 	@scripts/check.sh
 
+# The project's own checks at sign-off: the targets that sign-off does not measure, the trunk, the
+# top's pins, the top's supply pins on M9, scan shift, the short four-state runs and both latency
+# budgets. Every check runs, and the target fails at the end if any failed.
+SIGNOFF_OWN_CHECKS := check-targets trunk-report-top check-top-pins check-supply-pins scan-sim-top four-state \
+    latency-budgets
+
+own-checks:
+	@status=0; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then echo "PASS own check $$check"; \
+	    else echo "FAIL own check $$check"; status=1; fi; \
+	done; \
+	exit $$status
+
+# The own checks must fail on a bench whose response valids turn unknown: the four-state runs on the
+# unknown bits, and the latency budgets' run on the responses that it then loses. Only these two run,
+# on a bench built in a folder of its own.
+OWN_CHECK_CASES := tests/cases/own_checks
+
+test-own-checks:
+	@$(EXPECT) $(OWN_CHECK_CASES)/unknown_valid.expected $(MAKE) --no-print-directory own-checks \
+	    SIGNOFF_OWN_CHECKS="$(filter four-state latency-budgets,$(SIGNOFF_OWN_CHECKS))" \
+	    BENCH_DIR=$(BUILD)/tests/own_checks BENCH_FAULTS=$(OWN_CHECK_CASES)/unknown_valid.sv
+
 # Both levels from a clean checkout to GDS, the sign-off of each, then the project's own checks. Every
 # step runs, and the target fails at the end if any failed. Each run writes its figures to runs/signoff.csv.
 signoff: final-port port-final-views place-top final-top
 	@status=0; \
 	signoff run signoff/rap_port.toml -j $(SIGNOFF_THREADS) --record || status=1; \
 	signoff run signoff/rap_top.toml -j $(SIGNOFF_THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory check-targets || status=1; \
-	$(MAKE) --no-print-directory trunk-report-top || status=1; \
-	$(MAKE) --no-print-directory scan-sim-top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-.PHONY: FORCE synth-port place-port port-views equiv-port check-floorplan test-checks synth-top top-floorplan top-trunk top-pdn top-place top-image place-top top-trunk-route top-cts top-groute top-route top-finish final-top trunk-report-top handoff readme-image \
-    model bench early check signoff top-scan \
+.PHONY: FORCE synth-port place-port port-views equiv-port check-floorplan test-checks synth-top top-floorplan top-trunk top-pdn top-place top-image place-top top-trunk-route top-cts top-groute top-route top-finish final-top trunk-report-top check-top-pins check-supply-pins test-finish-hold handoff readme-image \
+    model bench early check signoff own-checks test-own-checks top-scan \
     scan-sim-port scan-sim-top test-scan-sim

@@ -31,7 +31,9 @@ Views
        abstracts, since the kit ships no layout for them.
    * - LEF
      - ``<level>.lef``
-     - Abstracts with pins and obstructions. The partition's is the one the top was built with.
+     - Abstracts with pins and obstructions. Each layer that a level uses is obstructed over the
+       whole block, but for the top's M9 supply pin shapes, which stay free on M9. The partition's
+       is the one the top was built with.
    * - Liberty
      - ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Each written in a session with its own corner's libraries alone, from a copy of the SDC
@@ -99,7 +101,7 @@ mesh stop's order, so that the mesh row connects straight across:
 Each port pin stands straight below its partition pin, on the partition pin's track. The remote
 group is ordered ``rmt_req_*``, ``rmt_rsp_*``, ``rmt_inv_*`` and ``rmt_ack_*``, each as valid, data bits
 from 0 up and credit, and alternates between M5 and M7. The table was generated from the top's LEF
-of layout top-36 by ``scripts/handoff/pin_table.py --lef build/handoff/rap_top/rap_top.lef --macro
+of layout top-37f by ``scripts/handoff/pin_table.py --lef build/handoff/rap_top/rap_top.lef --macro
 rap_top --edges south west east --rst FILE``. Positions are pin centres along the edge, from the die's
 lower left corner.
 
@@ -168,20 +170,25 @@ lower left corner.
      - M7
      - 401.296
    * - south
-     - ``rst_px_n``
+     - ``clk_ring``
      - 1
      - M7
      - 402.256
    * - south
-     - ``rst_d2d_n``
+     - ``rst_px_n``
      - 1
      - M7
      - 403.280
    * - south
-     - ``rst_ring_n``
+     - ``rst_d2d_n``
      - 1
      - M7
      - 404.304
+   * - south
+     - ``rst_ring_n``
+     - 1
+     - M7
+     - 405.264
    * - south
      - ``port4_wake`` to ``port4_rsp_data[271]``
      - 373
@@ -207,11 +214,6 @@ lower left corner.
      - 10
      - M4
      - 9.804 to 77.196
-   * - west
-     - ``clk_ring``
-     - 1
-     - M6
-     - 88.848
    * - east
      - ``ring_out_data[0]`` to ``ring_out_frame``
      - 10
@@ -231,8 +233,8 @@ The three functional clocks are asynchronous to each other, and the block synchr
 crossing itself. Each clock pin feeds a root mux (``u_px_root_mux``, ``u_d2d_root_mux`` and
 ``u_ring_root_mux``) that selects ``scan_clk`` while ``scan_mode`` is 1. From the ``clk_px`` root a
 planned trunk reaches eleven regional gates, one above each partition and one each for lookup,
-fan-out and remote issue. ``clk_ring`` runs from the west edge to the center and then beside the
-``clk_px`` trunk to every partition.
+fan-out and remote issue. ``clk_ring`` enters beside its root mux at the south-edge center and runs
+beside the ``clk_px`` trunk to every partition.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +501,10 @@ first site at x 39.276 um, y 22.620 um, VDD where column and row add up to an ev
 elsewhere. Each pair of M9 straps is centred on a bump column or midway between two. Sign-off feeds
 each net at three points 6 um apart on the M9 strap under each of its sites, 114 points a net
 (``flow/top/power_sources.toml``). The top's LEF gives every M9 strap as a shape of its net's pin,
-39 for each net, the full height of the die.
+39 for each net, the full height of the die, and its M9 obstruction covers only the space between
+the straps (``make check-supply-pins``). A chip-level router that counts a pin shape as free tracks
+may route across the straps. The top's router did so on the partition's M6 supply pins when they
+were left out of its obstruction in a trial, so the partition's abstract keeps them obstructed.
 
 The static IR drop is analysed at SS on the workload run's activity. In sign-off run top-36s the
 top reached 10.42% (65.6 mV) on VDD and 8.54% (53.8 mV) on VSS at the return buffer's register
@@ -584,6 +589,3 @@ Known limits of the views:
   into ``u_remote.u_return.owed[6]`` 0.6 ps short of setup (a probe on layout top-36), where sign-off
   passes it with 2.5 ps (top-36s).
 - The SRAMs have typical views only, and their layout is not in the GDS.
-- The top's LEF obstructs M9 over the whole block, the supply straps included, which it also gives
-  as pin shapes (see `Power`_). A chip-level tool that lets the obstruction win over the pins finds
-  no supply pin over the block.

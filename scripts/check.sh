@@ -30,6 +30,7 @@ bench_lane() {
     step "sign-off lock, design, bench, coverage: rap_port" \
         signoff run signoff/rap_port.toml --only lock,design,bench,coverage -j 4 --out build/signoff/check_rap_port
     step "latency budgets in clk_px cycles, with the probes bound" make latency-budgets
+    step "sign-off's own checks fail on a bench with unknown response valids" make test-own-checks
 }
 
 # FLOW AND EARLY SIGN-OFF
@@ -45,6 +46,7 @@ flow_lane() {
     step "partition views" make port-views
     step "partition clock tree, routing and routed views" make final-port port-final-views
     step "top synthesis on the routed partition views" make synth-top
+    step "finish's hold scan fails on a hold miss at SS alone" make test-finish-hold
     step "target checks fail on their bad cases" make test-targets
     step "hand-off checks fail on their bad cases" make test-handoff
     step "early sign-off: rap_port on its placed DEF" \
