@@ -41,6 +41,18 @@ repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
+
+# A setup repair that, timed in full at its end, is judged worse than its start is taken back whole.
+# On the RTL of 038ebe3 that left -392.8 ps at SS where the repair had reached -153.5 ps (run top-38b),
+# so a layout still far short is repaired once more, now with the hold buffers in place.
+set worst [sta::worst_slack -max]
+if {$worst < -111.0} {
+  puts [format "groute repair: %.1f ps short after the first round, repaired again" [expr {-$worst}]]
+  repair_timing -setup -setup_margin $setup_margin
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::build_dir/5_groute_repair_congestion.rpt
 global_connect
