@@ -94,10 +94,6 @@
       "+test=idle_wake +seed=1",
       "+test=reset_px +seed=1",
       "+test=reset_d2d +seed=1",
-      "+test=reset_stale_a +seed=1",
-      "+test=reset_stale_b +seed=1",
-      "+test=reset_stale_c +seed=1",
-      "+test=reset_stale_d +seed=1",
       "+test=reset_ring +seed=1",
       "+test=ring_access +seed=1"
     ]

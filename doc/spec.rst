@@ -1050,7 +1050,8 @@ selected with ``+test=NAME``.
        on the 15 credits and the eighth after one more
    * - reset_px
      - px reset in mid-traffic with lines outstanding, invalidations in the crossing and sequencer,
-       lines in the return buffer, a drain longer than the table clear
+       lines in the return buffer, a drain longer than the table clear; then the four stale-return
+       cases below, each from a power-up of its own, which also run alone by their names
      - every invalidation acknowledged, those accepted after the reset through a probe, all 64
        return credits back, no stale return at a port, request in the cycle after the first credit
    * - reset_d2d

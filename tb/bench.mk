@@ -6,7 +6,7 @@ BENCH_BIN := $(BENCH_DIR)/Vrap_tb
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS := 1.111
 BENCH_RUNS := workload burst merge_claim inv_order reissue full_set_retry credits_zero idle_wake \
-              reset_px reset_d2d reset_stale_a reset_stale_b reset_stale_c reset_stale_d reset_ring ring_access
+              reset_px reset_d2d reset_ring ring_access
 
 # The design files are the sign-off's own list, the memories take their models and the kit cells
 # their models from the kit, as in the sign-off's simulation.

@@ -3412,6 +3412,15 @@ module rap_tb;
     drain(20000.0);
   endtask
 
+  // Sign-off's bench holds at most twelve runs, so reset_px goes on with the four stale-return cases,
+  // each from a power-up of its own, with all three resets asserted together again.
+  task automatic power_down();
+    rst_px_n = 1'b0;
+    rst_d2d_n = 1'b0;
+    rst_ring_n = 1'b0;
+    defaults();
+  endtask
+
   task automatic run_reset_stale(string name);
     power_up();
     home_latency_min = 20;
@@ -3900,6 +3909,8 @@ module rap_tb;
     end
   end
 
+  localparam string STALE_CASES [4] = '{"reset_stale_a", "reset_stale_b", "reset_stale_c", "reset_stale_d"};
+
   // Each run sits in its own process, which keeps the simulator's code for each of them apart.
   bit test_started = 0;
 
@@ -3977,6 +3988,11 @@ module rap_tb;
     wait (test_started);
     if (test_name == "reset_px") begin
       run_reset_px();
+      foreach (STALE_CASES[i]) begin
+        power_down();
+        note($sformatf("reset_px goes on with %s", STALE_CASES[i]));
+        run_reset_stale(STALE_CASES[i]);
+      end
       finish_run(0);
     end
   end

@@ -68,10 +68,11 @@ Open, each with its figure in `signoff/pending` and its runs:
 - Flat timing in shift mode inside the partitions (hold -8.4 ps and -16.9 ps); budgets derived
   from the routed top fixed it in run flat-01 but cost the top 31 ps and did not converge in one
   round, so they are not in main.
-- The bench's runs reset_stale_a to reset_stale_d pass on the RTL of 038ebe3 (`make bench`, seed 1;
-  seeds 2 to 4 by hand), DROPS after the px reset included. No run answers a read made before a link
+- The bench's stale-return cases reset_stale_a to reset_stale_d, which the run reset_px goes on
+  with, pass on the RTL of 038ebe3 (`make bench`, seed 1; seeds 2 to 4 by hand), DROPS after the px
+  reset included, and fail on the RTL of 7a1535f. No run answers a read made before a link
   reset between the end of a px reset's drain and `px_ready`, so whether DROPS counts that drop is
-  untested. The partition's design file does not list these runs.
+  untested.
 - The lookup misses one request per cycle on some draws of 256 new lines in random banks and sets.
   In the burst run 5 of 64 draws take 286.0 or 287.0 ns from the first to the last remote request
   against 285.3 ns (`make bench`, seed 1, RTL of 038ebe3; 9 of 64 at seed 2 and 7 of 64 at seed 3,
@@ -91,7 +92,7 @@ KLayout's Python module and the team's synthesis, place-and-route, simulation an
 
 | command | what it does |
 |---|---|
-| `make bench` | builds the testbench in Verilator and runs its sixteen runs, with the probes bound |
+| `make bench` | builds the testbench in Verilator and runs its twelve runs, with the probes bound |
 | `make latency-budgets` | counts both latency budgets in `clk_px` cycles and fails over a limit |
 | `make four-state` | two bench runs in a four-state simulator |
 | `make model` | runs the Murphi models of the protocol and of the lookup pipeline with Rumur (outside CI) |
