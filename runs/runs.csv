@@ -97,3 +97,7 @@ top-37c-ir,rap_top,sign-off,7a1535f,,,,,,,,sign-off's ir check of top-37c: VDD 2
 top-37c-tim,rap_top,sign-off,7a1535f,12.1,,10.1,,,,,sign-off's slack electrical and clocks checks of top-37c: slack 45 of 45 and electrical 13 of 13 pass; clocks 11 of 16: port register spread met at every corner; slew 79.7 ps at TT on 390 pins
 top-37c-targets,rap_top,own checks,7a1535f,,,,,,,,own checks on top-37c: flat func met; shift hold -8.4 ps SS and -16.9 ps FF; clk_px skew 268.4 ps; insertion 492.5 ps; d2d 186.5/40.4 ps; gated 98.94%; SLVT 5.58%; trunk 229.0/5.4 ps met
 top-37f,rap_top,routed,7a1535f,-49.2,-3102.3,12.6,64,0,,,trial: the flow of top-37c with clk_ring at the south-edge center and no ring input chain; hold read at SS and FF in both modes by the finish; M9 supply pins free in the abstract; -141.5 ps at global route; setup missed at SS on 110 ends of the fan-out descriptors and the return buffer read side (placement differs from top-37c; 46.9 against 62.9 ps at placement); 0 markers; trunk 231.2 ps and 4.0 ps at SS; clk_ring 276.3 ps to the partitions at SS (458.7 on top-37c), spread 4.1 ps; not in main
+top-37g,rap_top,routed,7a1535f,-122.0,-3868.0,13.4,,11,,,trial: leaf clusters of at most 32 sinks within 60 um on top-37c's placement; -190.4 ps at global route; the finish stopped at a placement check; not in main
+top-38a,rap_top,global route,038ebe3,-462.5,-250393.7,,,,,,trial: the flow of this round on the mended RTL; the setup repair at global route was taken back; route stopped after 34 minutes
+top-38b,rap_top,global route,038ebe3,-192.3,-19604.6,,,,,,trial: top-38a with clk_ring on the west edge; -388.7 ps with the repair taken back and -192.3 ps after a second round; route stopped at 1183 faults
+top-38c,rap_top,route,038ebe3,-353.5,-107708.7,,,57794,,,main at c483e25: clk_ring at the center and a second round of repair at global route; 57794 faults after the route stage
