@@ -9,16 +9,15 @@ arbiter, the lookup with its pending-line table, the waiter lists, the fan-out, 
 
 ![Routed top of run top-37c](doc/images/rap_top.png)
 
-The design is **not signed off**, and no release has been made. The RTL is **frozen** at commit 7a1535f.
-The partition is signed off (`SIGNOFF PASS` in run top-36s). The last whole `make signoff`, of commit
-95bce9d (layout top-36, sign-off runs top-36s), ended with the top in `SIGNOFF OPEN`. Since then the
-top's flow builds layout top-37c (flow of commit 07ac02c): an M8 and M9 mesh and a grid over the register files,
-the trunk routed on its own, one more buffer before the top gates and the port registers on the
-ungated tree. Sign-off's IR, timing and clock checks were run on it alone (runs top-37c-ir and
-top-37c-tim); the whole `make signoff` of this flow has not been run. Each figure below names its run
-and the commit of its RTL; the runs are in `runs/`, and `signoff/pending` lists every open sign-off
-item with its figure. Figures from the top's own flow rest on typical-only SRAM views derated by 10%,
-so they are estimates.
+The design is **not signed off**, and no release has been made. The RTL changed after its freeze
+at commit 7a1535f for one design bug: returns of reads made before a px reset could be claimed for
+new entries (mended at commit 038ebe3). No layout of the present RTL closes yet: four trials of the
+top ended 192 to 463 ps short at global route or with router faults (run top-38), so the top has not
+been signed off on it, and the picture and the top's figures below are of layout top-37c (RTL of
+7a1535f). The last whole `make signoff`, of commit 95bce9d (layout top-36, runs top-36s), ended with
+the top in `SIGNOFF OPEN`. Each figure below names its run and the commit of its RTL; the runs are in
+`runs/`, and `signoff/pending` lists every open sign-off item with its figure. Figures from the top's
+own flow rest on typical-only SRAM views derated by 10%, so they are estimates.
 
 ## Targets and results
 
@@ -48,15 +47,22 @@ so they are estimates.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the RTL, frozen; the testbench with its runs,
-which now kill every top and partition mutant; the partition, signed off; the top placed, clocked
-through a planned trunk that meets its latency and spread, and routed to GDS; the hand-off set and
-integration notes (`make handoff`, built from layout top-36).
+Closed: the specification, interface and review table; the RTL with its stale-return mend; the
+testbench with its runs, which kill every top and partition mutant of the last whole run and catch
+the stale returns on the RTL of 7a1535f; the flow's pin plan with every clock pin, clk_ring's too, at
+the south-edge center (`make check-top-pins`); the top's abstract with its M9 supply pins clear of
+the obstruction (`make check-supply-pins`); the finish's hold check at SS and FF in both modes;
+`make signoff` running the four-state runs and the latency budgets among its own checks; the hand-off
+set and integration notes (`make handoff`, built from layout top-36).
 
 Open, each with its figure in `signoff/pending` and its runs:
 
-- The whole `make signoff` of the present flow has not run, so the top's verdict is that of run
-  top-36s.
+- The top on the present RTL: no trial closed (run top-38). The place-and-route tool takes back
+  the first setup repair at global route whole; a second round reached -192.3 ps and -353.5 ps, and
+  the route then failed or did not converge. The whole `make signoff` of the present flow has not
+  run, so the top's verdict is that of run top-36s, and the top's rows above are of layout top-37c.
+- The partition's abstract keeps its M6 supply pins under the obstruction: freed, they let the top's
+  router use them as tracks (run top-37f, first try).
 - The finish's repair route narrows two held trunk nets (4 Rect Only markers) and leaves 2 shorts
   on M2 (run top-37c); two tries at keeping it off the trunk failed (runs top-37d and top-37e).
 - Static IR drop at the top on VDD: 2.71% against 2.5%, at clock leaf buffers in the bay's south
