@@ -38,8 +38,8 @@ own flow rest on typical-only SRAM views derated by 10%, so they are estimates.
 | SLVT share | at most 25% | 5.58% | top-37c-targets (7a1535f) | met |
 | partition utilization, top channels | 58%; at most 12 um | 58.8%; 11.88 um | top-37c-targets (7a1535f) | met |
 | flat timing across the hierarchy | no negative slack | func mode met at SS and FF; shift hold -8.4 ps at SS, -16.9 ps at FF (the ring node's px reset echo inside the partitions) | top-37c-targets (7a1535f) | missed in shift mode |
-| port edge to crossing write, return buffer to first beat | at most 10 and 9 cycles | 9 and 9 | `make latency-budgets` on 5de1f45 (7a1535f) | met |
-| control outputs known after reset, in four states | no unknown valid, credit or frame output from the eighth cycle after its domain's reset | `idle_wake` and `reset_px` pass | `make four-state` on 5de1f45 (7a1535f) | met |
+| port edge to crossing write, return buffer to first beat | at most 10 and 9 cycles | 9 and 9 | `make latency-budgets` on 2e0523e (038ebe3) | met |
+| control outputs known after reset, in four states | no unknown valid, credit or frame output from the eighth cycle after its domain's reset | `idle_wake` and `reset_px`, with the stale-return cases, pass | `make four-state` on a4c46d1 (038ebe3) | met |
 | remote throughput (`remote_gbps`) | at least 32 | 32.00 | bench of port-final-06r (7a1535f) | met |
 | one request per cycle into the lookup | every stream | 1.001 over four banks (bench-37); 0.998 on one line, 0.760 over eight sets of one bank in the burst run's order (bench of port-final-06r); 5 of 64 random-bank draws over 255 cycles, slowest 0.987 (`make bench`, seed 1, 038ebe3) | bench-37, port-final-06r (7a1535f), `make bench` (038ebe3) | eight-set and random-bank goals missed |
 | coverage and mutants | 90%; 85% of 30 | pass at both levels; every mutant killed at both levels, top mutant 14 only by the gate-cell bench | top-36s, bench-37 (7a1535f) | met |
