@@ -63,8 +63,9 @@ VDD). The partition's abstract keeps its obstruction whole since then; only the 
 cut out of its own.
 
 On the mended RTL the first setup repair at global route is taken back whole by the place-and-route
-tool (top-38a: "it cost hold slack"; top-38b: "timed in full, it ended worse than it began", at
--153.5 ps after the repair against -392.8 ps before it). Main's run top-37c had kept its repair. A
+tool, in top-38a for the hold slack it cost and in top-38b as worse in full timing than its start,
+although it stood at -153.5 ps against -392.8 ps before it (the tool's lines are in
+``tools/log_excerpts.rst``). Main's run top-37c had kept its repair. A
 second round, now in the flow, brings top-38b to -192.3 ps and top-38c to -353.5 ps. The worst paths
 at global route run from the fan-out's broadcast registers (``u_pipeline.u_fanout.bc_retry``, clocked
 at 546 ps) to the partitions' ``bc_data`` pins, and from pair 1's L2 set registers to the fan-out's
