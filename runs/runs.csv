@@ -101,3 +101,4 @@ top-37g,rap_top,routed,7a1535f,-122.0,-3868.0,13.4,,11,,,trial: leaf clusters of
 top-38a,rap_top,global route,038ebe3,-462.5,-250393.7,,,,,,trial: the flow of this round on the mended RTL; the setup repair at global route was taken back; route stopped after 34 minutes
 top-38b,rap_top,global route,038ebe3,-192.3,-19604.6,,,,,,trial: top-38a with clk_ring on the west edge; -388.7 ps with the repair taken back and -192.3 ps after a second round; route stopped at 1183 faults
 top-38c,rap_top,route,038ebe3,-353.5,-107708.7,,,57794,,,main at c483e25: clk_ring at the center and a second round of repair at global route; 57794 faults after the route stage
+port-final-07s,rap_port,sign-off,038ebe3,64.6,0.0,7.5,,0,3835.3,59.2,SIGNOFF PASS with 27 checks on the tree of a4c46d1; bench with the stale-return cases and the random-bank draws

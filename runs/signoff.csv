@@ -2,8 +2,11 @@ name,figure,value
 rap_port,bench_burst_all_sets_probe_rate,0.686
 rap_port,bench_burst_all_sets_rate,0.691
 rap_port,bench_burst_eight_sets_rate,0.76
+rap_port,bench_burst_four_banks_rate,1.001
 rap_port,bench_burst_four_sets_rate,1.001
 rap_port,bench_burst_line_rate,0.998
+rap_port,bench_burst_random_banks_missed,5
+rap_port,bench_burst_random_banks_rate,0.987
 rap_port,bench_cycles,19318
 rap_port,bench_remote_gbps,32
 rap_port,bench_request_pin_latency_ns,12.73

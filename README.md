@@ -14,7 +14,7 @@ at commit 7a1535f for one design bug: returns of reads made before a px reset co
 new entries (mended at commit 038ebe3). No layout of the present RTL closes yet: four trials of the
 top ended 192 to 463 ps short at global route or with router faults (run top-38), so the top has not
 been signed off on it, and the picture and the top's figures below are of layout top-37c (RTL of
-7a1535f). The last whole `make signoff`, of commit 95bce9d (layout top-36, runs top-36s), ended with
+7a1535f). The partition is signed off on the present commit's tree (run port-final-07s). The last whole `make signoff`, of commit 95bce9d (layout top-36, runs top-36s), ended with
 the top in `SIGNOFF OPEN`. Each figure below names its run and the commit of its RTL; the runs are in
 `runs/`, and `signoff/pending` lists every open sign-off item with its figure. Figures from the top's
 own flow rest on typical-only SRAM views derated by 10%, so they are estimates.
@@ -23,7 +23,7 @@ own flow rest on typical-only SRAM views derated by 10%, so they are estimates.
 
 | target | limit | result | run (RTL commit) | state |
 |---|---|---|---|---|
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks passed | top-36s (7a1535f) | met |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks passed; setup +64.6 ps, hold +7.5 ps, drop 0.25% | port-final-07s (038ebe3) | met |
 | top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 25 checks passed; size, ir, clocks and goals open | top-36s (7a1535f) | open |
 | top cells of its own | at most 154,200 at sign-off | 51,202 at sign-off | top-36s, top-37l (7a1535f) | met |
 | partition cells | about 22,000 | 21,831 at sign-off | port-final-06r (7a1535f) | met |
