@@ -14,8 +14,9 @@ at commit 7a1535f for one design bug: returns of reads made before a px reset co
 new entries (mended at commit 038ebe3). No layout of the present RTL closes yet: four trials of the
 top ended 192 to 463 ps short at global route or with router faults (run top-38), so the top has not
 been signed off on it, and the picture and the top's figures below are of layout top-37c (RTL of
-7a1535f). The partition is signed off on the present commit's tree (run port-final-07s). The last whole `make signoff`, of commit 95bce9d (layout top-36, runs top-36s), ended with
-the top in `SIGNOFF OPEN`. Each figure below names its run and the commit of its RTL; the runs are in
+7a1535f). The partition is signed off on the present commit's tree (run port-final-07s). The last
+whole `make signoff`, of commit 95bce9d (layout top-36, runs top-36s), ended with the top in
+`SIGNOFF OPEN`. Each figure below names its run and the commit of its RTL; the runs are in
 `runs/`, and `signoff/pending` lists every open sign-off item with its figure. Figures from the top's
 own flow rest on typical-only SRAM views derated by 10%, so they are estimates.
 
@@ -26,7 +27,7 @@ own flow rest on typical-only SRAM views derated by 10%, so they are estimates.
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks passed; setup +64.6 ps, hold +7.5 ps, drop 0.25% | port-final-07s (038ebe3) | met |
 | top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 25 checks passed; size, ir, clocks and goals open | top-36s (7a1535f) | open |
 | top cells of its own | at most 154,200 at sign-off | 51,202 at sign-off | top-36s, top-37l (7a1535f) | met |
-| partition cells | about 22,000 | 21,831 at sign-off | port-final-06r (7a1535f) | met |
+| partition cells | about 22,000 | 21,831 at sign-off | port-final-07s (038ebe3) | met |
 | setup and hold, both modes, SS, TT and FF | met at sign-off | every setup and hold item passes (45 of 45), and the electrical check (13 of 13); +12.1 ps setup and +10.1 ps hold at sign-off (+16.4 ps and +10.1 ps in the flow's own reading) | top-37c-tim, top-37c (7a1535f) | met |
 | clock checks, top | port registers within 5% of the period of the mean; clock pin slew at most 60 ps at TT | port registers within the spread at SS, TT and FF (11 of 16 items pass); slew 79.7 ps at TT on 390 pins | top-37c-tim (7a1535f) | port skew met, slew missed |
 | router markers, DRC, LVS | none | 6 router markers after the finish of top-37c (none after its route stage); drc and lvs pass on top-36 | top-37c, top-36s (7a1535f) | missed on top-37c |
@@ -70,7 +71,8 @@ Open, each with its figure in `signoff/pending` and its runs:
   requirements' 1.5 mW per register file in place of their views' 5.3 mW, the same layout reads
   1.86% (run top-37).
 - Clock pin slew at TT: 79.7 ps against 60 ps on 390 pins (run top-37c-tim; the lookup tree's leaf
-  nets at 74.5 ps in top-36s), not yet worked on; clk_px skew over every register 268.4 ps.
+  nets at 74.5 ps in top-36s); sizing the leaf drivers up and smaller leaf clusters were probed and
+  did not fix it (run top-38); clk_px skew over every register 268.4 ps.
 - Flat timing in shift mode inside the partitions (hold -8.4 ps and -16.9 ps); budgets derived
   from the routed top fixed it in run flat-01 but cost the top 31 ps and did not converge in one
   round, so they are not in main.
