@@ -102,3 +102,4 @@ top-38a,rap_top,global route,038ebe3,-462.5,-250393.7,,,,,,trial: the flow of th
 top-38b,rap_top,global route,038ebe3,-192.3,-19604.6,,,,,,trial: top-38a with clk_ring on the west edge; -388.7 ps with the repair taken back and -192.3 ps after a second round; route stopped at 1183 faults
 top-38c,rap_top,route,038ebe3,-353.5,-107708.7,,,57794,,,main at c483e25: clk_ring at the center and a second round of repair at global route; 57794 faults after the route stage
 port-final-07s,rap_port,sign-off,038ebe3,64.6,0.0,7.5,,0,3835.3,59.2,SIGNOFF PASS with 27 checks on the tree of a4c46d1; bench with the stale-return cases and the random-bank draws
+bench-38,rap_top,bench,038ebe3,,,,,,,,stale-return cases A to D fail on 7a1535f and pass on 038ebe3 (inside reset_px for sign-off's 12 runs); random-bank draws 5 of 64 over 255 cycles at seed 1 (slowest 0.987)

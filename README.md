@@ -9,6 +9,11 @@ arbiter, the lookup with its pending-line table, the waiter lists, the fan-out, 
 
 ![Routed top of run top-37c](doc/images/rap_top.png)
 
+![Routed partition of run port-final-07s](doc/images/rap_port.png)
+
+Both pictures are generated: the top's by `make readme-image`, the partition's by `make final-port`
+(`build/port/rap_port_final.png`).
+
 The design is **not signed off**, and no release has been made. The RTL changed after its freeze
 at commit 7a1535f for one design bug: returns of reads made before a px reset could be claimed for
 new entries (mended at commit 038ebe3). No layout of the present RTL closes yet: four trials of the
@@ -78,7 +83,7 @@ Open, each with its figure in `signoff/pending` and its runs:
   round, so they are not in main.
 - The bench's stale-return cases reset_stale_a to reset_stale_d, which the run reset_px goes on
   with, pass on the RTL of 038ebe3 (`make bench`, seed 1; seeds 2 to 4 by hand), DROPS after the px
-  reset included, and fail on the RTL of 7a1535f. No run answers a read made before a link
+  reset included, and fail on the RTL of 7a1535f (run bench-38). No run answers a read made before a link
   reset between the end of a px reset's drain and `px_ready`, so whether DROPS counts that drop is
   untested.
 - The lookup misses one request per cycle on some draws of 256 new lines in random banks and sets.
