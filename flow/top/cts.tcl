@@ -46,6 +46,21 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $cl
   -max_slew $clock_slew_limit {*}[clock_skew_option $clock_skew_limit]
 set_propagated_clock [all_clocks]
 
+# BROADCAST RETRY FLAG
+# The retry flag gates all 512 line bits of the broadcast on their way to the eight partitions. Its
+# register had 321 ps to spare at its input and missed by 267 ps at its outputs on the fan-out tree's
+# leaf, 250 ps below the gate (global route of run top-39g), so it is clocked from the fan-out gate's
+# own output instead.
+set retry_flop [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] \
+  {u_pipeline.u_fanout.bc_retry$*}] 0]
+if {$retry_flop eq ""} {
+  error "cts: no register of the broadcast retry flag"
+}
+set clock_pin [[$block findInst $retry_flop] findITerm CLK]
+$clock_pin disconnect
+$clock_pin connect [output_net [dict get $::gates fanout]]
+puts "cts: $retry_flop clocked from [[output_net [dict get $::gates fanout]] getName]"
+
 # PORT BUDGETS BEHIND THE TREE
 # The budgets count from the mean clock arrival at the registers, which exists only now.
 set ::clock_tree_built 1

@@ -43,6 +43,10 @@ proc pins_over_slew {scene} {
 }
 
 proc drive_steps {master_name} {
+  # A delay cell has one weak drive; its step up is the plain buffer of its threshold voltage.
+  if {[regexp {^HB\dxp67_ASAP7_75t_(R|L|SL)$} $master_name -> vt]} {
+    return [list BUFx2_ASAP7_75t_$vt]
+  }
   if {![regexp {^(.+?)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master_name -> family drive fast vt]} {
     return {}
   }
@@ -234,6 +238,10 @@ proc swap_slow_paths {margin} {
         continue
       }
       set seen($name) 1
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {$db_inst eq "NULL" || [$db_inst isDoNotTouch]} {
+        continue
+      }
       set master [get_property $inst ref_name]
       if {[regexp {DFF|SDF|DLL|DHL|ICG} $master] || ![regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> base]} {
         continue

@@ -194,6 +194,12 @@ proc clock_skew_option {limit} { return {} }
 # Keeps a net to a range of layers and a length, where the router can be asked to; OpenROAD's own
 # routers take no such request, and the net then routes as any other.
 proc hold_net_route {net layers max_length} { return }
+# Leaves nets that neighbours may disturb as they are, where a tool would buffer them against
+# crosstalk, which no limit of this design asks for.
+proc skip_noise_repair {} { return }
+# Lets timing repair spend more area on a clock that is missed by far, where the tool prices area
+# against period; the top has room to spare.
+proc repair_area_price {percent} { return }
 
 # STAGE TIMING
 # Setup of every path group at the slow corner and hold at both, with the worst paths of each clock
