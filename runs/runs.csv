@@ -103,3 +103,18 @@ top-38b,rap_top,global route,038ebe3,-192.3,-19604.6,,,,,,trial: top-38a with cl
 top-38c,rap_top,route,038ebe3,-353.5,-107708.7,,,57794,,,main at c483e25: clk_ring at the center and a second round of repair at global route; 57794 faults after the route stage
 port-final-07s,rap_port,sign-off,038ebe3,64.6,0.0,7.5,,0,3835.3,59.2,SIGNOFF PASS with 27 checks on the tree of a4c46d1; bench with the stale-return cases and the random-bank draws
 bench-38,rap_top,bench,038ebe3,,,,,,,,stale-return cases A to D fail on 7a1535f and pass on 038ebe3 (inside reset_px for sign-off's 12 runs); random-bank draws 5 of 64 over 255 cycles at seed 1 (slowest 0.987)
+top-39a,rap_top,global route,038ebe3,-353.5,-107708.7,,735,,,,main at aff3941 repeated (run top-38c): -462.6 ps at the first global route; 21321 buffers in the second repair round with crosstalk buffering on; route not run
+top-39b,rap_top,global route,038ebe3,-404.8,-173715.4,,15,,,,trial: no buffering against crosstalk; the first setup round taken back for hold slack
+top-39c,rap_top,global route,038ebe3,-298.6,-76107.1,,2746,,,,trial: hold repaired before setup; 275.6 ps short after the first round; 6145 buffers in the second
+top-39d,rap_top,global route,038ebe3,-340.8,-87749.6,,1377,,,,trial: one round of repair
+top-39e,rap_top,global route,038ebe3,-213.6,-80191.8,,19383,,,,trial: top-39d with soft placement blockages in the band under the banks; -291.7 ps at the first global route; repair taken back; not in main
+top-39f,rap_top,global route,038ebe3,-210.5,-24062.4,,1641,,,,trial: top-39d with the tree's nets held to M4-M7 and 1.5 times their box; -315.7 ps at the first global route; 16493 hold buffers
+top-39g,rap_top,global route,038ebe3,-208.9,-20888.1,,10,,,,trial: delay cells free for hold repair at global route; 9956 hold buffers
+top-39h,rap_top,global route,038ebe3,-229.7,-69366.2,,28,,,,trial: repair priced at 20% of area for 1% of period
+top-39i,rap_top,global route,038ebe3,-179.3,-37939.2,,23,,,,trial: top-39h at high effort; not in main
+top-39j,rap_top,routed,038ebe3,0.0,0.0,10.6,8,0,,,trial: top-39h with the broadcast retry flag's register on the fan-out gate's output; -102.7 ps at global route; route with no violation; finish with 0 markers and no pin over a limit; the flow of commit 99b24dc
+top-39k,rap_top,global route,038ebe3,-121.1,-12598.9,,10,,,,trial: top-39j at high effort; not in main
+top-39l,rap_top,global route,038ebe3,-554.2,-463063.6,,,,,,trial: top-39j with the band blockages of top-39e; not in main
+top-39,rap_top,routed,038ebe3,0.0,0.0,10.6,8,0,,,make signoff of 99b24dc: top-39j repeated exactly; own checks: flat func setup SS -36.4 ps (ring reset crossing into port 7); shift hold -7.2/-15.6 ps; clk_px skew 333.2 ps over every register and 10.5 ps across the partitions; insertion 560.7 ps; d2d 230.9/69.8 ps; gated 98.93%; SLVT 8.30%; trunk 229.2/2.1 ps at SS
+port-final-08s,rap_port,sign-off,038ebe3,64.6,0.0,7.5,,0,,59.2,SIGNOFF PASS with 27 checks in make signoff of 99b24dc; the figures of port-final-07s
+top-39s,rap_top,sign-off,038ebe3,0.0,,3.5,,0,,58.0,SIGNOFF FAIL with 26 checks passed in make signoff of 99b24dc: slack 45 of 45, electrical, drc and lvs pass; drop 2.34% VDD and 1.89% VSS; clocks fail on clk_px port register skew at SS (79.5 ps) and TT (63.2 ps) and on clock pin slew at TT (80.0 ps); ir fails on its stale pending row; goals open (eight-set rate 0.76, random-bank draws 5 missed)

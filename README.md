@@ -7,7 +7,7 @@ port partition `rap_port`, hardened once and placed eight times, and the top `ra
 arbiter, the lookup with its pending-line table, the waiter lists, the fan-out, the remote interface and all
 16 SRAMs.
 
-![Routed top of run top-37c](doc/images/rap_top.png)
+![Routed top of layout top-39](doc/images/rap_top.png)
 
 ![Routed partition of run port-final-07s](doc/images/rap_port.png)
 
@@ -16,71 +16,74 @@ Both pictures are generated: the top's by `make readme-image`, the partition's b
 
 The design is **not signed off**, and no release has been made. The RTL changed after its freeze
 at commit 7a1535f for one design bug: returns of reads made before a px reset could be claimed for
-new entries (mended at commit 038ebe3). No layout of the present RTL closes yet: four trials of the
-top ended 192 to 463 ps short at global route or with router faults (run top-38), so the top has not
-been signed off on it, and the picture and the top's figures below are of layout top-37c (RTL of
-7a1535f). The partition is signed off on the present commit's tree (run port-final-07s). The last
-whole `make signoff`, of commit 95bce9d (layout top-36, runs top-36s), ended with the top in
-`SIGNOFF OPEN`. Each figure below names its run and the commit of its RTL; the runs are in
-`runs/`, and `signoff/pending` lists every open sign-off item with its figure. Figures from the top's
-own flow rest on typical-only SRAM views derated by 10%, so they are estimates.
+new entries (mended at commit 038ebe3). The last whole `make signoff`, of commit 99b24dc on that RTL,
+built both levels (layout top-39) and ended with the partition in `SIGNOFF PASS` (run port-final-08s)
+and the top in `SIGNOFF FAIL` (run top-39s): setup, hold, DRC, LVS and the drop pass there, and the
+top fails on port register skew and clock pin slew, on two lookup-rate goals, and on a pending row
+that the drop no longer needs. Every figure below is of that run unless its row says otherwise,
+and `signoff/pending` lists every open sign-off item with its figure. Figures from the top's own
+flow rest on typical-only SRAM views derated by 10%, so they are estimates.
 
 ## Targets and results
 
 | target | limit | result | run (RTL commit) | state |
 |---|---|---|---|---|
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks passed; setup +64.6 ps, hold +7.5 ps, drop 0.25% | port-final-07s (038ebe3) | met |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 25 checks passed; size, ir, clocks and goals open | top-36s (7a1535f) | open |
-| top cells of its own | at most 154,200 at sign-off | 51,202 at sign-off | top-36s, top-37l (7a1535f) | met |
-| partition cells | about 22,000 | 21,831 at sign-off | port-final-07s (038ebe3) | met |
-| setup and hold, both modes, SS, TT and FF | met at sign-off | every setup and hold item passes (45 of 45), and the electrical check (13 of 13); +12.1 ps setup and +10.1 ps hold at sign-off (+16.4 ps and +10.1 ps in the flow's own reading) | top-37c-tim, top-37c (7a1535f) | met |
-| clock checks, top | port registers within 5% of the period of the mean; clock pin slew at most 60 ps at TT | port registers within the spread at SS, TT and FF (11 of 16 items pass); slew 79.7 ps at TT on 390 pins | top-37c-tim (7a1535f) | port skew met, slew missed |
-| router markers, DRC, LVS | none | 6 router markers after the finish of top-37c (none after its route stage); drc and lvs pass on top-36 | top-37c, top-36s (7a1535f) | missed on top-37c |
-| static IR drop | 0.5% partition, 2.5% top | 0.25% partition; top 2.71% on VDD (17.1 mV) and 1.89% on VSS at SS (8.32% and 6.78% on layout top-36) | port-final-06r, top-37c-ir (7a1535f) | partition and VSS met, VDD missed |
-| trunk, root to each regional gate | at most 250 ps, spread at most 25 ps | 229.0 ps and 5.4 ps at SS, 147.8 ps and 2.1 ps at FF | top-37c (7a1535f) | met |
-| clk_px insertion and skew across all partitions | at most 600 ps and 100 ps | 492.5 ps; 10.4 ps across the partitions, 268.4 ps over every clk_px register | top-37c-targets (7a1535f) | skew over all registers missed |
-| clk_d2d insertion and skew | at most 350 ps and 80 ps | 186.5 ps and 40.4 ps | top-37c-targets (7a1535f) | met |
-| clk_px flops behind a regional gate | at least 95% | 98.94% | top-37c-targets (7a1535f) | met |
-| SLVT share | at most 25% | 5.58% | top-37c-targets (7a1535f) | met |
-| partition utilization, top channels | 58%; at most 12 um | 58.8%; 11.88 um | top-37c-targets (7a1535f) | met |
-| flat timing across the hierarchy | no negative slack | func mode met at SS and FF; shift hold -8.4 ps at SS, -16.9 ps at FF (the ring node's px reset echo inside the partitions) | top-37c-targets (7a1535f) | missed in shift mode |
-| port edge to crossing write, return buffer to first beat | at most 10 and 9 cycles | 9 and 9 | `make latency-budgets` on 2e0523e (038ebe3) | met |
-| control outputs known after reset, in four states | no unknown valid, credit or frame output from the eighth cycle after its domain's reset | `idle_wake` and `reset_px`, with the stale-return cases, pass | `make four-state` on a4c46d1 (038ebe3) | met |
-| remote throughput (`remote_gbps`) | at least 32 | 32.00 | bench of port-final-06r (7a1535f) | met |
-| one request per cycle into the lookup | every stream | 1.001 over four banks (bench-37); 0.998 on one line, 0.760 over eight sets of one bank in the burst run's order (bench of port-final-06r); 5 of 64 random-bank draws over 255 cycles, slowest 0.987 (`make bench`, seed 1, 038ebe3) | bench-37, port-final-06r (7a1535f), `make bench` (038ebe3) | eight-set and random-bank goals missed |
-| coverage and mutants | 90%; 85% of 30 | pass at both levels; every mutant killed at both levels, top mutant 14 only by the gate-cell bench | top-36s, bench-37 (7a1535f) | met |
-| scan chains | every chain shifts | 16 chains through 55,051 scan flops | `make scan-sim-top` on top-34 (7a1535f) | met |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks passed; setup +64.6 ps, hold +7.5 ps, drop 0.25% | port-final-08s (038ebe3) | met |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, 26 checks passed; clocks and ir failed, goals open | top-39s (038ebe3) | open |
+| top cells of its own | at most 154,200 at sign-off | 51,235 at sign-off | top-39s (038ebe3) | met |
+| partition cells | about 22,000 | 21,831 at sign-off | port-final-08s (038ebe3) | met |
+| setup and hold, both modes, SS, TT and FF | met at sign-off | every setup and hold item passes (45 of 45), and the electrical check (13 of 13); worst setup 0.0 ps (func, SS), worst hold +3.5 ps (shift, FF) at sign-off | top-39s (038ebe3) | met |
+| clock checks, top | port registers within 5% of the period of the mean; clock pin slew at most 60 ps at TT | 9 of 13 items pass; clk_px port registers 79.5 ps from the mean at SS and 63.2 ps at TT (54.1 ps at FF), 11 and 5 of 40 over; slew 80.0 ps at TT on 394 pins | top-39s (038ebe3) | missed |
+| router markers, DRC, LVS | none | 0 router markers after the finish; drc and lvs pass | top-39, top-39s (038ebe3) | met |
+| static IR drop | 0.5% partition, 2.5% top | 0.25% partition; top 2.34% on VDD (14.7 mV) and 1.89% on VSS at SS | port-final-08s, top-39s (038ebe3) | met |
+| trunk, root to each regional gate | at most 250 ps, spread at most 25 ps | 229.2 ps and 2.1 ps at SS, 148.2 ps and 2.2 ps at FF | `make trunk-report-top`, top-39 (038ebe3) | met |
+| clk_px insertion and skew across all partitions | at most 600 ps and 100 ps | 560.7 ps; 10.5 ps across the partitions, 333.2 ps over every clk_px register | `make check-targets`, top-39 (038ebe3) | skew over all registers missed |
+| clk_d2d insertion and skew | at most 350 ps and 80 ps | 230.9 ps and 69.8 ps | `make check-targets`, top-39 (038ebe3) | met |
+| clk_px flops behind a regional gate | at least 95% | 98.93% | `make check-targets`, top-39 (038ebe3) | met |
+| SLVT share | at most 25% | 8.30% | `make check-targets`, top-39 (038ebe3) | met |
+| partition utilization, top channels | 58%; at most 12 um | 58.8%; 11.88 um | `make check-targets`, top-39 (038ebe3) | met |
+| flat timing across the hierarchy | no negative slack | func setup at SS -36.4 ps (the ring reset's crossing into port 7), met at FF; func hold met; shift hold -7.2 ps at SS, -15.6 ps at FF (the ring node's px reset echo inside the partitions) | `make check-targets`, top-39 (038ebe3) | missed |
+| port edge to crossing write, return buffer to first beat | at most 10 and 9 cycles | 9 and 9 | `make latency-budgets` in `make signoff` of 99b24dc (038ebe3) | met |
+| control outputs known after reset, in four states | no unknown valid, credit or frame output from the eighth cycle after its domain's reset | `idle_wake` and `reset_px`, with the stale-return cases, pass | `make four-state` in `make signoff` of 99b24dc (038ebe3) | met |
+| remote throughput (`remote_gbps`) | at least 32 | 32.00 | top-39s (038ebe3) | met |
+| one request per cycle into the lookup | every stream | 1.001 over four banks and over four sets, 0.998 on one line, 0.76 over eight sets of one bank in the burst run's order; 5 of 64 random-bank draws over 255 cycles, slowest 0.987 | top-39s (038ebe3) | eight-set and random-bank goals missed |
+| coverage and mutants | 90%; 85% of 30 | pass at both levels | top-39s, port-final-08s (038ebe3) | met |
+| scan chains | every chain shifts | 16 chains through 55,055 scan flops and 32 lockup latches | `make scan-sim-top`, top-39 (038ebe3) | met |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the RTL with its stale-return mend; the
-testbench with its runs, which kill every top and partition mutant of the last whole run and catch
-the stale returns on the RTL of 7a1535f; the flow's pin plan with every clock pin, clk_ring's too, at
-the south-edge center (`make check-top-pins`); the top's abstract with its M9 supply pins clear of
-the obstruction (`make check-supply-pins`); the finish's hold check at SS and FF in both modes;
-`make signoff` running the four-state runs and the latency budgets among its own checks; the hand-off
-set and integration notes (`make handoff`, built from layout top-36).
+testbench with its runs, which catch the stale returns on the RTL of 7a1535f; a routed top of the
+present RTL (layout top-39) with no router marker, whose setup, hold, electrical, DRC, LVS and drop
+checks pass at sign-off; the flow's pin plan with every clock pin, clk_ring's too, at the south-edge
+center (`make check-top-pins`); the top's abstract with its M9 supply pins clear of the obstruction
+(`make check-supply-pins`); the finish's hold check at SS and FF in both modes; `make signoff`
+running the four-state runs and the latency budgets among its own checks. Run top-39 records how
+the top was brought to close on the present RTL.
 
 Open, each with its figure in `signoff/pending` and its runs:
 
-- The top on the present RTL: no trial closed (run top-38). The place-and-route tool takes back
-  the first setup repair at global route whole; a second round reached -192.3 ps and -353.5 ps, and
-  the route then failed or did not converge. The whole `make signoff` of the present flow has not
-  run, so the top's verdict is that of run top-36s, and the top's rows above are of layout top-37c.
+- Port register skew of `clk_px` at SS and TT: the top registers' counters, which feed ports, are
+  clocked 79.5 ps (SS) and 63.2 ps (TT) ahead of the mean arrival, against 55.6 ps. The top's trees
+  run later on layout top-39 (latest register 560.7 ps against 492.5 ps on top-37c), which met the
+  check at every corner.
+- Clock pin slew at TT: 80.0 ps against 60 ps on 394 pins, leaf nets of the fan-out and lookup trees
+  (run top-39s); sizing the leaf drivers up and smaller leaf clusters were probed and did not fix it
+  (run top-38); clk_px skew over every register 333.2 ps, 10.5 ps across the partitions.
+- Run top-39s also failed the ir check on the pending row for the top's drop on VDD, which the
+  drop of 2.34% no longer needs; the row is removed in the commit after that run.
+- Flat timing: func setup at SS -36.4 ps on the ring reset's crossing from the top's synchronizer
+  into port 7's px synchronizer. The flow times that crossing only to the partition's pin, and hold
+  repair at global route left delay cells on its repeaters (run top-39). Shift hold inside the
+  partitions -7.2 ps and -15.6 ps; budgets derived from the routed top fixed it in run flat-01 but
+  cost the top 31 ps and did not converge in one round, so they are not in main.
 - The partition's abstract keeps its M6 supply pins under the obstruction: freed, they let the top's
   router use them as tracks (run top-37f, first try).
-- The finish's repair route narrows two held trunk nets (4 Rect Only markers) and leaves 2 shorts
-  on M2 (run top-37c); two tries at keeping it off the trunk failed (runs top-37d and top-37e).
-- Static IR drop at the top on VDD: 2.71% against 2.5%, at clock leaf buffers in the bay's south
-  end below the register files, which the register files' own grid does not reach. Analysed at the
-  requirements' 1.5 mW per register file in place of their views' 5.3 mW, the same layout reads
-  1.86% (run top-37).
-- Clock pin slew at TT: 79.7 ps against 60 ps on 390 pins (run top-37c-tim; the lookup tree's leaf
-  nets at 74.5 ps in top-36s); sizing the leaf drivers up and smaller leaf clusters were probed and
-  did not fix it (run top-38); clk_px skew over every register 268.4 ps.
-- Flat timing in shift mode inside the partitions (hold -8.4 ps and -16.9 ps); budgets derived
-  from the routed top fixed it in run flat-01 but cost the top 31 ps and did not converge in one
-  round, so they are not in main.
+- The integration notes' clock, IR and open-item figures are still those of layout top-36; their
+  pin table is of layout top-39. `make handoff` has not been rerun on layout top-39 since its
+  sign-off report exists.
+- The repair at global route runs without buffering against crosstalk, which no check of this
+  project analyses.
 - The bench's stale-return cases reset_stale_a to reset_stale_d, which the run reset_px goes on
   with, pass on the RTL of 038ebe3 (`make bench`, seed 1; seeds 2 to 4 by hand), DROPS after the px
   reset included, and fail on the RTL of 7a1535f (run bench-38). No run answers a read made before a link
@@ -88,11 +91,11 @@ Open, each with its figure in `signoff/pending` and its runs:
   untested.
 - The lookup misses one request per cycle on some draws of 256 new lines in random banks and sets.
   In the burst run 5 of 64 draws take 286.0 or 287.0 ns from the first to the last remote request
-  against 285.3 ns (`make bench`, seed 1, RTL of 038ebe3; 9 of 64 at seed 2 and 7 of 64 at seed 3,
+  against 285.3 ns (run top-39s and `make bench`, seed 1; 9 of 64 at seed 2 and 7 of 64 at seed 3,
   the slowest 288.0 ns). The run notes each such draw and passes, and the sign-off goal on
   `burst_random_banks_missed` (at most 0) fails on 5; run lookup-01 records the cause and three
   changes to the lookup that did not fix it.
-- The eight-set lookup rate (0.760); retried requests have no bound on their wait (376 cycles
+- The eight-set lookup rate (0.76); retried requests have no bound on their wait (376 cycles
   measured at most in the bench, design review row 20); top mutant 14 is caught only by the
   gate-cell bench, which a release run does not count.
 
@@ -101,7 +104,7 @@ Open, each with its figure in `signoff/pending` and its runs:
 The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Verilator, Yosys,
 KLayout's Python module and the team's synthesis, place-and-route, simulation and equivalence tools, which
 `tools/` names and describes with their versions (see `tools/README.rst`). The project's sign-off is the `signoff` command
-(version 1.6), which must be installed on the machine; only its `SIGNOFF PASS` counts as signed off.
+(version 1.6d), which must be installed on the machine; only its `SIGNOFF PASS` counts as signed off.
 
 | command | what it does |
 |---|---|
