@@ -7,10 +7,13 @@ the hardened partition ``rap_port`` (87.264 x 78.840 um). Its function, ports an
 in *Merula-RAP interface*. These notes give what chip integration receives and what it must
 provide.
 
-The block is not signed off. The partition passes its sign-off, and the top ends ``SIGNOFF OPEN`` in
-sign-off run top-36s, with the items under `Open items`_ unmet. Every view below comes from layout
-top-36, the best routed database. Figures marked *make handoff* were computed by ``make handoff`` on
-that layout. Every other figure names the run that made it.
+The block is not signed off. ``make signoff`` built layout top-39 and signed off both levels on it.
+The partition passes its sign-off in run port-final-08s, with 27 checks passed. The top ends
+``SIGNOFF FAIL`` in run top-39s, with 26 checks passed and the goals open. Its clocks check fails on
+the items under `Open items`_. Its IR check fails only because a pending row for the top's VDD drop
+was no longer needed, since the drop now meets its limit (see `Power`_). Every view below comes from
+layout top-39. Figures marked *make handoff* were computed by ``make handoff`` on that layout. Every
+other figure names the run that made it.
 
 Views
 -----
@@ -101,7 +104,7 @@ mesh stop's order, so that the mesh row connects straight across:
 Each port pin stands straight below its partition pin, on the partition pin's track. The remote
 group is ordered ``rmt_req_*``, ``rmt_rsp_*``, ``rmt_inv_*`` and ``rmt_ack_*``, each as valid, data bits
 from 0 up and credit, and alternates between M5 and M7. The table was generated from the top's LEF
-of layout top-37f by ``scripts/handoff/pin_table.py --lef build/handoff/rap_top/rap_top.lef --macro
+of layout top-39 by ``scripts/handoff/pin_table.py --lef build/handoff/rap_top/rap_top.lef --macro
 rap_top --edges south west east --rst FILE``. Positions are pin centres along the edge, from the die's
 lower left corner.
 
@@ -248,39 +251,40 @@ beside the ``clk_px`` trunk to every partition.
      - limits (SS)
    * - ``clk_px``
      - 1.111 ns
-     - 510.5 / 346.6 ps
-     - 317.3 / 219.6 ps (partitions' registers 24.0 / 21.4 ps)
-     - 400.5 / 265.8 ps
+     - 560.7 / 387.6 ps
+     - 333.2 / 241.8 ps (partitions' registers 10.5 / 11.6 ps)
+     - 440.4 / 285.1 ps
      - insertion 600 ps, skew 100 ps
    * - ``clk_d2d``
      - 1.000 ns
-     - 197.9 / 139.3 ps
-     - 53.4 / 54.3 ps
-     - 151.3 / 95.2 ps
+     - 230.9 / 164.8 ps
+     - 69.8 / 71.7 ps
+     - 171.1 / 110.5 ps
      - insertion 350 ps, skew 80 ps
    * - ``clk_ring``
      - 5.000 ns
      - not measured
      - not measured
-     - 558.8 / 385.1 ps
+     - 305.1 / 197.2 ps
      - none
    * - ``scan_clk``
      - 10.0 ns
      - not measured
      - not measured
-     - 416.1 / 274.0 ps in mode ``shift``
+     - 450.1 / 291.1 ps in mode ``shift``
      - none
 
 All figures are late arrivals from the pin on the flow's extracted wires (*make handoff*, layout
-top-36). The partitions' ``clk_px`` registers sit 486.5 to 510.5 ps from the pin at SS and the top's
-own from 193.2 to 493.0 ps. The root-to-gate latency of the trunk is 192.4 to 257.9 ps at SS and
-126.4 to 171.5 ps at FF, gate by gate and segment by segment in ``rap_top_trunk.txt``.
+top-39). The partitions' ``clk_px`` registers sit 468.2 to 478.7 ps from the pin at SS and the top's
+own from 227.5 to 560.7 ps. The root-to-gate latency of the trunk is 227.1 to 229.2 ps at SS and
+146.0 to 148.2 ps at FF, gate by gate and segment by segment in ``rap_top_trunk.txt``.
 
 Every port budget counts from the mean arrival of its clock at the top's own registers, the
 partitions' aside. The chip's tree must therefore balance each clock pin as a sink whose insertion
 is that mean, at SS and at FF, so that the mesh stops, the remote link and the ring see their edge
-where the block's budgets assume it. The block's own spread between SS and FF (134.7 ps on
-``clk_px``) must be matched by the chip's tree, or else be taken from the port budgets.
+where the block's budgets assume it. The block's own spread between SS and FF (155.3 ps on
+``clk_px``, *make handoff*) must be matched by the chip's tree, or else be taken from the port
+budgets.
 
 Port timing
 -----------
@@ -313,12 +317,13 @@ The hand-off SDC writes each budget against the register nearest the mean arriva
 (``-reference_pin``), with the mean itself in the comment above. It sources nothing, so it reads in
 any timer that takes ``-reference_pin``. Read on the routed top after its SPEF, in place of the
 project's SDC, the ``func`` SDC at SS gave the same slacks on seven ports and the same worst path (a
-probe on layout top-36, not a make target). A timer that does not can use the mean as a number: a
-``clk_px`` input at SS must arrive within 445 ps after 400.5 ps past the pin's edge.
+probe on layout top-36, not a make target, and not repeated on layout top-39). A timer that does not
+can use the mean as a number: a ``clk_px`` input at SS must arrive within 445 ps after 440.4 ps past
+the pin's edge (*make handoff*).
 
 The partition's budgets are the top's wires: 480 ps on ``mesh_*``, 700 ps on ``arb_*``, ``bc_*``,
 ``busy``, ``rst_px_n`` and the scan pins, and 2.5 ns on the ring, each from the partition's own mean
-arrival (179.5 ps at SS for ``clk_px``, *make handoff*).
+arrival (179.5 ps at SS for ``clk_px``, *make handoff* on layout top-39).
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -407,9 +412,12 @@ Scan
 
 Chain ``2k+j`` of the top passes through chain ``j`` of partition ``k``, and the top's own flops are
 stitched into the same 16 chains. A lockup latch stands wherever a chain passes from one clock tree
-to another and before each partition's scan input. The final netlists hold 55,051 scan flops and 32
-lockup latches, and every chain shifted a pattern from pin to pin in ``make scan-sim-top`` on layout
-top-36, which gave the lengths below. The longest chain loads in 34.42 us at 100 MHz.
+to another and before each partition's scan input. ``make scan-sim-top`` on layout top-39 traced
+the 16 chains through 55,055 scan flops and 32 lockup latches, and every chain shifted a pattern
+from pin to pin. The scan flops and the polarity of each chain below are read from the delay and
+sense of that run's shifted pattern. The run kept no count of lockup latches per chain, so that
+column is of layout top-36 (``make scan-sim-top``), whose chains held the same total of 32. The
+longest chain loads in 34.42 us at 100 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -417,40 +425,40 @@ top-36, which gave the lengths below. The longest chain loads in 34.42 us at 100
 
    * - chain
      - scan flops
-     - lockup latches
+     - lockup latches (layout top-36)
      - ``scan_out`` against ``scan_in``
    * - 0
      - 3,441
      - 1
      - inverting
    * - 1
-     - 3,440
+     - 3,441
      - 2
-     - non-inverting
+     - inverting
    * - 2
      - 3,441
      - 1
      - inverting
    * - 3
-     - 3,441
+     - 3,440
      - 4
-     - inverting
+     - non-inverting
    * - 4
      - 3,440
      - 3
      - non-inverting
    * - 5
-     - 3,440
+     - 3,442
      - 2
      - non-inverting
    * - 6
-     - 3,440
+     - 3,441
      - 1
-     - non-inverting
+     - inverting
    * - 7
-     - 3,442
+     - 3,441
      - 3
-     - non-inverting
+     - inverting
    * - 8
      - 3,440
      - 2
@@ -464,13 +472,13 @@ top-36, which gave the lengths below. The longest chain loads in 34.42 us at 100
      - 1
      - inverting
    * - 11
-     - 3,440
+     - 3,441
      - 3
-     - non-inverting
+     - inverting
    * - 12
-     - 3,440
+     - 3,441
      - 1
-     - non-inverting
+     - inverting
    * - 13
      - 3,441
      - 2
@@ -506,76 +514,82 @@ the straps (``make check-supply-pins``). A chip-level router that counts a pin s
 may route across the straps. The top's router did so on the partition's M6 supply pins when they
 were left out of its obstruction in a trial, so the partition's abstract keeps them obstructed.
 
-The static IR drop is analysed at SS on the workload run's activity. In sign-off run top-36s the
-top reached 10.42% (65.6 mV) on VDD and 8.54% (53.8 mV) on VSS at the return buffer's register
-files, and the partition 0.22% and 0.25%, against the specification's 3% per rail (0.5% partition,
-2.5% top). That run added the specified macro powers to each view's own, as the limits then did:
+The static IR drop is analysed at SS on the workload run's activity. In sign-off run top-39s the
+top reached 2.34% (14.7 mV) on VDD, at a leaf buffer of the ungated trunk near the south edge
+(394.1, 3.8 um), and 1.89% (11.9 mV) on VSS, at a hold buffer (401.7, 66.7 um). The partition
+reached 0.22% (1.56 mV) on VDD and 0.25% (1.73 mV) on VSS in run port-final-08s. Both levels meet
+the specification's 3% per rail, of which the partition has 0.5% and the top 2.5%. The top's IR
+check still failed in run top-39s, because it held a pending row for the VDD drop that no longer
+failed, and that row is no longer pending.
+
+Each SRAM is analysed at no less than its specified power. Run top-39s took each macro at its
+Liberty view's power on the workload and added 0.6 mW to each ``fakeram7_64x256``, as the limits
+ask. The other SRAMs and the register files stand at their views' power, above their specified
+figures. Each partition counts with the power of its own sign-off run, which is analysed at TT,
+while the top's own cells are analysed at SS.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 8 22 22 20
+   :widths: 28 8 44 20
 
    * - macro
      - count
-     - analysed in run top-36s, each
-     - under the present limits, each (about)
+     - analysed in run top-39s, each
      - specified
    * - ``fakeram7_64x256``
      - 4
-     - 5.64 mW
-     - 3.2 mW (view 2.6 mW, 0.6 mW added)
+     - 3.24 to 3.25 mW (view 2.64 to 2.65 mW, 0.6 mW added)
      - 3 mW
    * - ``fakeram7_256x32``
      - 2
-     - 4.52 mW
-     - 2.5 mW (view)
+     - 2.52 mW (view)
      - 2 mW
    * - ``fakeregfile_64x64``
      - 10
-     - 6.79 mW
-     - 5.3 mW (view)
+     - 5.25 to 5.31 mW (view)
      - 1.5 mW
    * - ``rap_port``
      - 8
-     - 8.73 mW
-     - from the partition's own run
+     - 8.72 mW (run port-final-08s, at TT)
      - 
 
-The analysed powers were read from the inputs of that run's IR analysis. No IR run has been made
-under the present limits yet. The whole block drew 201.3 mW at SS on the workload in run top-36s.
+The analysed powers were read from the inputs of that run's IR analysis. The whole block drew
+171.9 mW at SS on the workload in run top-39s, 140.7 mW of it in the SRAMs, the register files and
+the partitions.
 
 Open items
 ----------
 
-These stand open in sign-off run top-36s or in the project's own checks of layout top-36, which
-repeats the layouts of runs top-32 and top-34.
+These stand open in sign-off run top-39s or in the project's own checks of layout top-39
+(``make own-checks``, run by ``make signoff``).
 
-- Static IR drop of the top, 10.42% on VDD and 8.54% on VSS at SS (top-36s), with the macro powers
-  above. Outside the center bay the drop reached 3.8% (run top-20i).
-- Port register spread of ``clk_px``, 0.169 ns at SS against 0.056 ns (25 of 40 port registers
-  over, 0.128 ns at TT and 0.106 ns at FF, top-36s). The clock control's registers of the ports'
-  wake, request and credit inputs are clocked at the regional gates' pins, about 170 ps before the
-  mean.
-- Clock pin slew at TT, 74.5 ps against 60 ps on 452 pins of the lookup tree (top-36s).
-- The top's own cell count, 51,202 at sign-off (top-36s), which that run judged against 51,000. The
-  limits now allow 102,800, which no run has judged yet.
-- The lookup rate over eight sets of one bank, 0.76 requests a cycle against 0.99 (top-36s).
-- The trunk, 257.9 ps and 65.5 ps spread at SS and 171.5 ps and 45.1 ps at FF against 250 ps and
-  25 ps (*make handoff*, as in run top-36). The top gates' branch arrives about 60 ps before the
-  partitions'. The segments from ``trunk_west_1`` to ``trunk_west`` and from ``trunk_east_1`` to
-  ``trunk_east``, whose nets run about twice the length of their pins' box, take 65.6 and 63.6 ps at
-  SS against 25 to 52 ps for every other buffer stage of the trunk (*make handoff*).
-- ``clk_px`` skew over every register, 317.3 ps at SS against 100 ps (*make handoff*). Across the
-  partitions' registers alone it is 24.0 ps.
-- Flat timing across the hierarchy: func setup at SS -37.7 ps on the mesh stops' request inputs into
-  the partitions, and shift hold -17.7 ps at SS and -23.2 ps at FF at the ring node's px reset echo
-  (runs top-32 and top-36).
-- Every trial that changed the clock tree below the regional gates or the band's contents left 44 to
-  121 router markers on the trunk's M6 and M7 wires (runs top-33x to top-34m), so the fixes of the
-  clock items above wait on it.
-- The finish's timing repair takes a setup miss of up to 10 ps only (runs top-33b and top-35a).
-- The top's mutants check passes with three survivors (14, 93 and 98, top-36s), and the partition's
-  mutant 4 survives. In the bench, ``idle_wake`` starts no port with its full 15 response credits,
+- Port register skew of ``clk_px``, 79.5 ps at SS and 63.2 ps at TT against 55.6 ps, with 11 and 5
+  of 40 port registers over (top-39s). The top registers' counters, from
+  ``u_top_regs.counter_q[28]``, are clocked at 361.4 ps at SS, against a mean of 441.0 ps over the top's ``clk_px`` registers. The
+  check meets at FF (54.1 ps), and layout top-37c met it at every corner.
+- Clock pin slew at TT, 80.0 ps against 60 ps at ``u_pipeline.u_fanout.line_buffer[715]`` CLK, with
+  394 of 9,689 clock pins over in both modes (top-39s). The pins hang on leaf nets of up to 57 sinks
+  and 91 um. Larger leaf drivers and smaller leaf clusters did not fix it (run top-38).
+- Flat timing across the hierarchy (``make own-checks`` on layout top-39). Func setup at SS misses
+  by 36.4 ps on the ring reset's crossing from the top's synchronizer into port 7's px synchronizer.
+  The top's part of that path takes 999 ps with delay cells on its repeaters, and the flow times the
+  path only up to the partition's pin. Shift hold misses by 7.2 ps at SS and 15.6 ps at FF inside
+  the partitions, from the ring node's px reset synchronizer into its px reset echo, since the
+  partition's constraints time no shift-mode hold between its two clock pins. Func setup at FF and
+  func hold at SS and FF meet.
+- ``clk_px`` skew over every register, 333.2 ps at SS against 100 ps (*make handoff*, and ``make
+  own-checks`` on layout top-39), from 227.5 ps at ``u_clock_control.top_reset_q`` to 560.7 ps at
+  the fan-out's line buffer. Across the partitions' registers alone it is 10.5 ps.
+- The lookup rate over eight sets of one bank, 0.76 requests a cycle against 0.99 (top-39s, and
+  0.758 to 0.760 at seeds 1 to 3 in run top-19s). With four set images per bank pair, a one-bank
+  stream over eight sets reads and writes its bank for most requests.
+- The random-bank draws, 5 of 64 draws over 255 cycles short of one request a cycle in run top-39s
+  and in ``make bench`` at seed 1, the slowest at 0.987 (9 and 7 of 64 at seeds 2 and 3). A run of
+  new lines in one bank fills its pair's set images with dirty sets and holds L0. Three changes to
+  the lookup did not fix it (run lookup-01).
+- In run top-36s three of the top's mutants (14, 93 and 98) and the partition's mutant 4 survived.
+  Every mutant drawn in runs top-39s and port-final-08s was caught, the top's mutant 13 only in the
+  run on gate cells. In the bench, ``idle_wake`` starts no port with its full 15 response credits,
   and the full-set retry run counts retries in total, not slot by slot.
 - Retried requests have no bound on their wait, and the pipeline's progress proof runs only at the
   two smallest sizes of its protocol model.
@@ -583,9 +597,10 @@ repeats the layouts of runs top-32 and top-34.
 Known limits of the views:
 
 - The SPEF is the flow's own extraction, and sign-off extracts again. Sign-off's mean arrivals at
-  the top's registers at SS are 414.3 ps on ``clk_px``, 149.8 ps on ``clk_d2d`` and 607.5 ps on
-  ``clk_ring`` (top-36s), against 400.5, 151.3 and 558.8 ps on the handed-off SPEF (*make
-  handoff*). On the handed-off SPEF the SS ``func`` SDC leaves the d2d input ``rmt_rsp_data[270]``
-  into ``u_remote.u_return.owed[6]`` 0.6 ps short of setup (a probe on layout top-36), where sign-off
-  passes it with 2.5 ps (top-36s).
+  the top's registers at SS are 441.0 ps on ``clk_px``, 169.7 ps on ``clk_d2d`` and 315.0 ps on
+  ``clk_ring`` (top-39s), against 440.4, 171.1 and 305.1 ps on the handed-off SPEF (*make
+  handoff*). On layout top-36 the handed-off SPEF with the SS ``func`` SDC left the d2d input
+  ``rmt_rsp_data[270]`` into ``u_remote.u_return.owed[6]`` 0.6 ps short of setup (a probe, not a
+  make target), where sign-off passed it with 2.5 ps (top-36s). That probe was not repeated on
+  layout top-39.
 - The SRAMs have typical views only, and their layout is not in the GDS.

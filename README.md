@@ -96,7 +96,8 @@ Open, each with its figure in `signoff/pending` and its runs:
   `burst_random_banks_missed` (at most 0) fails on 5; run lookup-01 records the cause and three
   changes to the lookup that did not fix it.
 - The eight-set lookup rate (0.76); retried requests have no bound on their wait (376 cycles
-  measured at most in the bench, design review row 20); top mutant 14 is caught only by the
+  measured at most in the bench, design review row 20); in run top-39s the top's mutant 13
+  (`return_pending` stuck at 1 into the clock control's `crossing_pending`) is caught only by the
   gate-cell bench, which a release run does not count.
 
 ## Building
