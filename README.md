@@ -58,8 +58,9 @@ present RTL (layout top-39) with no router marker, whose setup, hold, electrical
 checks pass at sign-off; the flow's pin plan with every clock pin, clk_ring's too, at the south-edge
 center (`make check-top-pins`); the top's abstract with its M9 supply pins clear of the obstruction
 (`make check-supply-pins`); the finish's hold check at SS and FF in both modes; `make signoff`
-running the four-state runs and the latency budgets among its own checks. Run top-39 records how
-the top was brought to close on the present RTL.
+running the four-state runs and the latency budgets among its own checks; the hand-off set and
+integration notes (`make handoff`, built from layout top-39). Run top-39 records how the top was
+brought to route and meet timing on the present RTL.
 
 Open, each with its figure in `signoff/pending` and its runs:
 
@@ -79,9 +80,8 @@ Open, each with its figure in `signoff/pending` and its runs:
   cost the top 31 ps and did not converge in one round, so they are not in main.
 - The partition's abstract keeps its M6 supply pins under the obstruction: freed, they let the top's
   router use them as tracks (run top-37f, first try).
-- The integration notes' clock, IR and open-item figures are still those of layout top-36; their
-  pin table is of layout top-39. `make handoff` has not been rerun on layout top-39 since its
-  sign-off report exists.
+- In the integration notes, the lockup latches of each scan chain and two timing probes of the
+  hand-off SDC are of layout top-36; no run has repeated them on layout top-39.
 - The repair at global route runs without buffering against crosstalk, which no check of this
   project analyses.
 - The bench's stale-return cases reset_stale_a to reset_stale_d, which the run reset_px goes on
