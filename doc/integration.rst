@@ -375,9 +375,9 @@ link with ``rst_d2d_n``.
      - The ports give no credit and take no transfer. The link keeps running: every return of a
        request sent before the reset is dropped and its credit returned, and every invalidation is
        acknowledged in arrival order. The partitions leave reset one ``clk_px`` cycle after
-       ``px_ready`` rises (top ``STATUS.px_ready``), when the table is clear and no line is
-       outstanding on the link, which can take as long as the remote side takes to answer. Each
-       port then sends 16 request credits and 3 broadcast credits.
+       ``px_ready`` rises (top ``STATUS.px_ready``), when the table is clear and no request sent
+       since the last d2d reset waits for its return, which can take as long as the remote side
+       takes to answer. Each port then sends 16 request credits and 3 broadcast credits.
    * - ``rst_d2d_n``
      - Messages in flight both ways are lost, and the far end must not wait for the acknowledges
        that were lost. The block keeps its pending lines and requests each again once the link is
